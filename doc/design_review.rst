@@ -1,0 +1,143 @@
+lambrusco-exu design review
+===========================
+
+The plan was reviewed before design work by working concrete cases through it: area and pins against the
+floorplan, budgets across boundaries and corners, the clock and power plans and the design's own hazards.
+Only faults shown with a failing case are listed. Rows R1 to R13 come from that review, and rows S1 to S3
+from a later reading of the plan that held for it. Each fix is in the specification. Where a run of the
+testbench is named, it is one of its runs. The names of runs that do not exist yet are left general.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A taken branch paired with a younger store let the store leave the east edge, because the cancel
+       covered only RA to BY. The op picked in the resolving cycle also escaped, and a second taken branch
+       among the escapees flipped the link epoch back and let old-path ops in.
+     - Ops carry their thread's issue epoch. exu_exec kills the younger op of a pair in the same cycle and
+       drops every later op of that thread with the old epoch in EX. Dropped ops release what they held.
+     - hazards run: taken branch and misaligned access paired with a younger store, ALU op and branch, in
+       both orders and on both pipes
+   * - R2
+     - serious
+     - A register never written since power-up, or x0, read from random SRAM contents gives an
+       uncorrectable syndrome in 88 of 128 cases. Legal code then stops the thread, and the stop flag is
+       unknown in four-state simulation.
+     - Every thread clears all 32 words of its four copies after ``rst_n`` and before its first credit. x0
+       reads give zero without a check. The check result travels with the op and acts in EX.
+     - resets run: reads of every register before any write from random SRAM contents, and the four-state reset
+       simulation
+   * - R3
+     - serious
+     - With ``dc_req_ready`` low for 30 cycles and a store every cycle, nothing held stores back at the pick,
+       so any queue overflowed. A cancelled load leaked its queue entry until no load was picked again, and a
+       cancelled divide held the divider.
+     - One memory request queue of eight entries for loads and stores, reserved at pick and freed on
+       acceptance, response or cancel. No memory op is picked while all are reserved. A dropped op never
+       starts the divider.
+     - random run with long ``dc_req_ready`` stalls on all threads, and the hazards run with a loop whose taken
+       branch cancels a load and a divide every pass
+   * - R4
+     - serious
+     - ``rst_n`` alone with an AXI write accepted and BVALID pending dropped the response or lowered RVALID
+       without a handshake, and forcing the divider made ``axi_phase`` high every cycle.
+     - Only ``s_axi_aresetn`` resets the protocol logic. The divider is forced only while both resets are
+       asserted and leaves that state at 0. During ``rst_n`` alone the ready outputs are low and an accepted
+       transfer completes with SLVERR.
+     - resets run: each reset alone in mid-traffic and in each cycle of an AXI transfer and of a
+       core-to-AXI transfer, both together from a random start
+   * - R5
+     - serious
+     - The writeback into the farthest thread (pin buffer, encoder of four XOR levels, drive to four SRAMs
+       over 67 um and the derated setup) needs about 285 ps against a 20% share of 250 ps.
+     - Writeback has its own split of 55% top and 45% thread.
+     - placed timing of exu_thread and flat timing of the writeback path at the slow corner
+   * - R6
+     - serious (estimate)
+     - The SRAM columns draw a high local current. With one bump per 50 um and a column at the die edge
+       the top's drop reaches about 2 to 4% against its share.
+     - Bump columns of each rail over each SRAM column, the columns on each partition's east side away from
+       the die edge, sign-off fed at the straps under the bumps, and the 2.5% shared as 1.8% top and 0.7%
+       in each partition.
+     - IR drop in sign-off at each level and the sum of the levels' drops
+   * - R7
+     - minor
+     - A dependent op picked 2 to 6 cycles after its producer read stale SRAM data or the write edge itself,
+       and with the release at RW the bypass was never selected.
+     - The scoreboard counts from the pick, the bypass holds each fixed result from WB until the SRAM
+       returns it, and the specification gives the first pick of a dependent op for each producer class.
+     - hazards run: dependent pairs at every distance from 1 to 8 for each producer class
+   * - R8
+     - minor
+     - Throughput counted from credits included wrong-path picks and dropped ops, and the operand path of
+       pipe 0 was never measured.
+     - ``sustained_ipc`` counts retired instructions from the per-thread counters on branch-free code.
+       Pipe 0 latency is measured through a taken branch's redirect.
+     - workload and latency runs
+   * - R9
+     - minor
+     - An AXI write strobe lasts two core cycles, and the injection register acted on both.
+     - Core-domain registers take AXI strobes only in the core cycle that ends with an AXI edge.
+     - ecc run: an injection hits exactly one write
+   * - R10
+     - minor
+     - With ``rst_n`` alone the front end kept its credits or the cache returned an old load. The buffer then
+       overfilled or a response was matched to a new load.
+     - The front end and the data cache take ``rst_n``, clear their credits and drop outstanding responses,
+       and the testbench models do the same.
+     - resets run: ``rst_n`` in mid-traffic
+   * - R11
+     - minor
+     - An issue-loop split of 30, 37 and 28% left the top about seven gate levels for the pick after
+       2 x 104 um of wire, while the thread's shares had about 130 ps unused.
+     - The split is 27% thread out, 45% top, 23% thread in and 5% margin.
+     - placed timing of each level and flat timing of the issue loop
+   * - R12
+     - minor
+     - About 200 west-link pins in a 10 um channel mouth fill M4 and M6 to the last track.
+     - West-link pins also on M6 along the west edges of ``u_thread0`` and ``u_thread2``, and a 4 um margin
+       along each die edge for port buffers.
+     - floorplan check (pin sides and layers)
+   * - R13
+     - minor
+     - ``IBUF_DEPTH`` set from the synthesis count lands the placed total 5 to 15% high, since repair and
+       SRAM hold buffers add cells.
+     - Cells are counted at synthesis and again after placement and repair, and ``IBUF_DEPTH`` is set from
+       the placed count.
+     - runs table: cells per level at synthesis and after placement
+   * - S1
+     - serious
+     - An op picked six cycles after a short producer reads the producer's word on the edge that writes it.
+       Its operand comes from the bypass, but the check result of the colliding read still acted in EX, so
+       mixed bits could stop a healthy thread. Picks two to five cycles after fail the same way when the old
+       word holds a double error.
+     - In BY the check flags of an operand are discarded when the bypass supplies it, when the op does not
+       use it, or when it is x0. The specification states that a same-edge read can occur and that its data
+       is never used. The SRAM model returns a double error on such a read.
+     - hazards run: dependent ops at distances 6 (short producer) and 8 (long producer), and at 2 to 5 over a
+       planted double error
+   * - S2
+     - serious
+     - In joint reset the AXI registers are clocked on each core edge but timed at 2.5 ns. If
+       ``s_axi_aresetn`` is released first, its first AXI register samples a changing signal and later
+       reset stages get 1.25 ns. AXI registers could then leave reset on different edges in an illegal state.
+     - ``s_axi_aresetn`` and its reset pipeline are registered on core_clk, which times every reset path into the AXI
+       domain at 1.25 ns. The AXI logic is in reset in every forced cycle and leaves reset on a
+       free AXI edge.
+     - timing of the reset paths into the AXI domain, and the resets run with a joint reset released in either order at
+       the minimum lengths
+   * - S3
+     - serious
+     - A load whose response carries ``dc_rsp_error`` had no outcome. A precise trap is impossible once
+       younger ops have written their registers, ignoring the error writes bad data, and dropping only the
+       write leaves the destination busy forever.
+     - The errored load writes nothing, releases its busy bit and its queue reservation, and stops its
+       thread with stop cause LOAD_ERROR in STATUS. Ops that read its destination are never picked.
+     - a load-error case of the bench (run to be named)

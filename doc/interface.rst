@@ -1,0 +1,600 @@
+lambrusco-exu interface
+=======================
+
+The cluster has three interfaces on the die edges. Decoded instructions enter on a credit link on the west
+edge, where branch redirects leave. Requests to the data cache leave on the east edge with valid/ready
+handshakes, and load data returns there. A 32-bit AXI4-Lite slave sits on the north edge. Every port is
+synchronous to ``clk`` except the ``s_axi_*`` ports, which are synchronous to axi_clk, the internal divided
+clock whose phase is given by ``axi_phase``.
+
+Budgets are delays outside the block against the mean clock arrival at its registers, in func mode. In
+shift mode every port has 40% of the 10 ns period. Top ports are driven by BUFx4_ASAP7_75t_L and loaded
+with 10 fF.
+
+Ports of exu_top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - core clock (core_clk in func, scan_clk in shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - core_clk
+     - 500 ps
+     - core reset, synchronous, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - core_clk
+     - 500 ps
+     - 0 in func, 1 in shift
+   * - ``scan_in``
+     - in
+     - 12
+     - scan_clk
+     - 4 ns
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - scan_clk
+     - 4 ns
+     - chain outputs
+   * - ``fe_valid``
+     - in
+     - 1
+     - core_clk
+     - 500 ps
+     - a beat of ops for thread ``fe_tid``
+   * - ``fe_tid``
+     - in
+     - 2
+     - core_clk
+     - 500 ps
+     - thread of the beat
+   * - ``fe_op_valid``
+     - in
+     - 2
+     - core_clk
+     - 500 ps
+     - bit 0 for ``fe_op0``, bit 1 for ``fe_op1``
+   * - ``fe_op0``, ``fe_op1``
+     - in
+     - 80 each
+     - core_clk
+     - 500 ps
+     - decoded ops, ``fe_op0`` the older
+   * - ``fe_credit_valid``
+     - out
+     - 4
+     - core_clk
+     - 550 ps
+     - bit t returns credits of thread t
+   * - ``fe_credit_count``
+     - out
+     - 20
+     - core_clk
+     - 550 ps
+     - bits [5t+4:5t] count the credits of thread t (1 to 31)
+   * - ``fe_redirect_valid``
+     - out
+     - 1
+     - core_clk
+     - 550 ps
+     - one-cycle redirect
+   * - ``fe_redirect_tid``
+     - out
+     - 2
+     - core_clk
+     - 550 ps
+     - thread of the redirect
+   * - ``fe_redirect_pc``
+     - out
+     - 32
+     - core_clk
+     - 550 ps
+     - new fetch address
+   * - ``dc_req_valid``
+     - out
+     - 1
+     - core_clk
+     - 560 ps
+     - request valid
+   * - ``dc_req_write``
+     - out
+     - 1
+     - core_clk
+     - 560 ps
+     - 1 for a store, 0 for a load
+   * - ``dc_req_addr``
+     - out
+     - 32
+     - core_clk
+     - 560 ps
+     - byte address
+   * - ``dc_req_wdata``
+     - out
+     - 32
+     - core_clk
+     - 560 ps
+     - store data in its byte lanes, 0 for a load
+   * - ``dc_req_be``
+     - out
+     - 4
+     - core_clk
+     - 560 ps
+     - byte lanes of the access, for loads and stores
+   * - ``dc_req_tid``
+     - out
+     - 2
+     - core_clk
+     - 560 ps
+     - thread of the request
+   * - ``dc_req_ready``
+     - in
+     - 1
+     - core_clk
+     - 650 ps
+     - the cache accepts the request
+   * - ``dc_rsp_valid``
+     - in
+     - 1
+     - core_clk
+     - 650 ps
+     - one-cycle load response
+   * - ``dc_rsp_data``
+     - in
+     - 32
+     - core_clk
+     - 650 ps
+     - the aligned word that holds the loaded bytes
+   * - ``dc_rsp_tid``
+     - in
+     - 2
+     - core_clk
+     - 650 ps
+     - thread of the load
+   * - ``dc_rsp_error``
+     - in
+     - 1
+     - core_clk
+     - 650 ps
+     - the load failed
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - axi_clk
+     - 1.0 ns
+     - AXI reset, synchronous, active low
+   * - ``s_axi_aw*``
+     - in/out
+     - 1, 1, 12, 3
+     - axi_clk
+     - 1.0 ns
+     - ``awvalid`` in, ``awready`` out, ``awaddr`` in, ``awprot`` in (ignored)
+   * - ``s_axi_w*``
+     - in/out
+     - 1, 1, 32, 4
+     - axi_clk
+     - 1.0 ns
+     - ``wvalid`` in, ``wready`` out, ``wdata`` in, ``wstrb`` in
+   * - ``s_axi_b*``
+     - out/in
+     - 1, 1, 2
+     - axi_clk
+     - 1.0 ns
+     - ``bvalid`` out, ``bready`` in, ``bresp`` out
+   * - ``s_axi_ar*``
+     - in/out
+     - 1, 1, 12, 3
+     - axi_clk
+     - 1.0 ns
+     - ``arvalid`` in, ``arready`` out, ``araddr`` in, ``arprot`` in (ignored)
+   * - ``s_axi_r*``
+     - out/in
+     - 1, 1, 32, 2
+     - axi_clk
+     - 1.0 ns
+     - ``rvalid`` out, ``rready`` in, ``rdata`` out, ``rresp`` out
+   * - ``axi_phase``
+     - out
+     - 1
+     - core_clk
+     - 550 ps
+     - high in the core cycle that ends with an AXI rising edge
+
+Ports of exu_thread
+-------------------
+
+Bundles are packed vectors. Slot s of a two-slot bus occupies bits [s*W +: W]. The layout of ``iss`` is
+the ``issue_t`` structure of ``exu_pkg`` (149 bits per slot). All ports are on core_clk, and the budget
+classes are those of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - budget
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     - 1,000 ps
+     - clock, reset from the top's pipeline, scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - 4 ns (shift)
+     - two chains
+   * - ``thread_index``
+     - in
+     - 2
+     - 1,000 ps
+     - tied by the top, read as mhartid
+   * - ``fe_valid``, ``fe_op_valid``, ``fe_op0``, ``fe_op1``
+     - in
+     - 1, 2, 80, 80
+     - 1,000 ps
+     - west-link beat for this thread, registered at the pins
+   * - ``credit_valid``, ``credit_count``
+     - out
+     - 1, 5
+     - 1,000 ps
+     - credits, passed to the west port without a register
+   * - ``redir_valid``, ``redir_pc``
+     - out
+     - 1, 32
+     - 1,000 ps
+     - one-cycle redirect request
+   * - ``cand_valid``
+     - out
+     - 2
+     - 912.5 ps
+     - slot A and slot B offered
+   * - ``cand_pipe0``, ``cand_pipe1``
+     - out
+     - 2 each
+     - 912.5 ps
+     - pipes that each slot may take
+   * - ``cand_mem``, ``cand_div``
+     - out
+     - 2 each
+     - 912.5 ps
+     - slot is a load or store, slot is a divide
+   * - ``grant``, ``grant_pipe``
+     - in
+     - 2 each
+     - 962.5 ps
+     - slots granted and the pipe of each
+   * - ``iss``
+     - out
+     - 298
+     - 1,000 ps
+     - RD operand register of each slot
+   * - ``wb_valid``, ``wb_rd``, ``wb_data``, ``wb_flip``
+     - in
+     - 1, 5, 32, 39
+     - 687.5 ps
+     - register write in RW and its injection mask
+   * - ``rel_valid``, ``rel_rd``
+     - in
+     - 2, 10
+     - 687.5 ps
+     - busy releases, port 0 for the result written now, port 1 for a dropped or trapped op
+   * - ``stop_load_error``
+     - in
+     - 1
+     - 687.5 ps
+     - halt with stop cause LOAD_ERROR
+   * - ``wb_hold``
+     - in
+     - 1
+     - 1,000 ps
+     - a variable result of this thread is pending
+   * - ``evt_valid``, ``evt_kind``, ``evt_cause``, ``evt_data``, ``evt_pc``
+     - in
+     - 1, 3, 4, 32, 32
+     - 1,000 ps
+     - event of this thread from WB
+   * - ``halted``, ``stop_cause``, ``rf_ready``
+     - out
+     - 1, 2, 1
+     - 1,000 ps
+     - status for the STATUS register
+
+Ports of exu_exec
+-----------------
+
+The layouts are ``ex_op_t`` (140 bits per pipe), ``ex_result_t`` (120 bits per pipe) and ``late_result_t``
+(41 bits) of ``exu_pkg``. Pipe p occupies bits [p*W +: W].
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - budget
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     - 1,000 ps
+     - clock, reset from the top's pipeline, scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - 4 ns (shift)
+     - two chains
+   * - ``ex_op``
+     - in
+     - 280
+     - 1,000 ps
+     - op of each pipe from BY, registered at the end of BY
+   * - ``ex_result``
+     - out
+     - 240
+     - 1,000 ps
+     - result of each pipe in WB
+   * - ``mul_result``, ``div_result``, ``load_result``
+     - out
+     - 41 each
+     - 1,000 ps
+     - one-cycle late results
+   * - ``st_accept``
+     - out
+     - 1
+     - 1,000 ps
+     - a store was accepted by the cache
+   * - ``dc_req_*``
+     - out
+     - 72
+     - 610 ps
+     - the request, as at the top
+   * - ``dc_req_ready``, ``dc_rsp_*``
+     - in
+     - 37
+     - 700 ps
+     - the handshake and the response, as at the top
+
+West link
+---------
+
+A beat with ``fe_valid`` high carries one or two ops of thread ``fe_tid``. ``fe_op_valid`` is 01 or 11,
+since ``fe_op1`` is sent only together with ``fe_op0``. The front end sends an op only if it holds a
+credit of that thread, and every op costs one credit. It holds no credit after ``rst_n``.
+
+A thread returns credits as ``credit_count`` with ``credit_valid`` in the cycle after the event. After
+``rst_n`` it first clears its register file and then returns ``IBUF_DEPTH`` credits in one beat. After that
+it returns one credit for each op popped, each arriving op it drops and every entry it flushes. The sum
+of one cycle is at most 31.
+
+Each op carries the front end's link epoch. The thread flips its own link epoch when a cancelling event
+reaches it, before its redirect request, and drops every arriving op whose link epoch differs from its
+own. The front end flips its link epoch for the thread when it takes a redirect. Both epochs are 0 after
+``rst_n``. The redirect merge sends one redirect per cycle, lowest thread number first, and holds the
+others.
+
+.. list-table:: Decoded op (80 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - pc
+     - address of the instruction
+   * - 51:32
+     - imm
+     - immediate, sign-extended from its 20 bits unless noted below
+   * - 56:52
+     - rd
+     - destination
+   * - 61:57
+     - rs1
+     - source 1, or zimm of the CSR immediate forms
+   * - 66:62
+     - rs2
+     - source 2
+   * - 67
+     - writes_rd
+     - op writes rd, cleared by the front end when rd is x0
+   * - 68
+     - uses_rs1
+     - op reads rs1 (0 for the CSR immediate forms)
+   * - 69
+     - uses_rs2
+     - op reads rs2
+   * - 70
+     - imm_sel
+     - the second ALU or shift operand is the immediate
+   * - 74:71
+     - func
+     - function within the class (``exu_pkg``)
+   * - 78:75
+     - op_class
+     - class (``exu_pkg`` ``CLASS_*``)
+   * - 79
+     - link_epoch
+     - link epoch of the front end when it sent the op
+
+The immediate of ALU, SHIFT (shift amount in bits 4:0), LOAD, STORE and JALR ops is the 12-bit field
+sign-extended by the front end. The branch offset is the 13-bit byte offset sign-extended. The JAL offset
+is the 20-bit field shifted left by one. LUI and AUIPC use the 20-bit field as bits 31:12. CSR ops carry
+the CSR address in bits 11:0. An op that the front end cannot decode is sent as class ILLEGAL.
+
+East request and response
+-------------------------
+
+A request is held with all its fields stable from the cycle in which ``dc_req_valid`` rises until the cycle
+in which ``dc_req_ready`` is also high, when it is accepted. ``dc_req_valid`` does not depend on
+``dc_req_ready``. Requests leave in pick order, and the loads and stores of each thread reach the cache in
+program order.
+
+Each load gets exactly one response, in request order, as a one-cycle ``dc_rsp_valid`` at the earliest in
+the cycle after it is accepted. Stores get none. The cluster always takes a response. ``dc_rsp_tid``
+repeats the load's thread. A response with ``dc_rsp_error`` high stops the thread (see the
+specification) and its data is not written. The cache must perform accepted requests in order, and a load then
+returns the data of every store accepted before it.
+
+The cluster never has more than eight loads and stores outstanding between pick and acceptance or
+response. Misaligned accesses trap and are never sent.
+
+AXI4-Lite registers
+-------------------
+
+The slave has one outstanding write and one outstanding read. Addresses are byte addresses of 32-bit
+words, and bits 1:0 are ignored. On writes, bytes whose ``wstrb`` bit is 0 keep their value. Other
+addresses read 0 with SLVERR, and writes to them are ignored with SLVERR. Writes to read-only registers
+are ignored with OKAY. A write takes effect in the core cycle that ends with the AXI edge after it is
+complete, and its response follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C58_0001
+     - core identifier
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 clears RETIRED0 to RETIRED3, bit 1 clears both ECC counters, and both bits clear themselves and read 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - bits 3:0 thread t halted, bits [5+2t:4+2t] stop cause of thread t (0 none, 1 ECC, 2 LOAD_ERROR),
+       bits 15:12 thread t has cleared its register file
+   * - 0x010 to 0x01C
+     - RETIRED0 to RETIRED3
+     - RO
+     - 0
+     - instructions retired by thread 0 to 3, wrapping
+   * - 0x020
+     - ECC_CORRECTED
+     - RO
+     - 0
+     - corrected operands, wrapping
+   * - 0x024
+     - ECC_UNCORRECTABLE
+     - RO
+     - 0
+     - STOP_ECC events, each counted once
+   * - 0x030
+     - INJECT_CTRL
+     - RW
+     - 0
+     - bit 0 arms, bits 2:1 select the thread, and arm clears itself after the injected write
+   * - 0x034
+     - INJECT_MASK_LO
+     - RW
+     - 0
+     - codeword bits 31:0 to invert
+   * - 0x038
+     - INJECT_MASK_HI
+     - RW
+     - 0
+     - bits 6:0 invert codeword bits 38:32
+
+A retired counter may grow by 2 in one cycle, since both pipes can retire ops of one thread, and
+ECC_CORRECTED by up to 4. All registers on this page are in the core domain and are reset by ``rst_n``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two writes to one register of a thread in one cycle
+     - cannot happen. A thread writes its register file at most once per cycle, because fixed results hold a
+       write slot from the pick on, a variable result is written only in a cycle without a fixed write of
+       its thread, and two ops of one pick never both write a register.
+   * - two writers of one register in flight
+     - the later writer is not picked until the earlier one has released the register, and the later value
+       is the one that stays
+   * - a load and a store to one address
+     - both pass through one queue in pick order and reach the cache in program order, and the load sees
+       the store if the store was picked first
+   * - an AXI clear and a counter increment in one cycle
+     - the clear wins and the increment of that cycle is lost
+   * - an AXI write of INJECT_CTRL and the self-clear of arm in one cycle
+     - the AXI write wins, and the injected write of that cycle uses the old arming and mask
+   * - an AXI write of an injection mask and an injected write in one cycle
+     - the injected write uses the mask before the AXI write
+   * - an AXI read and an AXI write of one register both outstanding
+     - the order is free, and the read returns the old or the new value
+   * - cancelling events from both pipes for one thread in one cycle
+     - the older op's event is taken and the younger op is killed
+   * - cancelling events of two threads in one cycle
+     - both are taken, and their redirects leave one per cycle, lowest thread number first
+   * - a fixed result and a variable result for one thread in one cycle
+     - the fixed result is written and the variable result waits
+   * - two variable results for one thread in one cycle
+     - the order of their writes is free
+   * - a load error and a STOP_ECC event for one thread in one cycle
+     - the thread halts with stop cause ECC, and ECC_UNCORRECTABLE counts the event
+   * - a load error and a redirect or trap event for one thread in one cycle
+     - the thread halts and sends no redirect
+   * - two memory ops in one pick
+     - cannot happen, only pipe 1 takes them
+   * - a divide while the divider is busy
+     - the divide is not picked until the divider is free
+
+Behaviour at reset
+------------------
+
+Minimum lengths and the effect of each reset are given in the specification. The port rules are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - during and after ``rst_n``
+     - during and after ``s_axi_aresetn``
+   * - west link
+     - credits and redirects are low from the fourth cycle of the reset. The front end must reset on
+       ``rst_n``, drop its credits and send nothing until new credits arrive, at least 32 and at most 40
+       cycles after ``rst_n`` rises.
+     - not affected
+   * - east edge
+     - ``dc_req_valid`` is low from the fourth cycle of the reset until new requests are picked. The cache
+       must reset on ``rst_n``, accept nothing and send no response while ``rst_n`` is low, and drop its
+       outstanding responses.
+     - not affected
+   * - AXI
+     - a transfer may still be accepted at the first AXI edge after ``rst_n`` is first sampled low, and it
+       completes with SLVERR. No transfer is accepted after that edge until the core logic has left reset.
+       A transfer that was accepted before the reset completes with OKAY or SLVERR, and registers read after
+       the reset hold their reset values. The ready outputs rise within four AXI edges after ``rst_n`` is
+       first sampled high.
+     - the ready outputs are low from the first AXI edge after ``s_axi_aresetn`` is first sampled low. A
+       transfer presented after the release is accepted at the third AXI edge after ``s_axi_aresetn`` rises
+       at the earliest.
+
+``s_axi_aresetn`` must change only after an AXI rising edge, like the other ``s_axi_*`` inputs. While both
+resets are asserted, ``axi_phase`` is high in every cycle.

@@ -1,0 +1,893 @@
+lambrusco-exu specification
+===========================
+
+The lambrusco-exu cluster executes RV32IM with the Zbc carry-less multiply for four hardware threads and
+issues up to two instructions per cycle from any mix of them. One cluster serves each core of a 64-core
+packet processor. It is built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C) as three
+levels: the thread partition ``exu_thread`` (placed four times as ``u_thread0`` to ``u_thread3``), the
+execution partition ``exu_exec`` (``u_exec``) and the top ``exu_top``, which holds the cross-thread logic.
+Ports and registers are specified in the interface document, and integration is covered in the
+integration notes.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - level
+     - instances
+     - cells (estimate)
+     - macros
+     - starting utilization
+     - signal layers
+   * - exu_thread
+     - 4
+     - 19,000
+     - 4 x fakeregfile_32x46
+     - 54%
+     - M1 to M5
+   * - exu_exec
+     - 1
+     - 21,000
+     - none
+     - 58%
+     - M1 to M6
+   * - exu_top (own logic)
+     - 1
+     - 13,000
+     - the five partitions
+     - about 36% in its region
+     - M1 to M7, with M8 and M9 for power
+
+The total is about 110,000 cells as placed. ``IBUF_DEPTH`` in ``exu_pkg`` is the only sizing parameter.
+It is 16 at the start and may be set anywhere from 8 to 24. Cells are counted after the first synthesis
+of every level and again after placement and repair, and ``IBUF_DEPTH`` is then set once so that the
+placed total comes nearest 110,000. The top instantiates the partitions without a parameter override.
+``MRQ_DEPTH`` is 8.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - contents
+   * - instruction buffer
+     - exu_thread
+     - ``IBUF_DEPTH`` decoded ops of 80 bits, two writes and up to two pops a cycle, one clock gate per
+       entry, head entries with predecoded class and source fields
+   * - scoreboard
+     - exu_thread
+     - count and busy state of 32 registers, write-slot reservations, ready check and pairing of the two
+       oldest ops
+   * - thread control
+     - exu_thread
+     - issue and link epochs, machine-mode CSRs, traps, mret, redirect request, credit return, halt,
+       register-file clear
+   * - register file
+     - exu_thread
+     - four copies of a 32 x 46 1R1W SRAM behind ``exu_rf_sram``, SEC-DED encode on write and check on read
+   * - pipe 0
+     - exu_exec
+     - ALU, shifter, branch, 32 x 32 multiplier in three stages, carry-less multiplier, iterative divider
+   * - pipe 1
+     - exu_exec
+     - ALU, shifter, branch, load and store address generation, memory request queue, load alignment
+   * - pick
+     - exu_top
+     - two of eight candidates with rotating thread priority, pipe assignment, memory and divider
+       reservations
+   * - operand crossbar
+     - exu_top
+     - each thread's operands into the pipe slot registers
+   * - bypass network
+     - exu_top
+     - history of fixed-latency results, source select, check-flag discard
+   * - writeback steering
+     - exu_top
+     - one register-file write per thread per cycle, pending buffer of variable results, releases, events
+   * - redirect merge
+     - exu_top
+     - one redirect a cycle on the west edge, the others held
+   * - AXI4-Lite registers
+     - exu_top
+     - protocol logic on axi_clk, control, status, counters and error injection on core_clk
+   * - clock and reset
+     - exu_top
+     - AXI clock divider, reset pipelines, ``axi_phase``
+
+Every SRAM and clock gate is behind a wrapper (``exu_rf_sram``, ``exu_clock_gate``). The clock gate is
+ICGx1_ASAP7_75t_L with its SE pin on ``scan_en``.
+
+Pipeline
+--------
+
+Cycle numbers count from the pick of an op in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - level
+     - work
+   * - 0
+     - PK
+     - thread, top, thread
+     - candidates leave the thread from registers and the ready check, the top picks and grants, and at
+       the end of the cycle the thread pops its buffer, sets the scoreboard and loads its issue registers
+   * - 1
+     - RA
+     - exu_thread
+     - issue registers drive the SRAM read addresses, and CSR and MRET ops read their CSR
+   * - 2
+     - RD
+     - exu_thread
+     - SRAM data out (218 ps after the clock), SEC-DED check and correction, x0 forced to zero, operand
+       register at the partition edge
+   * - 3
+     - XB
+     - exu_top
+     - crossbar from the thread and slot recorded at the pick into the pipe slot registers
+   * - 4
+     - BY
+     - exu_top
+     - bypass select and check-flag discard, registered at the exu_exec input at the end of the cycle
+   * - 5
+     - EX
+     - exu_exec
+     - epoch check, execute, branch resolution, address generation, memory ops enter the request queue
+   * - 6
+     - WB
+     - exu_top
+     - results in the top: bypass source, writeback steering, events, memory request on the east edge
+   * - 7
+     - RW
+     - exu_thread
+     - SEC-DED encode, injection mask, write of all four SRAM copies at the end of the cycle
+
+The multiplier and the carry-less multiplier continue in EX2 (cycle 6) and EX3 (cycle 7) and reach the
+top in cycle 8. Loads and divides write back at a variable time.
+
+.. list-table:: Result classes
+   :header-rows: 1
+
+   * - class
+     - ops
+     - result in WB
+     - register written at the end of
+   * - short
+     - ALU, SHIFT, LUI, AUIPC, JAL, JALR, CSR
+     - cycle 6
+     - cycle 7
+   * - long
+     - MUL, CLMUL
+     - cycle 8
+     - cycle 9
+   * - variable
+     - LOAD, DIV
+     - when the result arrives and the thread has no fixed write in that cycle
+     - the cycle after it leaves the pending buffer
+   * - none
+     - BRANCH, STORE, SYSTEM
+     - no register write
+     -
+
+Pick-to-operand latency is five cycles for all threads, slots and SRAM copies, against the bound of six.
+The spare cycle is kept for the farthest bank. If it is ever needed, it is added for every thread so
+that the latency stays equal. A load request leaves the east edge in cycle 6 when the queue ahead of it
+is empty and ``dc_req_ready`` is high, against the bound of eight.
+
+The testbench sees a pick only at the ports. The fixed offsets are these. The credit of a picked op
+appears on ``fe_credit_valid`` in cycle 1. A store reaches ``dc_req_valid`` in cycle 6 if the queue ahead
+of it is empty. A taken branch or jump in pipe 0 shows its target on ``fe_redirect_valid`` in cycle 9
+when no other redirect is pending. The operand latency of pipe 1 is therefore the store cycle less the
+credit cycle, and that of pipe 0 is the redirect cycle less the credit cycle less 3. The load request
+latency is the request cycle less the credit cycle plus 1 (6 when nothing waits).
+
+Issue
+-----
+
+A thread offers its two oldest ops as slot A and slot B. Slot B is offered only with slot A and only when
+the two may pair. A thread issues in order, and slot B is always younger than slot A.
+
+An op is ready when every source that it uses (other than x0) has count 0 and busy 0, and, if it writes
+a register, when its destination also has count 0 and busy 0, its write slot is free and the thread has
+no pending variable result. Each thread keeps a count and a busy bit per register and a write-slot
+reservation shift register of eight bits. Bit k of the reservation register means that the thread has a
+fixed-latency result in WB k cycles from now. A short op needs bit 6 clear and sets it, and a long op
+needs bit 8 clear and sets it. Variable results are written only in a cycle without a fixed write of the
+same thread. Every thread therefore writes its register file at most once per cycle.
+
+Two ops of one thread pair only if at most one of them writes a register, slot B does not read the
+destination of slot A, neither is a solo op, and one can go to each pipe. CSR and SYSTEM ops (ecall,
+ebreak, mret, fence) are solo ops. A solo op issues alone in slot A, and only when the thread is
+drained, which means no pick of that thread in the last eight cycles and no busy register. FENCE then
+retires with no other effect, since all memory requests of the cluster leaves through one queue in
+pick order.
+
+Pipe 0 takes every class except LOAD and STORE. Pipe 1 takes every class except MUL, DIV and CLMUL.
+
+The pick runs in the top. A thread is eligible unless the top blocks it for the cycle after one of its
+cancelling events reaches WB. A memory op also needs a free entry of the memory request queue (the top's
+reservation count is below 8), and a divide needs the divider to be free. Thread priority rotates by one
+every cycle, whether or not anything is picked, in the order rr, rr+1, rr+2, rr+3.
+
+#. The first op is slot A of the first eligible thread in priority order.
+#. The second op is slot A of the next eligible thread whose pipe needs fit with the first op.
+#. If there is none, the second op is slot B of the first thread, if it is offered and its pipe needs
+   fit.
+#. If the first op can go to pipe 0 and the second to pipe 1, the first takes pipe 0. Otherwise the first
+   takes pipe 1 and the second pipe 0. A lone op takes pipe 0 if it may, and pipe 1 otherwise.
+
+The grant returns to each thread as ``grant`` (slot A, slot B) and ``grant_pipe``. The top records the
+thread, slot, pipe and relative age of each picked op for the crossbar three cycles later, counts memory
+reservations and marks the divider busy.
+
+The issue loop is the critical path of the cluster. It starts at the thread's head-entry and scoreboard
+registers, leaves the thread as candidate signals, passes the pick in the top and returns as the grant
+that pops the buffer and sets the scoreboard, all in one cycle and across two partition boundaries.
+
+Dependent ops and bypass
+------------------------
+
+The count of a register is set at the pick of its producer to 1 for a short op and to 3 for a long op,
+and decrements to zero. The busy bit is set at the pick of a load or divide and cleared at the end of the
+cycle in which the release reaches the thread, which is the cycle in which the result is written.
+
+.. list-table:: First pick cycle of a dependent op, producer picked in cycle 0
+   :header-rows: 1
+
+   * - producer class
+     - first pick of a dependent op
+     - operand taken from the bypass
+     - operand read from the SRAM
+   * - short (ALU class)
+     - cycle 2
+     - picks in cycles 2 to 6 (ages 0 to 4)
+     - picks from cycle 7
+   * - long (MUL, CLMUL)
+     - cycle 4
+     - picks in cycles 4 to 8 (ages 0 to 4)
+     - picks from cycle 9
+   * - variable (LOAD, DIV)
+     - the cycle after the release
+     - never
+     - always
+
+The same rule holds for a later writer of the destination (write after write). A load response that
+reaches the east edge in cycle r is written at the end of cycle r + 3 at the earliest. Its first
+dependent op is then picked in cycle r + 4 at the earliest.
+
+The bypass keeps, per thread, a history of its fixed-latency results. Age 0 is the exu_exec result
+register in WB (pipe 0, pipe 1 or the multiplier port, at most one per thread by the reservation rule),
+and ages 1 to 4 are registers in the top. In BY each operand of thread t with a source other than x0
+takes the youngest entry of thread t whose destination matches, and otherwise the value read from the
+SRAM. Variable results are never bypassed.
+
+A read and a write of one SRAM word can fall on the same clock edge. This happens for a dependent op
+picked six cycles after a short producer or eight cycles after a long one. The data of such a read is
+never used, because the bypass supplies that operand. The SRAM model returns a double error on such a
+read so that a design that uses the data shows it.
+
+Memory request queue and writeback
+----------------------------------
+
+Loads and stores share one memory request queue of ``MRQ_DEPTH`` entries at the east edge of exu_exec,
+in pick order. At most one enters per cycle, since only pipe 1 takes memory ops. The top counts reservations
+from 0 to 8. A pick of a load or store adds one. One is removed for each memory op that is dropped,
+killed or traps (reported at WB), for each accepted store (``st_accept``) and for each load that is
+written back or returns an error. No memory op is picked while the count is 8.
+
+The head of the queue is the ``dc_req_*`` output register. A store leaves the queue when it is accepted.
+A load leaves when it is accepted and then waits in a response queue of ``MRQ_DEPTH`` entries until its
+response returns, in request order. Responses are registered in exu_exec, aligned, extended and sent to
+the top on the load port as a one-cycle pulse.
+
+The multiplier, the divider and the load path each have a late result port to the top. The top writes
+each thread at most once per cycle. A fixed result of that thread has priority, and otherwise the oldest
+pending variable result of that thread is written. The order of two variable results that reach the top
+in the same cycle is free. Variable results that cannot be written at once wait in a pending buffer of
+``MRQ_DEPTH`` + 1 entries, which never overflows because loads keep their reservation until written and
+only one divide is in flight. While a thread has a pending variable result the top raises its
+``wb_hold``. The thread registers ``wb_hold`` at its input and then picks no op that writes a register,
+so a writing op may still be picked in the cycle after the top raises it. This only delays the drain.
+The divider presents its result for one cycle only, and the top always takes it.
+
+The write of the register file happens in RW. The top loads the thread's writeback register at the end of
+WB with the destination, the data, the injection mask, the releases (port 0 for the variable result
+written in this cycle, port 1 for a variable op that was dropped or trapped) and the event of that
+thread.
+
+Cancellation
+------------
+
+Every op carries the issue epoch of its thread, set at the pick. exu_exec keeps a live epoch per thread,
+and both reset to 0. An op that reaches EX with an epoch different from its thread's live epoch is
+dropped. A cancelling event from an op that is not dropped kills the younger op of the same thread in the
+other pipe in the same cycle and flips the live epoch at the end of the cycle. Two ops of one thread in
+EX in the same cycle always come from one pick, and the recorded age bit tells which one is younger. When
+both raise a cancelling event, the older one's event is taken and the younger op is killed.
+
+The event reaches the top in WB (cycle 6) and the thread in cycle 7. The thread then flips its issue
+epoch, flushes its buffer and returns those credits, flips its link epoch, and either requests a
+redirect in cycle 8 or halts. Ops picked in cycle 6 carry the old epoch and are dropped in EX, and the top
+blocks picks of that thread in cycle 7. Each thread therefore has at most one redirect per epoch.
+
+A dropped or killed op writes nothing, sends no request, starts no divide, raises no event and does not
+retire. exu_exec reports at WB what it held. A load or divide that writes a register releases its busy
+bit, a memory op releases its queue reservation, and a divide frees the divider. A trapping load or store
+reports the same releases.
+
+.. list-table:: Events from EX
+   :header-rows: 1
+
+   * - event
+     - raised by
+     - cancelling
+     - thread action
+   * - REDIRECT
+     - taken branch, JAL, JALR
+     - yes
+     - redirect to the target, and JAL and JALR still write pc + 4
+   * - TRAP
+     - ecall, ebreak, ILLEGAL, illegal CSR access, misaligned jump target, load or store address
+     - yes
+     - trap entry, redirect to the trap vector
+   * - MRET
+     - mret
+     - yes
+     - MIE from MPIE, MPIE set, redirect to mepc
+   * - CSR
+     - CSR ops
+     - no
+     - writes the new CSR value
+   * - STOP_ECC
+     - an op with an uncorrectable operand that is not dropped
+     - yes
+     - halts with stop cause ECC, the op does not execute
+
+A load whose response carries ``dc_rsp_error`` writes nothing, releases its busy bit and its
+reservation, and stops its thread with stop cause LOAD_ERROR through ``stop_load_error``. The thread
+halts at the end of the cycle in which ``stop_load_error`` arrives, which is the cycle in which the busy
+bit of the load's destination clears, so no op that reads it is ever picked. Other ops of that thread
+that were picked before the halt complete and retire. A halted thread keeps no op, drops every arriving
+op and returns its credit. Only ``rst_n`` ends the halt.
+
+An op retires when it reaches EX with the live epoch, is not killed and raises no TRAP or STOP_ECC event.
+Loads retire in EX, before their response.
+
+CSRs and traps
+--------------
+
+Each thread has its own machine-mode CSRs. MIE is only saved and restored, since there are no interrupt
+inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CSR
+     - address
+     - access
+     - reset
+     - notes
+   * - mstatus
+     - 0x300
+     - RW
+     - 0x0000_1800
+     - MIE bit 3, MPIE bit 7, MPP bits 12:11 always 3, other bits 0
+   * - misa
+     - 0x301
+     - RO
+     - 0x4000_1100
+     - RV32 with I and M
+   * - mtvec
+     - 0x305
+     - RW
+     - 0
+     - bits 1:0 read 0 (direct mode only)
+   * - mscratch
+     - 0x340
+     - RW
+     - 0
+     -
+   * - mepc
+     - 0x341
+     - RW
+     - 0
+     - bits 1:0 read 0
+   * - mcause
+     - 0x342
+     - RW
+     - 0
+     -
+   * - mtval
+     - 0x343
+     - RW
+     - 0
+     -
+   * - mhartid
+     - 0xF14
+     - RO
+     - thread index
+     -
+
+CSRRW always writes. CSRRS, CSRRC and the immediate forms write only when the rs1 field (or zimm) is not
+zero. A write to misa or mhartid, or any access to another address, is illegal. The CSR op writes the old
+value to rd as a short result, and the thread writes the new value when the CSR event reaches it.
+
+.. list-table:: Trap causes
+   :header-rows: 1
+
+   * - cause
+     - raised by
+     - mtval
+   * - 0
+     - taken branch or jump whose target has bit 1 set
+     - the target
+   * - 2
+     - ILLEGAL class, illegal CSR access
+     - 0
+   * - 3
+     - ebreak
+     - pc of the op
+   * - 4
+     - misaligned load
+     - the address
+   * - 6
+     - misaligned store
+     - the address
+   * - 11
+     - ecall
+     - 0
+
+On a trap the thread sets mepc to the op's pc, mcause and mtval as above, MPIE to MIE and MIE to 0, and
+redirects to mtvec with bits 1:0 cleared. A misaligned load or store is never sent on the east edge.
+
+ECC
+---
+
+Every register-file word holds a Hsiao (39,32) codeword in bits 38:0, and bits 45:39 are written zero.
+Bits 31:0 are the data and bits 38:32 the check bits. Data bit i has the column H[i], the i-th 7-bit value
+of weight 3 in ascending order.
+
+.. list-table:: Columns of the data bits
+   :header-rows: 1
+
+   * - data bits
+     - columns H[i]
+   * - 0 to 7
+     - 7, 11, 13, 14, 19, 21, 22, 25
+   * - 8 to 15
+     - 26, 28, 35, 37, 38, 41, 42, 44
+   * - 16 to 23
+     - 49, 50, 52, 56, 67, 69, 70, 73
+   * - 24 to 31
+     - 74, 76, 81, 82, 84, 88, 97, 98
+
+Check bit j is the XOR of the data bits whose column has bit j set. Bits 0 and 1 cover 15 data bits,
+bits 2 to 4 cover 14 and bits 5 and 6 cover 12. The encoder is four XOR levels deep. For example, data
+0x0000_0001 gives check bits 0x07, 0xFFFF_FFFF gives 0x03 and 0x8000_0000 gives 0x62.
+
+The syndrome is the check bits recomputed from the read data XOR the check bits read. A zero syndrome
+means no error. A syndrome equal to H[i] means data bit i is inverted, and it is corrected. A syndrome of
+weight 1 means a check bit is wrong and the data is good, which also counts as corrected. Any other
+syndrome is uncorrectable. Reads of x0 give zero and skip the check.
+
+The check result of each operand travels with the op. In BY the flags of an operand are discarded when
+the bypass supplies it, when the op does not use it, or when its source is x0. The rest travel to EX as
+one uncorrectable flag and a count of corrected operands (0 to 2). An op with an uncorrectable operand
+that is not dropped raises STOP_ECC. Corrected operands of each op that reaches EX with the live epoch
+and is not killed are counted.
+
+After ``rst_n`` each thread writes zero with its check bits (all zero) to all 32 words of its four copies
+before it returns its first credit. The AXI injection registers can invert chosen codeword bits of the
+next register write of a chosen thread. The flip is applied to exactly one write.
+
+Multiplier and carry-less multiplier
+------------------------------------
+
+The 32 x 32 multiplier is pipelined over EX1, EX2 and EX3 for MUL, MULH, MULHSU and MULHU. The carry-less
+multiplier shares its stages, its reservation class and its late port. Product bit k of the carry-less
+product is the XOR of the terms a(i) AND b(j) with i + j = k. The array is the partial-product array of a
+standard-basis multiplier over GF(2^m) without the reduction by the field polynomial, as in section III of
+"Low System Complexity Bit-Parallel Architecture for Computing AB²+C in a Class of Finite Fields
+GF(2^m)". It needs 1,024 AND2 and 961 XOR2 gates, and bit 31, the widest, sums 32 terms in five XOR2
+levels. The rows are registered between stages in the manner of the parallel semi-systolic array of
+section III.1 of "AB² Semi-systolic Architecture over GF(2^m)". CLMUL returns product bits 31:0, CLMULH
+bits 63:32 and CLMULR bits 62:31.
+
+The divider is iterative, behind its own clock gate that is enabled only while it is busy. It handles one
+divide at a time.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+     - uncertainty, hold and setup
+   * - core_clk
+     - port ``clk``
+     - 1.25 ns
+     - func
+     - 8 ps, 35 ps
+   * - axi_clk
+     - ``clk`` gated by the divider enable in exu_top
+     - 2.5 ns
+     - func
+     - 8 ps, 70 ps
+   * - scan_clk
+     - port ``clk``
+     - 10 ns
+     - shift
+     - 8 ps, 35 ps
+
+The divider is an ``exu_clock_gate`` whose enable register ``div_en`` alternates, so axi_clk is a
+generated clock with edges 1, 2 and 5 of core_clk. ``axi_phase`` equals ``div_en`` and is high in the core
+cycle that ends with an AXI rising edge. The two domains are related and fully timed. No path between
+them has an exception or a synchronizer. Core-domain registers take a strobe from the AXI domain only in
+a cycle in which ``div_en`` is high, and a strobe therefore acts once.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each passes through a pipeline of core_clk registers. The
+top registers ``rst_n`` twice and sends the result to every partition, and every partition registers it
+once more. The top's own core logic takes its reset from a third register as well. Every core-domain
+register of the cluster sees ``rst_n`` exactly three edges later than the port. ``s_axi_aresetn`` is
+registered twice on core_clk, and the AXI logic takes its reset from a third core_clk register. Every
+reset path into the AXI domain therefore starts at a core register and is timed as core to AXI.
+
+``div_en`` has no reset. While both resets are asserted, as seen by the second register of each pipeline,
+the divider is forced and ``div_en`` is held high, so the AXI logic is clocked on every core edge and is in
+reset in every forced cycle. When the force ends ``div_en`` goes to 0. The first free AXI edge then falls
+two core edges after the last forced one, and the AXI logic leaves reset on a free edge.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - reset
+     - is reset
+     - keeps running
+   * - ``rst_n`` alone
+     - threads, exu_exec, the top's core logic including the AXI registers on core_clk, after which every
+       thread clears its register file
+     - the divider, and the AXI protocol logic, which holds its ready outputs low and completes an
+       accepted transfer with SLVERR
+   * - ``s_axi_aresetn`` alone
+     - the AXI protocol logic
+     - the threads, exu_exec and every core-domain register
+   * - both
+     - all of the above, with the divider forced
+     -
+
+In the following, edge e is the first rising edge of ``clk`` that samples a reset low and L is the number
+of consecutive edges that sample it low. The core logic is then reset at edges e + 3 to e + L + 2.
+
+* Outputs of the west and east edges come from partition registers and hold their pre-reset values up to
+  edge e + 3. The front end and the data cache reset on ``rst_n`` directly and are out of reset from edge
+  e + L on. ``fe_credit_valid`` and ``dc_req_valid`` must therefore be low in the cycle that ends at edge
+  e + L, which needs L to be at least 4.
+* The AXI protocol logic must see the core reset at one AXI edge at least, which needs two cycles.
+* The register-file clear starts after the reset and adds nothing to the length.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - set by
+   * - ``rst_n``
+     - 4 core cycles (5 ns)
+     - the three-register pipeline ahead of the partitions, so that no stale credit or cache request is seen
+       after the front end and the cache leave reset
+   * - ``s_axi_aresetn``
+     - 2 core cycles (one AXI cycle while the divider runs free)
+     - at least one AXI edge inside the reset of the AXI logic, with either phase of the divider
+   * - both together
+     - each at its own minimum, overlapping in at least one core cycle
+     - the overlap forces the divider and defines ``div_en``
+
+A two-cycle ``s_axi_aresetn`` reaches the AXI logic as two core cycles of reset, which contain exactly one
+free AXI edge. At power-up ``div_en`` is unknown, and the first reset must be both resets together. The
+first credits of each thread appear at least 32 and at most 40 cycles after the first edge that samples
+``rst_n`` high.
+
+Modes and scan
+--------------
+
+There are two modes. ``func`` holds ``scan_en`` at 0 and runs core_clk and axi_clk. ``shift`` holds
+``scan_en`` at 1, which opens every clock gate, so the AXI domain and the divider shift on scan_clk.
+
+Every register is a scan register (SDFH, which has QN only). No reset bypass is needed, because there is no
+asynchronous reset. Each thread partition and exu_exec has two chains and the top's own logic has two,
+twelve in all, on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chains stay inside their level and are stitched
+after placement by location. In the RTL all ``scan_out`` pins are tied low.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - ports
+     - level
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - u_thread0
+   * - ``scan_in[3:2]``, ``scan_out[3:2]``
+     - u_thread1
+   * - ``scan_in[5:4]``, ``scan_out[5:4]``
+     - u_thread2
+   * - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - u_thread3
+   * - ``scan_in[9:8]``, ``scan_out[9:8]``
+     - u_exec
+   * - ``scan_in[11:10]``, ``scan_out[11:10]``
+     - top
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times wider than tall, fixed at RTL freeze from the measured areas. The north
+row holds ``u_thread0``, ``u_thread1`` and the top's own region, and the south row holds ``u_thread2``,
+``u_thread3`` and ``u_exec``. A horizontal channel runs the full width between the rows, and vertical
+channels separate neighbours in each row. A margin along each die edge holds the top's port buffers.
+
+::
+
+     north: s_axi_*, axi_phase, clk, rst_n, scan
+    +-----------+--+-----------+--+-----------------+
+    | u_thread0 |  | u_thread1 |  | top region      |
+    | R0        |  | R0        |  | pick at its SW  |
+    +-----------+--+-----------+--+-----------------+
+    |   channel: west link, issue loop, operands      |
+    +-----------+--+-----------+--+-----------------+
+    | u_thread2 |  | u_thread3 |  | u_exec          |  east: dc_*
+    | MX        |  | MX        |  |                 |
+    +-----------+--+-----------+--+-----------------+
+     west: fe_* at the channel mouth and along u_thread0 and u_thread2
+
+The four SRAMs of a thread stand in a column along its east edge in R0, with their pins (all on M4 on
+the macro's west side) facing the logic and room for about five hold buffers at each pin. Every signal
+pin of a thread is on the edge that faces the channel, with ``clk`` at its middle. The south row is
+mirrored (MX), and its pins face the channel too. exu_exec has its operand and result pins on its north
+edge and its ``dc_*`` pins on its east edge. The pick sits at the south-west corner of the top region,
+nearest the channel, so ``u_thread0`` and ``u_thread2`` are the farthest from it and set the issue loop
+and the operand path. The top routes over the thread partitions on M6 and M7 and over exu_exec on M7.
+
+Main sizes
+~~~~~~~~~~
+
+All figures in this section rest on estimates. The placed cell area is taken as 0.13 um² per cell on
+average, which assumes that about one cell in six is a scan flop (SDFHx1, 0.365 um²) and that the other
+cells average about 0.085 um². The register-file macro is 6.08 x 16.8 um (102 um²). Rows are 0.27 um.
+
+.. list-table:: Partition outlines (estimate)
+   :header-rows: 1
+
+   * - level
+     - cells x 0.13 um²
+     - macros
+     - at the starting utilization
+     - outline
+   * - exu_thread
+     - 2,470 um²
+     - 409 um²
+     - 5,330 um² at 54%
+     - 74 x 72 um
+   * - exu_exec
+     - 2,730 um²
+     - none
+     - 4,710 um² at 58%
+     - 65 x 72 um
+   * - top region
+     - 1,690 um²
+     - none
+     - 4,680 um² (region of exu_exec's size)
+     - 65 x 72 um, 36%
+
+The thread height follows from its SRAM column, 4 x 16.8 = 67.2 um, with about 2.4 um above and below
+for the halo and edge rows, which gives 72 um (267 rows). Both rows take that height, and the widths
+follow from the areas. The top region takes the width of exu_exec below it, since the top's logic is the
+smaller and it also carries the widest buses.
+
+The die width is 4 + 74 + 10 + 74 + 10 + 65 + 4 = 241 um and its height 4 + 72 + 10 + 72 + 4 = 162 um,
+a ratio of 1.49. Each margin is 4 um, and each channel is 10 um against the limit of 12 um.
+
+.. list-table:: Pins against edges (estimate of edge lengths)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers and pitch
+     - tracks at every second track
+     - use
+   * - thread, channel side (74 um)
+     - 690
+     - M5 48 nm, M3 36 nm
+     - 771 on M5, 1,028 on M3
+     - 38%
+   * - exu_exec, north (65 um)
+     - 651
+     - M5 48 nm, M3 36 nm
+     - 677 on M5, 903 on M3
+     - 41%
+   * - exu_exec, east (72 um)
+     - 109
+     - M4 48 nm, M6 64 nm
+     - 750 on M4, 562 on M6
+     - 8%
+   * - die west, channel mouth (10 um)
+     - 224 ``fe_*``
+     - M4 48 nm, M6 64 nm
+     - 104 on M4, 78 on M6
+     - does not fit
+   * - die west, along u_thread0 and u_thread2 (144 um)
+     - the rest of ``fe_*``
+     - M6 64 nm
+     - 1,125
+     - about 11%
+   * - die north, over the top region (65 um)
+     - 141
+     - M5 48 nm, M7 64 nm
+     - 677 on M5, 508 on M7
+     - 12%
+   * - die east, beside u_exec (72 um)
+     - 109 ``dc_*``
+     - M4 48 nm, M6 64 nm
+     - 750 on M4, 562 on M6
+     - 8%
+
+The west link cannot enter through the channel mouth alone. About half of its pins are placed on M6
+along the west edges of ``u_thread0`` and ``u_thread2``, which route no signal on M6.
+
+The channel width is set by the east-west traffic into the top region and exu_exec. At the cut east of
+``u_thread1`` and ``u_thread3`` about 2,080 signals cross (about 512 per thread to and from the top, and 35
+of the redirect). A 10 um channel gives 208 tracks on M4 and 156 on M6, and M6 over each row of thread
+partitions gives 1,125 more. About 2,610 horizontal tracks then serve 2,080 signals (80%). This is the
+tightest figure of the floorplan. Widening the channel to the 12 um limit adds 73 tracks.
+
+Power grid
+~~~~~~~~~~
+
+M8 and M9 carry power over the whole die, fed at bump sites at a 50 um pitch for each rail, with one bump
+column of each rail over each SRAM column. Sign-off takes the straps under each bump as sources.
+Partitions bring their rails out as straps on their top layer. The static IR-drop limit of 2.5% per rail
+(15.8 mV at 0.63 V) is shared as 1.8% (11.3 mV) at the top and 0.7% (4.4 mV) inside each partition,
+because the drops add and the SRAM columns draw a high local current. Each SRAM is taken at 2 mW, an
+estimate.
+
+Partition budgets
+-----------------
+
+A path that crosses a partition boundary is shared out as a fraction of the 1.25 ns period. Every other
+partition pin is registered on the partition side.
+
+.. list-table:: Shares of the period
+   :header-rows: 1
+
+   * - path
+     - source partition
+     - top
+     - destination partition
+     - margin
+   * - issue loop (candidates out, grant in)
+     - 27%, 337.5 ps
+     - 45%, 562.5 ps
+     - 23%, 287.5 ps
+     - 5%, 62.5 ps
+   * - writeback into the register file
+     - (top register)
+     - 55%, 687.5 ps
+     - 45%, 562.5 ps
+     -
+   * - other registered boundaries
+     - 20%, 250 ps
+     - 60%, 750 ps
+     - 20%, 250 ps
+     -
+
+The thread's writeback share covers a pin buffer, the four XOR levels of the encoder, the injection XOR,
+the drive to four SRAMs and their setup. Where the top itself is the source or the destination of a
+registered boundary, it takes the top's share and the partition's share together.
+
+.. list-table:: Port budgets of the partitions in func mode (delay outside the partition, against the clock edge)
+   :header-rows: 1
+
+   * - partition
+     - pins
+     - class
+     - input delay
+     - output delay
+   * - exu_thread
+     - ``cand_valid``, ``cand_pipe0``, ``cand_pipe1``, ``cand_mem``, ``cand_div``
+     - issue loop out
+     -
+     - 912.5 ps
+   * - exu_thread
+     - ``grant``, ``grant_pipe``
+     - issue loop in
+     - 962.5 ps
+     -
+   * - exu_thread
+     - ``wb_valid``, ``wb_rd``, ``wb_data``, ``wb_flip``, ``rel_valid``, ``rel_rd``, ``stop_load_error``
+     - writeback in
+     - 687.5 ps
+     -
+   * - exu_thread
+     - every other input
+     - registered in
+     - 1,000 ps
+     -
+   * - exu_thread
+     - every other output
+     - registered out
+     -
+     - 1,000 ps
+   * - exu_exec
+     - ``ex_op``, ``rst_n``
+     - registered in
+     - 1,000 ps
+     -
+   * - exu_exec
+     - ``ex_result``, ``mul_result``, ``div_result``, ``load_result``, ``st_accept``
+     - registered out
+     -
+     - 1,000 ps
+   * - exu_exec
+     - ``dc_req_ready``, ``dc_rsp_*``
+     - east port in
+     - 700 ps
+     -
+   * - exu_exec
+     - ``dc_req_*`` outputs
+     - east port out
+     -
+     - 610 ps
+
+The east pins of exu_exec take the top's port budget (650 ps in, 560 ps out) plus 50 ps for the top's
+port buffer and wire across the margin. In shift mode each partition port has 40% of the period, as at
+the top. Partition inputs are driven by BUFx4_ASAP7_75t_L and partition outputs see 10 fF, as at the
+top's ports. Each level's analysis applies the clock uncertainty on its own side.
+
+``stop_load_error`` is in the writeback class because the thread must halt in the same cycle as the
+release of the errored load. ``wb_hold`` and the ``evt_*`` inputs are registered.
+
+Vt, layers and flow
+-------------------
+
+LVT is the base flavour for flops, clock buffers and logic. SLVT is used on critical paths, at most 32% of
+the cells of each level. Synthesis runs per level with the partitions as black boxes at the top.
+Floorplan, scan, power grid, placement, clock tree, routing and ECO stages are the project's own Tcl
+scripts, and layouts pass between tools as DEF. The register-file macro has no GDS and stays a black box
+in DRC and LVS. The tools that run each step are listed in ``tools/README.rst``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - ``sustained_ipc`` (retired instructions per cycle, branch-free code on four threads, read from the
+       retired counters over AXI)
+     - 2.0 or more
+     - not yet measured
+   * - ``operand_latency_max``
+     - 6 or less, equal to ``operand_latency_min``
+     - not yet measured
+   * - ``load_request_latency_max``
+     - 8 or less
+     - not yet measured
+   * - cells as placed (exu_thread, exu_exec, exu_top)
+     - 38,000, 42,000 and 26,000 at most
+     - not yet measured
+   * - static IR drop
+     - 0.7% in each partition, 1.8% at the top
+     - not yet measured
+
+Measured figures will be added from the runs, and until then all sizes in this document are an estimate.
