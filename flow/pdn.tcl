@@ -1,0 +1,113 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# a single strap of one rail at a given position
+proc add_strap {layer net center width} {
+  lassign [ord::get_die_area] die_lx die_ly die_ux die_uy
+  set span [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL" ? $die_ux - $die_lx : $die_uy - $die_ly}]
+  add_pdn_stripe -grid core -layer $layer -nets $net -width $width \
+    -offset [expr {$center - $width / 2.0}] -pitch $span -number_of_straps 1 -extend_to_boundary
+}
+
+switch $level {
+  exu_thread {
+    define_pdn_grid -name core -voltage_domains CORE -pins M5
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch 4.32 -offset 0.3 -extend_to_boundary
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+
+    # the sram rails are on M4 and meet the M5 straps that cross the column
+    define_pdn_grid -name sram -macro -cells $sram_master -halo $sram_halo -voltage_domains CORE
+    add_pdn_connect -grid sram -layers {M4 M5}
+  }
+  exu_exec {
+    define_pdn_grid -name core -voltage_domains CORE -pins M6
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch 4.32 -offset 0.3
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.288 -pitch 4.32 -offset 0.5 -extend_to_boundary
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+  }
+  exu_top {
+    define_pdn_grid -name core -voltage_domains CORE -pins M9
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch 4.32 -offset 0.3
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.288 -pitch 4.32 -offset 0.5 -extend_to_boundary
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -extend_to_boundary
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 11.7 -extend_to_boundary
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+
+    # cut pitches that keep the via arrays within the drc deck's spacing
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+    # M9 straps under every bump: a regular column per rail every 50 um, and a column of each rail over
+    # each sram column, since the rows of srams draw several times the current of the logic
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set sram_columns {}
+    foreach {instance master orientation} $partitions {
+      if {$master eq "exu_thread"} {
+        set box [[[ord::get_db_block] findInst $instance] getBBox]
+        set column_x [expr {double([$box xMax]) / $units - 3.4}]
+        if {[lsearch -real $sram_columns $column_x] < 0} {
+          lappend sram_columns $column_x
+        }
+      }
+    }
+    set bump_columns {}
+    foreach column_x $sram_columns {
+      lappend bump_columns VDD [expr {$column_x - 1.6}] VSS [expr {$column_x + 1.6}]
+    }
+    lassign $die die_lx die_ly die_ux die_uy
+    set rail 0
+    for {set x [expr {$die_lx + $bump_pitch / 4.0}]} {$x < $die_ux - $bump_width / 2.0} {set x [expr {$x + $bump_pitch / 2.0}]} {
+      set clear 1
+      foreach column_x $sram_columns {
+        if {abs($x - $column_x) < $bump_width} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend bump_columns [lindex {VDD VSS} [expr {$rail % 2}]] $x
+      }
+      incr rail
+    }
+    foreach {net x} $bump_columns {
+      add_strap M9 $net $x 1.6
+    }
+
+    # a bump of each rail every 50 um along its column, the two rails a half pitch apart
+    set bump_file [open $build_dir/bumps.toml w]
+    foreach net {VDD VSS} first [list [expr {$bump_pitch / 2.0}] $bump_pitch] {
+      set points {}
+      foreach {column_net x} $bump_columns {
+        if {$column_net ne $net} {
+          continue
+        }
+        for {set y $first} {$y < $die_uy - $bump_width / 2.0} {set y [expr {$y + $bump_pitch}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        }
+      }
+      puts $bump_file "sources.$net = \[[join $points {, }]\]"
+    }
+    close $bump_file
+
+    # partition rails join the grid from their top layer
+    define_pdn_grid -name thread -macro -cells exu_thread -halo 0 -voltage_domains CORE
+    add_pdn_connect -grid thread -layers {M5 M6}
+    define_pdn_grid -name exec -macro -cells exu_exec -halo 0 -voltage_domains CORE
+    add_pdn_connect -grid exec -layers {M6 M7} -cut_pitch 0.078
+  }
+}
+
+pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt

@@ -1,0 +1,15 @@
+source [file dirname [info script]]/settings.tcl
+
+set lef_dir $platform_dir/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lef_dir/$sram_master.lef
+if {$level eq "exu_top"} {
+  foreach master {exu_thread exu_exec} {
+    read_lef $::env(PART_DIR)/$master/$master.lef
+  }
+}
+read_def $::env(DEF)
+
+save_image -resolution 0.1 $::env(PICTURE)

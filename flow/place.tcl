@@ -1,0 +1,46 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/scan.tcl
+
+read_db $build_dir/floorplan.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# first pass for the chain order, then the timed placement
+global_placement -skip_io -density 0.65
+scan_stitch
+global_placement -timing_driven -density 0.65
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr cells
+  }
+}
+puts "placed cells: $cells"
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v
+
+# views of a partition for the top's placement
+if {$level ne "exu_top"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  write_timing_model $build_dir/$level.lib
+}
