@@ -1,0 +1,69 @@
+module exu_redirect_merge (
+  input  logic             clk,
+  input  logic             core_rst_n,
+
+  input  logic [3:0]       redirect_request,
+  input  logic [3:0][31:0] redirect_target,
+
+  output logic             fe_redirect_valid,
+  output logic [1:0]       fe_redirect_tid,
+  output logic [31:0]      fe_redirect_pc
+);
+
+  logic [3:0]       pending;
+  logic [3:0][31:0] pending_target;
+  logic [3:0]       candidate;
+  logic [3:0]       chosen;
+  logic [1:0]       chosen_tid;
+  logic [31:0]      chosen_target;
+
+  // lowest thread first
+  assign candidate = pending | redirect_request;
+
+  always_comb begin
+    chosen = 4'd0;
+    chosen_tid = 2'd0;
+    chosen_target = redirect_target[0];
+    for (int t = 3; t >= 0; t--) begin
+      if (candidate[t]) begin
+        chosen = 4'd0;
+        chosen[t] = 1'b1;
+        chosen_tid = 2'(t);
+        chosen_target = pending[t] ? pending_target[t] : redirect_target[t];
+      end
+    end
+  end
+
+  // requests that lose are held
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pending <= 4'd0;
+    end else begin
+      pending <= candidate & ~chosen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (redirect_request[t]) begin
+        pending_target[t] <= redirect_target[t];
+      end
+    end
+  end
+
+  // registered west-edge outputs
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      fe_redirect_valid <= 1'b0;
+      fe_redirect_tid <= 2'd0;
+    end else begin
+      fe_redirect_valid <= |candidate;
+      fe_redirect_tid <= chosen_tid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fe_redirect_pc <= chosen_target;
+  end
+
+endmodule
