@@ -1,0 +1,50 @@
+LEVELS := exu_thread exu_exec exu_top
+BUILD := build
+THREADS := 4
+FUNCTION_CHECKS := lock,design,bench
+
+.PHONY: all synth counts ci
+.SECONDARY:
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# synthesis
+synth: $(addprefix synth-,$(LEVELS))
+
+.PHONY: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
+	python3 scripts/cell_counts.py $* synthesis $<
+
+# cells after placement and repair
+.PHONY: $(addprefix counts-placed-,$(LEVELS))
+$(addprefix counts-placed-,$(LEVELS)): counts-placed-%: $(BUILD)/%/place.odb
+	python3 scripts/cell_counts.py $* placement $(BUILD)/$*/place.v
+
+counts: synth
+	cat runs/cell_counts.csv
+
+# sign-off on the sources
+.PHONY: $(addprefix function-,$(LEVELS))
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$*.function
+
+# constraints on the placed design, or on the netlist of a level that is not placed here
+early_input = $(if $(filter exu_thread,$(1)),$(BUILD)/$(1)/place.def,$(BUILD)/$(1)/synth.v)
+
+.PHONY: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
+	signoff run signoff/$*.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/$*.early
+
+# continuous integration
+ci:
+	@passed=0; failed=0; \
+	for step in $(addprefix function-,$(LEVELS)) synth place-exu_thread counts-placed-exu_thread equiv-placed-exu_thread \
+			$(addprefix early-,$(LEVELS)) check-floorplan; do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,27 @@
+source /opt/signoff/sdc.tcl
+
+# scan clock
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# scan enable is held high in shift mode, which opens every clock gate, the axi divider's too
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# all ports at 40% of the period
+set scan [at_mean_arrival scan_clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$scan -max 4000 $inputs
+set_input_delay {*}$scan -min 0 $inputs
+set_output_delay {*}$scan -max 4000 [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]

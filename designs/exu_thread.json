@@ -1,0 +1,79 @@
+{
+  "top": "exu_thread",
+  "files": [
+    "rtl/exu_pkg.sv",
+    "rtl/exu_clock_gate.sv",
+    "rtl/exu_rf_sram.sv",
+    "rtl/exu_secded_encode.sv",
+    "rtl/exu_secded_check.sv",
+    "rtl/exu_regfile.sv",
+    "rtl/exu_operand_read.sv",
+    "rtl/exu_ibuf.sv",
+    "rtl/exu_scoreboard.sv",
+    "rtl/exu_csr_file.sv",
+    "rtl/exu_thread_control.sv",
+    "rtl/exu_thread.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "exu_tb",
+    "files": [
+      "rtl/exu_alu.sv",
+      "rtl/exu_shifter.sv",
+      "rtl/exu_branch.sv",
+      "rtl/exu_address.sv",
+      "rtl/exu_pipe.sv",
+      "rtl/exu_multiplier.sv",
+      "rtl/exu_clmul.sv",
+      "rtl/exu_divider.sv",
+      "rtl/exu_request_queue.sv",
+      "rtl/exu_load_align.sv",
+      "rtl/exu_exec.sv",
+      "rtl/exu_clock_reset.sv",
+      "rtl/exu_pick.sv",
+      "rtl/exu_crossbar.sv",
+      "rtl/exu_bypass.sv",
+      "rtl/exu_writeback.sv",
+      "rtl/exu_redirect_merge.sv",
+      "rtl/exu_control_registers.sv",
+      "rtl/exu_axi_slave.sv",
+      "rtl/exu_top.sv",
+      "tb/exu_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_thread0",
+    "plusargs": []
+  },
+  "spec": null,
+  "model": null,
+  "macros": [
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/exu_thread_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

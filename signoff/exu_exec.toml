@@ -1,0 +1,46 @@
+include = "signoff/exu_exec.limits.toml"
+design = "designs/exu_exec.json"
+
+[files]
+synth = "build/exu_exec/synth.v"
+def = "build/exu_exec/final/exu_exec.def"
+gds = "build/exu_exec/final/exu_exec.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/exu_exec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exu_exec_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# east edge: the top's port budget plus 100 ps for the port buffer and its wire
+[[timing.port]]
+name = ["dc_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 52.8]
+
+# registered boundaries: 20% out, 60% top, 20% in
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

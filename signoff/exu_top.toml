@@ -1,0 +1,37 @@
+include = "signoff/exu_top.limits.toml"
+design = "designs/exu_top.json"
+
+[files]
+synth = "build/exu_top/synth.v"
+def = "build/exu_top/final/exu_top.def"
+gds = "build/exu_top/final/exu_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/exu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exu_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "exu_thread"
+lef = "build/exu_thread/final/exu_thread.lef"
+gds = "build/exu_thread/final/exu_thread.gds"
+lib = { slow = "build/exu_thread/final/exu_thread_slow.lib", typical = "build/exu_thread/final/exu_thread_typical.lib", fast = "build/exu_thread/final/exu_thread_fast.lib" }
+
+[[macro]]
+name = "exu_exec"
+lef = "build/exu_exec/final/exu_exec.lef"
+gds = "build/exu_exec/final/exu_exec.gds"
+lib = { slow = "build/exu_exec/final/exu_exec_slow.lib", typical = "build/exu_exec/final/exu_exec_typical.lib", fast = "build/exu_exec/final/exu_exec_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
