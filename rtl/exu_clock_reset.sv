@@ -16,6 +16,7 @@ module exu_clock_reset (
   logic rst_q2;
   logic axi_rst_q1;
   logic axi_rst_q2;
+  logic [3:0] axi_reset_age;
   logic force_divider;
   logic div_en;
 
@@ -34,8 +35,15 @@ module exu_clock_reset (
     axi_logic_rst_n <= axi_rst_q2;
   end
 
+  // forcing starts only after the axi logic has been held in reset across two free axi edges, so that
+  // its registers already hold their reset values and no axi path launched at a free edge is still
+  // settling at the first forced edge, which comes one core period later
+  always_ff @(posedge clk) begin
+    axi_reset_age <= {axi_reset_age[2:0], axi_logic_rst_n};
+  end
+
   // axi clock divider
-  assign force_divider = !rst_q2 && !axi_rst_q2;
+  assign force_divider = !rst_q2 && !axi_rst_q2 && !axi_logic_rst_n && !(|axi_reset_age);
 
   // div_en has no reset of its own and is held high while both resets are asserted, so that the axi domain
   // is clocked on every core edge and takes its reset

@@ -4,7 +4,7 @@ package exu_pkg;
   localparam int NUM_THREADS = 4;
   localparam int XLEN        = 32;
   localparam int OP_W        = 80;
-  localparam int IBUF_DEPTH  = 16;
+  localparam int IBUF_DEPTH  = 24;
   localparam int MRQ_DEPTH   = 8;
   localparam int CREDIT_W    = 5;
   localparam int ECC_W       = 39;
