@@ -50,14 +50,33 @@
       "rtl/exu_control_registers.sv",
       "rtl/exu_axi_slave.sv",
       "rtl/exu_top.sv",
+      "model/exu_reference_model.sv",
+      "tb/exu_tb_pkg.sv",
+      "tb/exu_tb_front_end.sv",
+      "tb/exu_tb_data_cache.sv",
+      "tb/exu_tb_axi_master.sv",
       "tb/exu_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_thread0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=pairs",
+      "+test=stall",
+      "+test=dependency",
+      "+test=ecc",
+      "+test=load_error",
+      "+test=first_reads",
+      "+test=axi",
+      "+test=resets"
+    ],
+    "seconds": 40
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/plan.rst",
+  "model": "model/exu_reference_model.sv",
   "macros": [
     "fakeregfile_32x46"
   ],
