@@ -9,6 +9,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include tests/tests.mk
 
 # synthesis
 synth: $(addprefix synth-,$(LEVELS))

@@ -30,14 +30,14 @@ clear their credits and drop outstanding responses.
      - 4 cycles of ``clk``
      - the front end and the data cache
    * - ``s_axi_aresetn``
-     - 2 cycles of ``clk``
+     - 4 cycles of ``clk`` (two AXI cycles)
      - the AXI master
-   * - both
-     - each at its own minimum, overlapping in at least one cycle
+   * - both, at power-up
+     - 8 cycles of ``clk`` of overlap
      -
 
-At power-up both resets must be asserted together, because the divider's state is defined only by a joint
-reset. Either may be released first. After ``rst_n`` each thread clears its register file, and the
+At power-up both resets must be asserted together for at least 8 cycles of ``clk``, because the divider's
+state is defined only by a joint reset that forces it. Either may be released first. After ``rst_n`` each thread clears its register file, and the
 first credits reach the front end at least 32 and at most 40 cycles after ``rst_n`` rises. The AXI slave
 accepts a transfer within four AXI edges after the last reset rises. ``s_axi_aresetn`` must change only
 after an AXI rising edge.

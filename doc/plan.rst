@@ -545,8 +545,11 @@ reset path into the AXI domain therefore starts at a core register and is timed 
 
 ``div_en`` has no reset. While both resets are asserted, as seen by the second register of each pipeline,
 the divider is forced and ``div_en`` is held high, so the AXI logic is clocked on every core edge and is in
-reset in every forced cycle. When the force ends ``div_en`` goes to 0. The first free AXI edge then falls
-two core edges after the last forced one, and the AXI logic leaves reset on a free edge.
+reset in every forced cycle. Forcing starts only after the reset of the AXI logic has been asserted for
+four core cycles, which contain two free AXI edges. The first of them sets every AXI register to its reset
+value and the second changes nothing, so no AXI-to-AXI path is still settling at the first forced edge,
+which comes one core period after a free one. When the force ends ``div_en`` goes to 0. The first free AXI
+edge then falls two core edges after the last forced one, and the AXI logic leaves reset on a free edge.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -573,7 +576,12 @@ of consecutive edges that sample it low. The core logic is then reset at edges e
   edge e + 3. The front end and the data cache reset on ``rst_n`` directly and are out of reset from edge
   e + L on. ``fe_credit_valid`` and ``dc_req_valid`` must therefore be low in the cycle that ends at edge
   e + L, which needs L to be at least 4.
-* The AXI protocol logic must see the core reset at one AXI edge at least, which needs two cycles.
+* The AXI protocol logic sees ``s_axi_aresetn`` three core edges late, like the core logic. A master that
+  abandons a transfer at its reset must not get a response after the reset ends, so the AXI logic must be
+  in reset at an AXI edge before the port reset ends. With L core cycles of ``s_axi_aresetn`` the AXI logic
+  is in reset at edges e + 3 to e + L + 2, which holds an AXI edge before e + L only for L of at least 4.
+* Forcing the divider needs both resets asserted together for at least 8 core cycles (two pipeline
+  registers, the AXI logic's reset register and four cycles of settling).
 * The register-file clear starts after the reset and adds nothing to the length.
 
 .. list-table:: Minimum reset lengths
@@ -587,14 +595,15 @@ of consecutive edges that sample it low. The core logic is then reset at edges e
      - the three-register pipeline ahead of the partitions, so that no stale credit or cache request is seen
        after the front end and the cache leave reset
    * - ``s_axi_aresetn``
-     - 2 core cycles (one AXI cycle while the divider runs free)
-     - at least one AXI edge inside the reset of the AXI logic, with either phase of the divider
-   * - both together
-     - each at its own minimum, overlapping in at least one core cycle
-     - the overlap forces the divider and defines ``div_en``
+     - 4 core cycles (two AXI cycles)
+     - the three-register pipeline ahead of the AXI logic, so that a transfer abandoned at the reset gets no
+       response after it
+   * - both together at power-up
+     - 8 core cycles of overlap
+     - forcing the divider, which defines ``div_en``
 
-A two-cycle ``s_axi_aresetn`` reaches the AXI logic as two core cycles of reset, which contain exactly one
-free AXI edge. At power-up ``div_en`` is unknown, and the first reset must be both resets together. The
+At power-up ``div_en`` is unknown, and the first reset must be both resets together for at least 8 core
+cycles. Later resets, alone or together, need only their own minimum lengths. The
 first credits of each thread appear at least 32 and at most 40 cycles after the first edge that samples
 ``rst_n`` high.
 
