@@ -114,8 +114,9 @@ Cycle numbers count from the pick of an op in cycle 0.
    * - 0
      - PK
      - thread, top, thread
-     - candidates leave the thread from registers and the ready check, the top picks and grants, and at
-       the end of the cycle the thread pops its buffer, sets the scoreboard and loads its issue registers
+     - candidates leave the thread straight from registers (the ready check is made a cycle ahead for
+       each possible grant), the top picks and grants, and at the end of the cycle the thread pops its
+       buffer, sets the scoreboard and loads its issue registers
    * - 1
      - RA
      - exu_thread

@@ -14,21 +14,24 @@ module exu_ibuf
   input  logic                 halted,
   input  logic                 flush,
   input  logic [1:0]           grant,
-  output logic [1:0]           head_valid,
   output fe_op_t [1:0]         head_op,
-  output logic [1:0][31:1]     head_hazard,
   output logic [1:0][31:1]     head_destination,
-  output logic [1:0]           head_writes,
   output logic [1:0]           head_short_write,
   output logic [1:0]           head_long_write,
   output logic [1:0]           head_variable_write,
-  output logic                 head_solo,
   output logic [1:0]           head_pipe0,
   output logic [1:0]           head_pipe1,
   output logic [1:0]           head_memory,
   output logic [1:0]           head_divide,
-  output logic                 head_pair,
-  output logic [CREDIT_W-1:0]  release_count
+  output logic [3:0]           oldest_valid,
+  output logic [3:0][5:0]      oldest_select,
+  output logic [5:0][31:1]     source_hazard,
+  output logic [3:0]           oldest_writes,
+  output logic [3:0]           oldest_short_write,
+  output logic [2:0]           oldest_solo,
+  output logic [2:0]           oldest_pair,
+  output logic [CREDIT_W-1:0]  release_count,
+  output logic                 release_some
 );
 
   // ring behind the two heads
@@ -43,8 +46,18 @@ module exu_ibuf
       default: rotate = select;
     endcase
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   localparam logic [BODY-1:0] FIRST = BODY'(1);
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic [31:1] hazard_of(fe_op_t op);
+    for (int index = 1; index < 32; index++) begin
+      hazard_of[index] = (op.writes_rd && (op.rd == 5'(index)))
+                      || (op.uses_rs1 && (op.rs1 == 5'(index)))
+                      || (op.uses_rs2 && (op.rs2 == 5'(index)));
+    end
+  endfunction
 
   typedef struct packed {
     fe_op_t      op;
@@ -76,20 +89,20 @@ module exu_ibuf
   logic [FIELDS_W-1:0]             body_first;
   logic [FIELDS_W-1:0]             body_second;
 
+  logic [1:0]                      head_valid;
   logic [1:0]                      head_count;
   logic                            body_some;
   logic                            body_more;
   fe_op_t [3:0]                    oldest;
-  logic [3:0]                      oldest_valid;
   head_t [3:0]                     oldest_head;
-  logic [3:0]                      oldest_solo;
-  logic [2:0]                      oldest_pair;
+  logic [3:0]                      solo;
+  logic [5:0]                      arrival_select;
   logic [2:0][1:0]                 moved;
   logic [2:0][BODY_COUNT_W-1:0]    body_left;
   logic [2:0][BODY-1:0]            read_next;
   logic [2:0][CREDIT_W-1:0]        returned;
   logic [1:0]                      dropped_count;
-  logic [2:0]                      take;
+  logic [CREDIT_W-1:0]             flush_count;
   head_t [1:0]                     head;
 
   // pin registers
@@ -179,6 +192,13 @@ module exu_ibuf
     oldest_valid[2] = (head_valid[1] && (body_some || (arrival_count != 2'd0))) || (head_valid[0] && (arrival_count == 2'd2));
     oldest_valid[3] = head_valid[1] && (body_more || (body_some && (arrival_count != 2'd0)) || (arrival_count == 2'd2));
 
+    // one-hot source of each oldest op: heads, arrivals, ring
+    arrival_select = accept[0] ? 6'b000100 : 6'b001000;
+    oldest_select[0] = head_valid[0] ? 6'b000001 : arrival_select;
+    oldest_select[1] = head_valid[1] ? 6'b000010 : (head_valid[0] ? arrival_select : 6'b001000);
+    oldest_select[2] = body_some ? 6'b010000 : (head_valid[1] ? arrival_select : 6'b001000);
+    oldest_select[3] = body_more ? 6'b100000 : (body_some ? arrival_select : 6'b001000);
+
     // next state per pop count
     dropped_count = received_count - arrival_count;
     for (int popped = 0; popped < 3; popped++) begin
@@ -205,10 +225,17 @@ module exu_ibuf
 
     for (genvar register_index = 1; register_index < 32; register_index++) begin : g_register
       assign oldest_head[index].destination[register_index] = oldest[index].writes_rd && (oldest[index].rd == 5'(register_index));
-      assign oldest_head[index].hazard[register_index] = oldest_head[index].destination[register_index]
-                                                      || (oldest[index].uses_rs1 && (oldest[index].rs1 == 5'(register_index)))
-                                                      || (oldest[index].uses_rs2 && (oldest[index].rs2 == 5'(register_index)));
     end
+
+    always_comb begin
+      oldest_head[index].hazard = '0;
+      for (int source = 0; source < 6; source++) begin
+        oldest_head[index].hazard = oldest_head[index].hazard | ({31{oldest_select[index][source]}} & source_hazard[source]);
+      end
+    end
+
+    assign oldest_writes[index] = oldest[index].writes_rd;
+    assign oldest_short_write[index] = oldest_head[index].short_write;
 
     assign oldest_head[index].short_write = oldest[index].writes_rd && !long_class && !variable_class;
     assign oldest_head[index].long_write = oldest[index].writes_rd && long_class;
@@ -217,8 +244,18 @@ module exu_ibuf
     assign oldest_head[index].pipe1 = oldest_valid[index] && !long_class && !divide_class;
     assign oldest_head[index].memory = oldest_valid[index] && memory_class;
     assign oldest_head[index].divide = oldest_valid[index] && divide_class;
-    assign oldest_solo[index] = (oldest[index].op_class == CLASS_CSR) || (oldest[index].op_class == CLASS_SYSTEM);
+    assign solo[index] = (oldest[index].op_class == CLASS_CSR) || (oldest[index].op_class == CLASS_SYSTEM);
   end
+
+  assign oldest_solo = solo[2:0];
+
+  // registers an op waits on, decoded once for each source
+  assign source_hazard[0] = head[0].hazard;
+  assign source_hazard[1] = head[1].hazard;
+  assign source_hazard[2] = hazard_of(arrival_op[0]);
+  assign source_hazard[3] = hazard_of(arrival_op[1]);
+  assign source_hazard[4] = hazard_of({1'b0, body_first});
+  assign source_hazard[5] = hazard_of({1'b0, body_second});
 
   // pairing rule
   for (genvar index = 0; index < 3; index++) begin : g_pair
@@ -228,32 +265,22 @@ module exu_ibuf
                             || (oldest[index + 1].uses_rs2 && (oldest[index + 1].rs2 == oldest[index].rd));
     assign oldest_pair[index] = !(oldest[index].writes_rd && oldest[index + 1].writes_rd)
                             && !(oldest[index].writes_rd && reads_destination)
-                            && !oldest_solo[index]
-                            && !oldest_solo[index + 1]
+                            && !solo[index]
+                            && !solo[index + 1]
                             && ((oldest_head[index].pipe0 && oldest_head[index + 1].pipe1)
                              || (oldest_head[index].pipe1 && oldest_head[index + 1].pipe0));
   end
 
-  // refill by pop count
-  assign take[0] = !grant[0];
-  assign take[1] = grant[0] && !grant[1];
-  assign take[2] = grant[0] && grant[1];
-
+  // refill, grant selects last
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      head[slot] <= ({$bits(head_t){take[0]}} & oldest_head[slot])
-                  | ({$bits(head_t){take[1]}} & oldest_head[slot + 1])
-                  | ({$bits(head_t){take[2]}} & oldest_head[slot + 2]);
+      head[slot] <= grant[0] ? (grant[1] ? oldest_head[slot + 2] : oldest_head[slot + 1]) : oldest_head[slot];
     end
-    head_solo <= (take[0] && oldest_solo[0]) || (take[1] && oldest_solo[1]) || (take[2] && oldest_solo[2]);
-    head_pair <= (take[0] && oldest_pair[0]) || (take[1] && oldest_pair[1]) || (take[2] && oldest_pair[2]);
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_head
     assign head_op[slot] = head[slot].op;
-    assign head_hazard[slot] = head[slot].hazard;
     assign head_destination[slot] = head[slot].destination;
-    assign head_writes[slot] = head[slot].op.writes_rd;
     assign head_short_write[slot] = head[slot].short_write;
     assign head_long_write[slot] = head[slot].long_write;
     assign head_variable_write[slot] = head[slot].variable_write;
@@ -270,26 +297,23 @@ module exu_ibuf
       read_select <= FIRST;
       write_select <= FIRST;
     end else begin
-      head_valid[0] <= (take[0] && oldest_valid[0]) || (take[1] && oldest_valid[1]) || (take[2] && oldest_valid[2]);
-      head_valid[1] <= (take[0] && oldest_valid[1]) || (take[1] && oldest_valid[2]) || (take[2] && oldest_valid[3]);
-      body_count <= ({BODY_COUNT_W{take[0]}} & body_left[0])
-                  | ({BODY_COUNT_W{take[1]}} & body_left[1])
-                  | ({BODY_COUNT_W{take[2]}} & body_left[2]);
-      read_select <= ({BODY{take[0]}} & read_next[0])
-                   | ({BODY{take[1]}} & read_next[1])
-                   | ({BODY{take[2]}} & read_next[2]);
+      head_valid <= grant[0] ? (grant[1] ? oldest_valid[3:2] : oldest_valid[2:1]) : oldest_valid[1:0];
+      body_count <= grant[0] ? (grant[1] ? body_left[2] : body_left[1]) : body_left[0];
+      read_select <= grant[0] ? (grant[1] ? read_next[2] : read_next[1]) : read_next[0];
       write_select <= rotate(write_select, arrival_count);
     end
   end
 
   // credit return
+  // the flush count and the count for each grant are ready early, so the event and the grant only select
   always_comb begin
+    flush_count = CREDIT_W'(head_count) + CREDIT_W'(body_count) + CREDIT_W'(received_count);
     if (flush) begin
-      release_count = CREDIT_W'(head_count) + CREDIT_W'(body_count) + CREDIT_W'(received_count);
+      release_count = flush_count;
+      release_some = flush_count != '0;
     end else begin
-      release_count = ({CREDIT_W{take[0]}} & returned[0])
-                    | ({CREDIT_W{take[1]}} & returned[1])
-                    | ({CREDIT_W{take[2]}} & returned[2]);
+      release_count = grant[0] ? (grant[1] ? returned[2] : returned[1]) : returned[0];
+      release_some = grant[0] || (dropped_count != 2'd0);
     end
   end
 

@@ -61,16 +61,19 @@ module exu_thread
   logic [XLEN-1:0]       trap_vector;
   logic [CREDIT_W-1:0]   release_count;
 
-  logic [1:0]            head_valid;
+  logic                  release_some;
   fe_op_t [1:0]          head_op;
-  logic [1:0][31:1]      head_hazard;
   logic [1:0][31:1]      head_destination;
-  logic [1:0]            head_writes;
   logic [1:0]            head_short_write;
   logic [1:0]            head_long_write;
   logic [1:0]            head_variable_write;
-  logic                  head_solo;
-  logic                  head_pair;
+  logic [3:0]            oldest_valid;
+  logic [3:0][5:0]       oldest_select;
+  logic [5:0][31:1]      source_hazard;
+  logic [3:0]            oldest_writes;
+  logic [3:0]            oldest_short_write;
+  logic [2:0]            oldest_solo;
+  logic [2:0]            oldest_pair;
 
   logic [3:0]            read_enable;
   logic [3:0][4:0]       read_address;
@@ -99,6 +102,7 @@ module exu_thread
     .stop_load_error (stop_load_error),
     .trap_vector     (trap_vector),
     .release_count   (release_count),
+    .release_some    (release_some),
     .flush           (flush),
     .take_trap       (take_trap),
     .take_mret       (take_mret),
@@ -130,36 +134,42 @@ module exu_thread
     .halted              (halted),
     .flush               (flush),
     .grant               (grant),
-    .head_valid          (head_valid),
     .head_op             (head_op),
-    .head_hazard         (head_hazard),
     .head_destination    (head_destination),
-    .head_writes         (head_writes),
     .head_short_write    (head_short_write),
     .head_long_write     (head_long_write),
     .head_variable_write (head_variable_write),
-    .head_solo           (head_solo),
     .head_pipe0          (cand_pipe0),
     .head_pipe1          (cand_pipe1),
     .head_memory         (cand_mem),
     .head_divide         (cand_div),
-    .head_pair           (head_pair),
-    .release_count       (release_count)
+    .oldest_valid        (oldest_valid),
+    .oldest_select       (oldest_select),
+    .source_hazard       (source_hazard),
+    .oldest_writes       (oldest_writes),
+    .oldest_short_write  (oldest_short_write),
+    .oldest_solo         (oldest_solo),
+    .oldest_pair         (oldest_pair),
+    .release_count       (release_count),
+    .release_some        (release_some)
   );
 
   exu_scoreboard u_scoreboard (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .flush               (flush),
     .grant               (grant),
-    .head_valid          (head_valid),
-    .head_hazard         (head_hazard),
     .head_destination    (head_destination),
-    .head_writes         (head_writes),
     .head_short_write    (head_short_write),
     .head_long_write     (head_long_write),
     .head_variable_write (head_variable_write),
-    .head_solo           (head_solo),
-    .head_pair           (head_pair),
+    .oldest_valid        (oldest_valid),
+    .oldest_select       (oldest_select),
+    .source_hazard       (source_hazard),
+    .oldest_writes       (oldest_writes),
+    .oldest_short_write  (oldest_short_write),
+    .oldest_solo         (oldest_solo),
+    .oldest_pair         (oldest_pair),
     .rel_valid           (rel_valid),
     .rel_rd              (rel_rd),
     .wb_hold             (wb_hold),

@@ -12,6 +12,7 @@ module exu_thread_control
   input  logic                stop_load_error,
   input  logic [XLEN-1:0]     trap_vector,
   input  logic [CREDIT_W-1:0] release_count,
+  input  logic                release_some,
   output logic                flush,
   output logic                take_trap,
   output logic                take_mret,
@@ -111,7 +112,7 @@ module exu_thread_control
       credit_valid <= 1'b0;
       credit_count <= '0;
     end else begin
-      credit_valid <= clear_done || (release_count != '0);
+      credit_valid <= clear_done || release_some;
       credit_count <= clear_done ? CREDIT_W'(DEPTH) : release_count;
     end
   end
