@@ -26,7 +26,7 @@ set core [at_mean_arrival core_clk]
 
 # issue loop, 27% out and 23% in
 set candidates [get_ports cand_*]
-set grants [get_ports {grant[*] grant_pipe[*]}]
+set grants [get_ports {grant[*]}]
 set_output_delay {*}$core -max 912.5 $candidates
 set_output_delay {*}$core -min 0 $candidates
 set_input_delay {*}$core -max 962.5 $grants

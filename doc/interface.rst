@@ -276,11 +276,11 @@ classes are those of the specification.
      - 2 each
      - 912.5 ps
      - slot is a load or store, slot is a divide
-   * - ``grant``, ``grant_pipe``
+   * - ``grant``
      - in
-     - 2 each
+     - 2
      - 962.5 ps
-     - slots granted and the pipe of each
+     - slots granted (slot B only with slot A); the pipe of each slot stays in the top's pick record
    * - ``iss``
      - out
      - 298

@@ -221,7 +221,7 @@ every cycle, whether or not anything is picked, in the order rr, rr+1, rr+2, rr+
 #. If the first op can go to pipe 0 and the second to pipe 1, the first takes pipe 0. Otherwise the first
    takes pipe 1 and the second pipe 0. A lone op takes pipe 0 if it may, and pipe 1 otherwise.
 
-The grant returns to each thread as ``grant`` (slot A, slot B) and ``grant_pipe``. The top records the
+The grant returns to each thread as ``grant`` (slot A, slot B). The thread needs no pipe number. The top records the
 thread, slot, pipe and relative age of each picked op for the crossbar three cycles later, counts memory
 reservations and marks the divider busy.
 
@@ -817,7 +817,7 @@ registered boundary, it takes the top's share and the partition's share together
      -
      - 912.5 ps
    * - exu_thread
-     - ``grant``, ``grant_pipe``
+     - ``grant``
      - issue loop in
      - 962.5 ps
      -

@@ -10,7 +10,6 @@ module exu_pick
   input  logic [3:0][1:0] cand_mem,
   input  logic [3:0][1:0] cand_div,
   output logic [3:0][1:0] grant,
-  output logic [3:0][1:0] grant_pipe,
 
   output logic [1:0]      pick_valid,
   output logic [1:0][1:0] pick_tid,
@@ -23,6 +22,7 @@ module exu_pick
 
   localparam int COUNT_W = $clog2(MRQ_DEPTH + 1);
 
+  logic [3:0][1:0]  grant_pipe;
   logic [1:0]       rotation;
   logic [3:0][3:0]  precedes;
   logic [3:0][3:0]  precedes_next;

@@ -25,9 +25,6 @@ module exu_thread
   output logic [1:0]           cand_mem,
   output logic [1:0]           cand_div,
   input  logic [1:0]           grant,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [1:0]           grant_pipe,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [2*ISSUE_W-1:0] iss,
   input  logic                 wb_valid,
   input  logic [4:0]           wb_rd,

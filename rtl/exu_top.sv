@@ -69,7 +69,6 @@ module exu_top
   logic [3:0][1:0]       cand_mem;
   logic [3:0][1:0]       cand_div;
   logic [3:0][1:0]       grant;
-  logic [3:0][1:0]       grant_pipe;
   issue_t [3:0][1:0]     issue;
   logic [3:0]            wb_valid;
   logic [3:0][4:0]       wb_rd;
@@ -172,7 +171,6 @@ module exu_top
     .cand_mem        (cand_mem[0]),
     .cand_div        (cand_div[0]),
     .grant           (grant[0]),
-    .grant_pipe      (grant_pipe[0]),
     .iss             (issue[0]),
     .wb_valid        (wb_valid[0]),
     .wb_rd           (wb_rd[0]),
@@ -213,7 +211,6 @@ module exu_top
     .cand_mem        (cand_mem[1]),
     .cand_div        (cand_div[1]),
     .grant           (grant[1]),
-    .grant_pipe      (grant_pipe[1]),
     .iss             (issue[1]),
     .wb_valid        (wb_valid[1]),
     .wb_rd           (wb_rd[1]),
@@ -254,7 +251,6 @@ module exu_top
     .cand_mem        (cand_mem[2]),
     .cand_div        (cand_div[2]),
     .grant           (grant[2]),
-    .grant_pipe      (grant_pipe[2]),
     .iss             (issue[2]),
     .wb_valid        (wb_valid[2]),
     .wb_rd           (wb_rd[2]),
@@ -295,7 +291,6 @@ module exu_top
     .cand_mem        (cand_mem[3]),
     .cand_div        (cand_div[3]),
     .grant           (grant[3]),
-    .grant_pipe      (grant_pipe[3]),
     .iss             (issue[3]),
     .wb_valid        (wb_valid[3]),
     .wb_rd           (wb_rd[3]),
@@ -351,7 +346,6 @@ module exu_top
     .cand_mem     (cand_mem),
     .cand_div     (cand_div),
     .grant        (grant),
-    .grant_pipe   (grant_pipe),
     .pick_valid   (pick_valid),
     .pick_tid     (pick_tid),
     .pick_slot    (pick_slot),

@@ -44,3 +44,8 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["dc_rsp_tid"]
+reason = "responses return in request order, so the queue knows the thread of each one; the thread number is checked by the testbench"

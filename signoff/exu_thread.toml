@@ -31,7 +31,7 @@ modes = ["func"]
 output_pct = [0.0, 73.0]
 
 [[timing.port]]
-name = ["grant", "grant_pipe"]
+name = ["grant"]
 modes = ["func"]
 input_pct = [0.0, 77.0]
 
@@ -58,3 +58,8 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["evt_pc[0]", "evt_pc[1]"]
+reason = "mepc holds a word address, so the two low bits of a trapping op's address are never stored"
