@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 floorplan, budgets across boundaries and corners, the clock and power plans and the design's own hazards.
 Only faults shown with a failing case are listed. Rows R1 to R13 come from that review, and rows S1 to S3
 from a later reading of the plan that held for it. Each fix is in the specification. Where a run of the
-testbench is named, it is one of its runs. The names of runs that do not exist yet are left general.
+testbench is named, it is one of its twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,8 @@ testbench is named, it is one of its runs. The names of runs that do not exist y
        among the escapees flipped the link epoch back and let old-path ops in.
      - Ops carry their thread's issue epoch. exu_exec kills the younger op of a pair in the same cycle and
        drops every later op of that thread with the old epoch in EX. Dropped ops release what they held.
-     - hazards run: taken branch and misaligned access paired with a younger store, ALU op and branch, in
-       both orders and on both pipes
+     - pairs run: taken branch, jump and misaligned access paired with a younger store, ALU op, branch,
+       multiply and divide, in both orders and on both pipes
    * - R2
      - serious
      - A register never written since power-up, or x0, read from random SRAM contents gives an
@@ -32,8 +32,8 @@ testbench is named, it is one of its runs. The names of runs that do not exist y
        unknown in four-state simulation.
      - Every thread clears all 32 words of its four copies after ``rst_n`` and before its first credit. x0
        reads give zero without a check. The check result travels with the op and acts in EX.
-     - resets run: reads of every register before any write from random SRAM contents, and the four-state reset
-       simulation
+     - first_reads run: reads of every register through both sources of both slots before any write, after
+       random contents and a planted double error; the four-state reset check
    * - R3
      - serious
      - With ``dc_req_ready`` low for 30 cycles and a store every cycle, nothing held stores back at the pick,
@@ -42,8 +42,8 @@ testbench is named, it is one of its runs. The names of runs that do not exist y
      - One memory request queue of eight entries for loads and stores, reserved at pick and freed on
        acceptance, response or cancel. No memory op is picked while all are reserved. A dropped op never
        starts the divider.
-     - random run with long ``dc_req_ready`` stalls on all threads, and the hazards run with a loop whose taken
-       branch cancels a load and a divide every pass
+     - stall run: ``dc_req_ready`` low for 20 to 60 cycles at a time with loads and stores on all threads,
+       and a loop whose taken branch cancels a load and a divide every pass
    * - R4
      - serious
      - ``rst_n`` alone with an AXI write accepted and BVALID pending dropped the response or lowered RVALID
@@ -73,7 +73,7 @@ testbench is named, it is one of its runs. The names of runs that do not exist y
        and with the release at RW the bypass was never selected.
      - The scoreboard counts from the pick, the bypass holds each fixed result from WB until the SRAM
        returns it, and the specification gives the first pick of a dependent op for each producer class.
-     - hazards run: dependent pairs at every distance from 1 to 8 for each producer class
+     - dependency run: dependent pairs at every distance from 1 to 8 for each producer class
    * - R8
      - minor
      - Throughput counted from credits included wrong-path picks and dropped ops, and the operand path of
@@ -92,7 +92,7 @@ testbench is named, it is one of its runs. The names of runs that do not exist y
        overfilled or a response was matched to a new load.
      - The front end and the data cache take ``rst_n``, clear their credits and drop outstanding responses,
        and the testbench models do the same.
-     - resets run: ``rst_n`` in mid-traffic
+     - first_reads and resets runs: ``rst_n`` in mid-traffic
    * - R11
      - minor
      - An issue-loop split of 30, 37 and 28% left the top about seven gate levels for the pick after
@@ -121,16 +121,18 @@ testbench is named, it is one of its runs. The names of runs that do not exist y
      - In BY the check flags of an operand are discarded when the bypass supplies it, when the op does not
        use it, or when it is x0. The specification states that a same-edge read can occur and that its data
        is never used. The SRAM model returns a double error on such a read.
-     - hazards run: dependent ops at distances 6 (short producer) and 8 (long producer), and at 2 to 5 over a
-       planted double error
+     - dependency run: dependent ops at distance 6 after a short producer, whose same-edge read the SRAM
+       model returns as a double error; ecc run: a double error planted in a word that is then rewritten and
+       read through the bypass 2 to 6 cycles later, and in source fields that the op does not use
    * - S2
      - serious
      - In joint reset the AXI registers are clocked on each core edge but timed at 2.5 ns. If
        ``s_axi_aresetn`` is released first, its first AXI register samples a changing signal and later
        reset stages get 1.25 ns. AXI registers could then leave reset on different edges in an illegal state.
      - ``s_axi_aresetn`` and its reset pipeline are registered on core_clk, which times every reset path into the AXI
-       domain at 1.25 ns. The AXI logic is in reset in every forced cycle and leaves reset on a
-       free AXI edge.
+       domain at 1.25 ns. Forcing starts only after the AXI logic has been held in reset across two free
+       AXI edges, so that nothing in it is still settling at the first forced edge. The AXI logic is in
+       reset in every forced cycle and leaves reset on a free AXI edge.
      - timing of the reset paths into the AXI domain, and the resets run with a joint reset released in either order at
        the minimum lengths
    * - S3
@@ -140,4 +142,4 @@ testbench is named, it is one of its runs. The names of runs that do not exist y
        write leaves the destination busy forever.
      - The errored load writes nothing, releases its busy bit and its queue reservation, and stops its
        thread with stop cause LOAD_ERROR in STATUS. Ops that read its destination are never picked.
-     - a load-error case of the bench (run to be named)
+     - load_error run: ``lw x5, 0(x6)`` answered with an error, followed by ``addi x6, x6, 4`` and stores
