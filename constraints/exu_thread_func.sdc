@@ -33,12 +33,12 @@ set_input_delay {*}$core -max 962.5 $grants
 set_input_delay {*}$core -min 0 $grants
 
 # writeback, 45% in
-set writeback [get_ports {wb_* rel_*}]
+set writeback [get_ports {wb_* rel_* stop_load_error}]
 set_input_delay {*}$core -max 687.5 $writeback
 set_input_delay {*}$core -min 0 $writeback
 
 # registered boundaries, 20% each way
-set registered_in [get_ports {rst_n scan_en scan_in[*] thread_index[*] fe_* stop_load_error evt_*}]
+set registered_in [get_ports {rst_n scan_en scan_in[*] thread_index[*] fe_* evt_*}]
 set registered_out [get_ports {scan_out[*] credit_* redir_* iss[*] halted stop_cause[*] rf_ready}]
 set_input_delay {*}$core -max 1000 $registered_in
 set_input_delay {*}$core -min 0 $registered_in

@@ -304,13 +304,13 @@ classes are those of the specification.
    * - ``wb_hold``
      - in
      - 1
-     - 1,000 ps
+     - 687.5 ps
      - a variable result of this thread is pending
    * - ``evt_valid``, ``evt_kind``, ``evt_cause``, ``evt_data``, ``evt_pc``
      - in
      - 1, 3, 4, 32, 32
      - 1,000 ps
-     - event of this thread from WB
+     - event of this thread from WB, registered at the pin and acted on in the next cycle
    * - ``halted``, ``stop_cause``, ``rf_ready``
      - out
      - 1, 2, 1

@@ -181,9 +181,9 @@ is empty and ``dc_req_ready`` is high, against the bound of eight.
 
 The testbench sees a pick only at the ports. The fixed offsets are these. The credit of a picked op
 appears on ``fe_credit_valid`` in cycle 1. A store reaches ``dc_req_valid`` in cycle 6 if the queue ahead
-of it is empty. A taken branch or jump in pipe 0 shows its target on ``fe_redirect_valid`` in cycle 9
+of it is empty. A taken branch or jump in pipe 0 shows its target on ``fe_redirect_valid`` in cycle 10
 when no other redirect is pending. The operand latency of pipe 1 is therefore the store cycle less the
-credit cycle, and that of pipe 0 is the redirect cycle less the credit cycle less 3. The load request
+credit cycle, and that of pipe 0 is the redirect cycle less the credit cycle less 4. The load request
 latency is the request cycle less the credit cycle plus 1 (6 when nothing waits).
 
 Issue
@@ -310,10 +310,10 @@ other pipe in the same cycle and flips the live epoch at the end of the cycle. T
 EX in the same cycle always come from one pick, and the recorded age bit tells which one is younger. When
 both raise a cancelling event, the older one's event is taken and the younger op is killed.
 
-The event reaches the top in WB (cycle 6) and the thread in cycle 7. The thread then flips its issue
-epoch, flushes its buffer and returns those credits, flips its link epoch, and either requests a
-redirect in cycle 8 or halts. Ops picked in cycle 6 carry the old epoch and are dropped in EX, and the top
-blocks picks of that thread in cycle 7. Each thread therefore has at most one redirect per epoch.
+The event reaches the top in WB (cycle 6) and the thread's pin register in cycle 7. In cycle 8 the thread
+flips its issue epoch, flushes its buffer and returns those credits, flips its link epoch, and either
+requests a redirect in cycle 9 or halts. Ops picked in cycle 6 carry the old epoch and are dropped in EX,
+and the top blocks picks of that thread in cycles 7 and 8. Each thread therefore has at most one redirect per epoch.
 
 A dropped or killed op writes nothing, sends no request, starts no divide, raises no event and does not
 retire. exu_exec reports at WB what it held. A load or divide that writes a register releases its busy

@@ -27,6 +27,8 @@ module exu_pick
   logic [3:0][3:0]  precedes;
   logic [3:0][3:0]  precedes_next;
   logic [3:0]       block;
+  logic [3:0]       block_first;
+  logic [3:0]       block_second;
   logic             div_busy;
   logic [COUNT_W-1:0] mem_count;
   logic [COUNT_W-1:0] mem_base;
@@ -190,11 +192,16 @@ module exu_pick
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       div_busy <= 1'b0;
-      block <= 4'd0;
+      block_first <= 4'd0;
+      block_second <= 4'd0;
     end else begin
       div_busy <= pick_div || (div_busy && !div_release);
-      block <= cancel_event;
+      block_first <= cancel_event;
+      block_second <= block_first;
     end
   end
+
+  // a thread acts on a cancelling event two cycles after the top sees it, and is not picked meanwhile
+  assign block = block_first | block_second;
 
 endmodule

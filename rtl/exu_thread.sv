@@ -84,8 +84,30 @@ module exu_thread
   logic [XLEN-1:0]       csr_read_data;
   logic                  csr_read_illegal;
 
+  logic                  event_valid;
+  logic [2:0]            event_kind;
+  logic [3:0]            event_cause;
+  logic [31:0]           event_data;
+  logic [31:2]           event_pc;
+
   // chains are stitched after placement
   assign scan_out = '0;
+
+  // events are registered at the pin and act in the next cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= evt_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_kind <= evt_kind;
+    event_cause <= evt_cause;
+    event_data <= evt_data;
+    event_pc <= evt_pc[31:2];
+  end
 
   exu_thread_control #(
     .DEPTH (DEPTH)
@@ -93,9 +115,9 @@ module exu_thread
     .clk             (clk),
     .rst_n           (rst_n),
     .reset_n         (reset_n),
-    .evt_valid       (evt_valid),
-    .evt_kind        (evt_kind),
-    .evt_data        (evt_data),
+    .evt_valid       (event_valid),
+    .evt_kind        (event_kind),
+    .evt_data        (event_data),
     .stop_load_error (stop_load_error),
     .trap_vector     (trap_vector),
     .release_count   (release_count),
@@ -206,9 +228,9 @@ module exu_thread
     .take_trap    (take_trap),
     .take_mret    (take_mret),
     .take_write   (take_write),
-    .evt_cause    (evt_cause),
-    .evt_data     (evt_data),
-    .evt_pc       (evt_pc[31:2]),
+    .evt_cause    (event_cause),
+    .evt_data     (event_data),
+    .evt_pc       (event_pc),
     .trap_vector  (trap_vector)
   );
 

@@ -37,7 +37,7 @@ input_pct = [0.0, 77.0]
 
 # writeback: 55% top, 45% thread in
 [[timing.port]]
-name = ["wb_*", "rel_*"]
+name = ["wb_*", "rel_*", "stop_load_error"]
 modes = ["func"]
 input_pct = [0.0, 55.0]
 
