@@ -1,0 +1,32 @@
+VERIF := $(BUILD)/verif
+PLACED_LEVELS := $(foreach level,exu_thread exu_exec exu_top,$(BUILD)/$(level)/place.odb)
+
+.PHONY: reset-check reset-check-bad scan-shift scan-shift-bad
+
+# four-state power-up reset of the rtl, released in either order
+reset-check:
+	BUILD=$(BUILD) SIMULATE="$(SIMULATE)" scripts/reset_check.sh
+
+# a joint reset as short as rst_n alone never forces the divider, so axi_phase must stay unknown
+reset-check-bad:
+	@mkdir -p $(VERIF)
+	BUILD=$(BUILD) SIMULATE="$(SIMULATE)" scripts/reset_check.sh 4 > $(VERIF)/reset_check_bad.log 2>&1; \
+	status=$$?; tail -n 1 $(VERIF)/reset_check_bad.log; \
+	test $$status -ne 0 && grep -q 'axi_phase is unknown' $(VERIF)/reset_check/joint4_gap0.log \
+	  || { echo "reset check: the short joint reset was not caught"; exit 1; }
+
+# shift through all twelve chains of the placed netlists
+scan-shift: $(PLACED_LEVELS)
+	BUILD=$(BUILD) SIMULATE_CELLS="$(SIMULATE_CELLS)" scripts/scan_shift.sh
+
+# one link of an execution-partition chain cut, which only chain 8 or 9 may report
+scan-shift-bad: $(PLACED_LEVELS)
+	@mkdir -p $(VERIF)
+	perl -pe 'if (/\.SI\(/ && ++$$link == 600) { s/\.SI\([^)]*\)/.SI(1\x27b0)/ }' $(BUILD)/exu_exec/place.v \
+		> $(VERIF)/exu_exec_cut.v
+	BUILD=$(BUILD) SIMULATE_CELLS="$(SIMULATE_CELLS)" scripts/scan_shift.sh $(BUILD)/exu_thread/place.v \
+		$(VERIF)/exu_exec_cut.v $(BUILD)/exu_top/place.v cut > $(VERIF)/scan_shift_bad.log 2>&1; \
+	status=$$?; grep -h 'findings\|FAIL' $(VERIF)/scan_shift_bad.log; \
+	test $$status -ne 0 && grep -qE 'chain [89]: [0-9]+ flops, [a-z]+, [1-9]' $(VERIF)/scan_shift_bad.log \
+	  && ! grep -qE 'chain ([0-7]|1[01]): [0-9]+ flops, [a-z]+, [1-9]' $(VERIF)/scan_shift_bad.log \
+	  || { echo "scan shift: the cut link was not caught on its own chain"; exit 1; }
