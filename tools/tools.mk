@@ -67,3 +67,7 @@ sim:
 	poppy sim --top exu_tb --seed $(SIM_SEED) --threads $(THREADS) $(SIM_MODELS) \
 		$(call design_files,exu_top) $(call bench_files,exu_top) $(SIM_PLUSARGS) > $(BUILD)/sim/seed$(SIM_SEED).log 2>&1; \
 		status=$$?; tail -n 5 $(BUILD)/sim/seed$(SIM_SEED).log; exit $$status
+
+# simulator command lines for the project's own checks, up to the name of the top module
+SIMULATE = poppy sim --threads $(THREADS) --top
+SIMULATE_CELLS = poppy sim --threads $(THREADS) -nospecify --top
