@@ -108,7 +108,7 @@ module exu_operand_read
       iss[slot].ecc_fatal1 <= !source1_zero && fatal[2 * slot];
       iss[slot].ecc_corr2 <= !source2_zero && corrected[2 * slot + 1];
       iss[slot].ecc_fatal2 <= !source2_zero && fatal[2 * slot + 1];
-      iss[slot].src1 <= source1_zero ? '0 : checked[2 * slot];
+      iss[slot].src1 <= (csr_source && !data_op[slot].uses_rs1) ? {27'b0, data_op[slot].rs1} : (source1_zero ? '0 : checked[2 * slot]);
       iss[slot].src2 <= csr_source ? data_csr_value : (source2_zero ? '0 : checked[2 * slot + 1]);
     end
   end
