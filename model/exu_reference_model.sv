@@ -2,8 +2,6 @@ package exu_reference_model;
 
   localparam int THREADS = 4;
   localparam int PROGRAM_WORDS = 4096;
-  localparam logic [31:0] PROGRAM_BASE = 32'h0000_1000;
-  localparam logic [31:0] DATA_BASE = 32'h0001_0000;
   localparam logic [31:0] REGION_SIZE = 32'h0000_1000;
 
   // loads from the top 512 bytes of each data region get an error response
@@ -26,6 +24,10 @@ package exu_reference_model;
     logic [31:0] target;
     logic [31:0] pc;
   } event_t;
+
+  // each thread runs its program and keeps its data at its own addresses, which a test may move
+  logic [31:0] program_base [THREADS] = '{32'h0000_1000, 32'h0000_5000, 32'h0000_9000, 32'h0000_D000};
+  logic [31:0] data_base [THREADS] = '{32'h0001_0000, 32'h0001_1000, 32'h0001_2000, 32'h0001_3000};
 
   // programs
   logic [31:0] program_word [THREADS][PROGRAM_WORDS];
@@ -70,11 +72,13 @@ package exu_reference_model;
 
   function automatic logic load_error(logic [31:0] address);
     logic [31:0] offset;
-    if (address < DATA_BASE || address >= DATA_BASE + THREADS * REGION_SIZE) begin
-      return 1'b0;
+    for (int t = 0; t < THREADS; t++) begin
+      offset = address - data_base[t];
+      if (offset >= ERROR_OFFSET && offset < REGION_SIZE) begin
+        return 1'b1;
+      end
     end
-    offset = (address - DATA_BASE) % REGION_SIZE;
-    return offset >= ERROR_OFFSET;
+    return 1'b0;
   endfunction
 
   function automatic logic [31:0] read_memory(logic [31:0] address);
@@ -158,7 +162,7 @@ package exu_reference_model;
       flips[t][r] = 39'd0;
       poisoned[t][r] = 1'b0;
     end
-    pc[t] = PROGRAM_BASE;
+    pc[t] = program_base[t];
     mie[t] = 1'b0;
     mpie[t] = 1'b0;
     mtvec[t] = 32'd0;
@@ -352,8 +356,8 @@ package exu_reference_model;
 
     result = '0;
     result.pc = pc[t];
-    index = (pc[t] - PROGRAM_BASE) >> 2;
-    if (pc[t] < PROGRAM_BASE || index >= PROGRAM_WORDS || pc[t][1:0] != 2'b00) begin
+    index = int'((pc[t] - program_base[t]) >> 2);
+    if (pc[t] < program_base[t] || index >= PROGRAM_WORDS || pc[t][1:0] != 2'b00) begin
       runaway[t] = 1'b1;
       finished[t] = 1'b1;
       result.kind = EVENT_END;
