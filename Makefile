@@ -1,7 +1,8 @@
 LEVELS := exu_thread exu_exec exu_top
 BUILD := build
 THREADS := 4
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+SIGNOFF_JOBS := 8
 
 .PHONY: all synth counts ci
 .SECONDARY:
@@ -29,20 +30,26 @@ counts: synth
 # sign-off on the sources
 .PHONY: $(addprefix function-,$(LEVELS))
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
 
 # constraints on the placed design, or on the netlist of a level that is not placed here
 early_input = $(if $(filter exu_thread,$(1)),$(BUILD)/$(1)/place.def,$(BUILD)/$(1)/synth.v)
 
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
-	signoff run signoff/$*.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/$*.early
+	signoff run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
+
+# the floorplan and scan targets on one placed level
+.PHONY: $(addprefix check-floorplan-,$(LEVELS))
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/place.odb
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PART_DIR=$(BUILD) DEF=$(BUILD)/$*/place.def \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # continuous integration
 ci:
 	@passed=0; failed=0; \
 	for step in $(addprefix function-,$(LEVELS)) synth place-exu_thread counts-placed-exu_thread equiv-placed-exu_thread \
-			$(addprefix early-,$(LEVELS)) check-floorplan; do \
+			$(addprefix early-,$(LEVELS)) check-floorplan-exu_thread check-floorplan-bad reset-check reset-check-bad; do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
