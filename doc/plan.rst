@@ -759,6 +759,39 @@ of the redirect). A 10 um channel gives 208 tracks on M4 and 156 on M6, and M6 o
 partitions gives 1,125 more. About 2,610 horizontal tracks then serve 2,080 signals (80%). This is the
 tightest figure of the floorplan. Widening the channel to the 12 um limit adds 73 tracks.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at ``IBUF_DEPTH`` 24. The measured partitions came out at about half of the estimate
+above, so the outline was set from the synthesized cell areas at the starting utilizations instead. The
+thread's height is still set by its SRAM column with six rows above and below it, and the exec partition
+takes the same height. The die width then follows from the 1.5 ratio, and the east column, which holds
+the top region and exu_exec, takes what the two thread columns leave. The outline is fixed from here on.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - core (um)
+     - area (um²)
+   * - exu_thread
+     - 68.904 x 71.550
+     - 67.824 x 70.470
+     - 4,930 (core 4,780 at 54%)
+   * - exu_exec
+     - 46.926 x 71.550
+     - 45.846 x 70.470
+     - 3,358 (core 3,231 at 58%)
+   * - exu_top (die)
+     - 241.812 x 161.190
+     - 240.732 x 160.110
+     - 38,977 (core 38,543)
+
+The die is 1.500 times wider than tall. Its width is 4 + 68.9 + 10 + 68.9 + 10 + 75.1 + 4 um, where the
+east column of 75.1 um holds the top region above exu_exec, and its height is 4 + 71.55 + 10 + 71.55 + 4
+um. The channels are 10 um wide against the limit of 12 um.
+
 Power grid
 ~~~~~~~~~~
 
