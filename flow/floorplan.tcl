@@ -7,14 +7,6 @@ read_verilog $::env(NETLIST)
 link_design $level
 set block [ord::get_db_block]
 
-# outline
-lassign $die die_lx die_ly die_ux die_uy
-set core [list [expr {$die_lx + $core_margin}] [expr {$die_ly + $core_margin}] \
-              [expr {$die_ux - $core_margin}] [expr {$die_uy - $core_margin}]]
-initialize_floorplan -die_area $die -core_area $core -site $site
-source $platform_dir/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers
-
 proc macro_instances {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -26,8 +18,112 @@ proc macro_instances {} {
 }
 
 proc microns {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
+
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# the pick's registers keep its name; its gates are found back from the grants and from those registers
+proc pick_instances {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[string match u_pick.* [$inst getName]]} {
+      dict set found [$inst getName] $inst
+      lappend pending $inst
+    }
+  }
+  foreach instance {u_thread0 u_thread1 u_thread2 u_thread3} {
+    foreach iterm [[$block findInst $instance] getITerms] {
+      if {[string match grant* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    if {[string match *dbInst* $item]} {
+      set nets {}
+      foreach iterm [$item getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    } else {
+      set nets [list $item]
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if {![$iterm isOutputSignal] || [$master isBlock] || [dict exists $found [$driver getName]]
+            || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]} {
+          continue
+        }
+        dict set found [$driver getName] $driver
+        lappend pending $driver
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# scan flops first, so that the outline is sized with them
+scan_replace
+
+foreach library [[ord::get_db] getLibs] {
+  set site_db [$library findSite $site]
+  if {$site_db ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site_db getWidth]]
+set row_height [microns [$site_db getHeight]]
+
+# partition outline: core height from the sram column, width from the cell area at the target utilization
+if {$level ne "exu_top"} {
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set sram_master_db [[ord::get_db] findMaster $sram_master]
+  set column_height [expr {4 * [microns [$sram_master_db getHeight]]}]
+  set core_height [expr {[snap $column_height $row_height] + 2 * $column_rows * $row_height}]
+  set core_width [snap [expr {$cell_area / ($target_utilization / 100.0) / $core_height}] $site_width]
+  set die [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+  puts [format "outline: cells %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $core_width $core_height [lindex $die 2] [lindex $die 3]]
+}
+
+# top outline: two rows of partitions around the channel, die width from the aspect ratio
+if {$level eq "exu_top"} {
+  set thread_master [[$block findInst u_thread0] getMaster]
+  set exec_master [[$block findInst u_exec] getMaster]
+  set thread_width [microns [$thread_master getWidth]]
+  set thread_height [microns [$thread_master getHeight]]
+  set exec_width [microns [$exec_master getWidth]]
+  set partition_height [expr {max($thread_height, [microns [$exec_master getHeight]])}]
+  set die_height [snap [expr {2 * ($partition_height + $edge_margin) + $channel}] $row_height]
+  set die_width [snap [expr {$aspect_ratio * $die_height}] $site_width]
+  set needed [expr {2 * $edge_margin + 2 * ($thread_width + $channel) + $exec_width}]
+  if {$die_width < $needed} {
+    error "outline: die width $die_width is below the $needed um that the partitions need"
+  }
+  set die [list 0 0 $die_width $die_height]
+  puts [format "outline: die %.2f x %.2f um, east column %.2f um for u_exec of %.2f um" \
+    $die_width $die_height [expr {$die_width - $needed + $exec_width}] $exec_width]
+}
+
+lassign $die die_lx die_ly die_ux die_uy
+set core [list [expr {$die_lx + $core_margin}] [expr {$die_ly + $core_margin}] \
+              [expr {$die_ux - $core_margin}] [expr {$die_uy - $core_margin}]]
+initialize_floorplan -die_area $die -core_area $core -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
 
 # sram column on the east edge
 if {$level eq "exu_thread"} {
@@ -51,14 +147,11 @@ if {$level eq "exu_thread"} {
   create_blockage -region [list [expr {$strip_ux - $hold_strip}] $column_y $strip_ux [expr {$column_y + $column_height}]] -soft
 }
 
-# partitions at the top
+# partitions at the top, u_exec at the west side of the east column
 if {$level eq "exu_top"} {
-  set south_y [expr {$die_ly + $edge_margin}]
-  set thread_master [[$block findInst u_thread0] getMaster]
-  set thread_width [microns [$thread_master getWidth]]
-  set row_height [microns [$thread_master getHeight]]
-  set north_y [expr {$south_y + $row_height + $channel}]
-  set west_x [expr {$die_lx + $edge_margin}]
+  set south_y $edge_margin
+  set north_y [expr {$south_y + $partition_height + $channel}]
+  set west_x $edge_margin
   set middle_x [expr {$west_x + $thread_width + $channel}]
   set east_x [expr {$middle_x + $thread_width + $channel}]
 
@@ -66,9 +159,30 @@ if {$level eq "exu_top"} {
     u_thread0 [list $west_x $north_y] u_thread1 [list $middle_x $north_y] \
     u_thread2 [list $west_x $south_y] u_thread3 [list $middle_x $south_y] \
     u_exec [list $east_x $south_y]]
+  # no -exact, so that the partitions' pins land on the routing tracks
   foreach {instance master orientation} $partitions {
-    place_macro -macro_name $instance -location [dict get $positions $instance] -orientation $orientation -exact
+    place_macro -macro_name $instance -location [dict get $positions $instance] -orientation $orientation
   }
+
+  # pick logic: its registers by name and the gates between the candidates and the grants
+  set pick [pick_instances]
+  set pick_area 0.0
+  foreach inst $pick {
+    set master [$inst getMaster]
+    set pick_area [expr {$pick_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set pick_side [snap [expr {sqrt($pick_area / ($pick_utilization / 100.0))}] $row_height]
+  set pick_box [list $east_x $north_y [expr {$east_x + $pick_side}] [expr {$north_y + $pick_side}]]
+  set units [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block pick_region]
+  lassign [lmap value $pick_box {expr {round($value * $units)}}] box_lx box_ly box_ux box_uy
+  odb::dbBox_create $region $box_lx $box_ly $box_ux $box_uy
+  set group [odb::dbGroup_create $region pick_group]
+  foreach inst $pick {
+    $group addInst $inst
+  }
+  puts [format "pick region: %d cells, %.1f um2 in %.2f um square at %.2f %.2f" \
+    [llength $pick] $pick_area $pick_side $east_x $north_y]
 }
 
 # taps and macro keep-outs
@@ -81,15 +195,7 @@ place_level_pins
 # power grid
 source [file dirname [info script]]/pdn.tcl
 
-# scan flops
-scan_replace
-
 report_design_area
-
-# abstract for the top, until the placed one replaces it
-if {$level ne "exu_top"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
-}
 
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

@@ -2,35 +2,109 @@
 BUILD ?= build
 LEVELS := exu_thread exu_exec exu_top
 PARTITIONS := exu_thread exu_exec
+CORNERS := slow typical fast
 PNR_THREADS ?= 4
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 FLOW_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 
 stage = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PART_DIR=$(BUILD) NETLIST=$(BUILD)/$(1)/synth.v \
-  SDC=constraints/$(1)_func.sdc $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/$(2).tcl \
+  SDC=$(BUILD)/$(1)/flow.sdc $(3) $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/$(2).tcl \
   > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1)
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl $(FLOW_SCRIPTS)
-	$(call stage,$*,floorplan)
+# a stage restarts only when the content of its input changes, not its date
+content = md5sum $(1) | sed 's| .*||' | cmp -s - $(2) || md5sum $(1) | sed 's| .*||' > $(2)
 
-$(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb flow/place.tcl constraints/%_func.sdc $(FLOW_SCRIPTS)
-	$(call stage,$*,place)
+$(BUILD)/%/synth.sum: $(BUILD)/%/synth.v
+	$(call content,$<,$@)
 
-# the top takes the partitions' abstracts from their floorplans and their timing from placement
-$(BUILD)/exu_top/floorplan.odb: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/floorplan.odb)
-$(BUILD)/exu_top/place.odb: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/place.odb)
+# the flow times the functional mode with scan_en free, so that shift paths get hold repair at every stage.
+# setup from scan_en is left to the shift mode, whose period is eight times longer.
+$(BUILD)/%/flow.sdc: constraints/%_func.sdc
+	@mkdir -p $(@D)
+	sed -e '/set_case_analysis .*scan_en/d' $< > $@.new
+	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# partition views leave out the port drivers, which the top models with its own cells
+$(BUILD)/%/views.sdc: constraints/%_func.sdc
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' $< > $@
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.sum flow/floorplan.tcl $(FLOW_SCRIPTS)
+	$(call stage,$*,floorplan,CORNER=slow)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb flow/place.tcl $(BUILD)/%/flow.sdc $(FLOW_SCRIPTS)
+	$(call stage,$*,place,CORNER=slow)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $(BUILD)/%/flow.sdc
+	$(call stage,$*,cts)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl $(BUILD)/%/flow.sdc
+	$(call stage,$*,route)
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/eco.tcl $(BUILD)/%/flow.sdc
+	$(call stage,$*,eco)
+
+$(BUILD)/%/final/done: $(BUILD)/%/eco.odb flow/finish.tcl
+	@mkdir -p $(@D)
+	$(call stage,$*,finish,CORNER=slow)
+	touch $@
+
+$(BUILD)/%/final/gds.done: $(BUILD)/%/final/done flow/gds.py
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PART_DIR=$(BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PYTHON_EXE) flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || (tail -n 20 $(BUILD)/$*/gds.log; exit 1)
+	touch $@
+
+# partition views, one corner a session
+define partition_views
+$(BUILD)/$(1)/final/$(1)_%.lib: $(BUILD)/$(1)/final/done $(BUILD)/$(1)/views.sdc flow/views.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PART_DIR=$(BUILD) SDC=$(BUILD)/$(1)/views.sdc CORNER=$$* \
+	  $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/views.tcl > $(BUILD)/$(1)/views_$$*.log 2>&1 \
+	  || (tail -n 30 $(BUILD)/$(1)/views_$$*.log; exit 1)
+
+$(BUILD)/$(1)/views.sum: $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).lib)
+	$$(call content,$$^ $(BUILD)/$(1)/final/$(1).lef,$$@)
+endef
+$(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(part))))
+
+# the top is built on the routed partitions' views
+$(BUILD)/exu_top/floorplan.odb: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.sum)
+$(BUILD)/exu_top/place.odb: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.sum)
+$(BUILD)/exu_top/final/gds.done: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final/gds.done)
 
 runs/%_placed.png: $(BUILD)/%/place.odb flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PART_DIR=$(BUILD) DEF=$(BUILD)/$*/place.def PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
-.PHONY: floorplan place pictures check-floorplan check-floorplan-bad
+runs/%_routed.png: $(BUILD)/%/final/done flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PART_DIR=$(BUILD) DEF=$(BUILD)/$*/final/$*.def PICTURE=$@ HIDE_POWER=1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
+
+.PHONY: floorplan place cts route layout gds views handoff pictures check-floorplan check-floorplan-bad
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route.odb)
+layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/done)
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/gds.done)
+views: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.sum)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
 
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: $(BUILD)/%/floorplan.odb
 $(foreach level,$(LEVELS),place-$(level)): place-%: $(BUILD)/%/place.odb
+$(foreach level,$(LEVELS),cts-$(level)): cts-%: $(BUILD)/%/cts.odb
+$(foreach level,$(LEVELS),route-$(level)): route-%: $(BUILD)/%/route.odb
+$(foreach level,$(LEVELS),gds-$(level)): gds-%: $(BUILD)/%/final/gds.done
+
+# hand-off views: gds, lef, liberty per corner, netlist, spef and sdc of every level
+handoff: gds views
+	@for level in $(LEVELS); do \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(BUILD)/$$level/final/ && \
+	  ls $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.def $(BUILD)/$$level/final/$$level.v \
+	    $(BUILD)/$$level/final/$$level.spef $(BUILD)/$$level/final/$${level}_*.sdc || exit 1; \
+	done
+	@for part in $(PARTITIONS); do ls $(BUILD)/$$part/final/$$part.lef $(BUILD)/$$part/final/$${part}_*.lib || exit 1; done
 
 check-floorplan: place
 	for level in $(LEVELS); do \
@@ -46,3 +120,42 @@ check-floorplan-bad:
 	test $$status -ne 0 && for rule in 'sram column' 'pin sides' 'keep-outs' 'scan chain 1'; do \
 	  grep -q "^FAIL: $$rule" $(BUILD)/check_floorplan_bad.log || { echo "bad case passed $$rule"; exit 1; }; \
 	done
+
+# own checks on the final layouts
+MODES := func shift
+SIGNOFF_THREADS ?= 4
+
+.PHONY: clock-report layout-figures flat-timing ir-sum signoff $(addprefix signoff-,$(LEVELS))
+clock-report: layout
+	@status=0; for level in $(LEVELS); do for mode in $(MODES); do for corner in $(CORNERS); do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level PART_DIR=$(BUILD) MODE=$$mode CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(BUILD)/$$level/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -hE '^(clock|FAIL)' $(BUILD)/$$level/clock_$${mode}_$$corner.log; \
+	done; done; done; exit $$status
+
+layout-figures: layout
+	@status=0; for level in $(LEVELS); do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level PART_DIR=$(BUILD) DEF=$(BUILD)/$$level/final/$$level.def \
+	    $(OPENROAD) -exit -no_init scripts/layout_figures.tcl > $(BUILD)/$$level/layout_figures.log 2>&1 || status=1; \
+	  grep -hE '^(figure|pass|FAIL|layout_figures)' $(BUILD)/$$level/layout_figures.log; \
+	done; exit $$status
+
+# the top's netlist with each partition's netlist and parasitics under its instances, after each partition alone
+STA ?= sta
+flat-timing: layout
+	@status=0; for corner in slow fast; do for scope in exu_thread exu_exec exu_top; do \
+	  PART_DIR=$(BUILD) CORNER=$$corner SCOPE=$$scope $(STA) -no_init -exit scripts/flat_timing.tcl \
+	    > $(BUILD)/exu_top/flat_timing_$${corner}_$$scope.log 2>&1 || status=1; \
+	done; sed -n '/^flat timing/,/^u_thread3/p' $(BUILD)/exu_top/flat_timing_$${corner}_exu_top.log; done; exit $$status
+
+ir-sum:
+	python3 scripts/ir_sum.py $(foreach level,exu_top exu_thread exu_exec,$(BUILD)/signoff/$(level).whole/report.json)
+
+# whole sign-off, one level at a time in this order, since a run takes most of the machine's memory
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final/gds.done
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.whole
+
+signoff: gds views
+	@status=0; for step in $(addprefix signoff-,$(LEVELS)) ir-sum clock-report layout-figures flat-timing; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; exit $$status

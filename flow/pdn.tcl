@@ -20,8 +20,15 @@ switch $level {
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
 
-    # the sram rails are on M4 and meet the M5 straps that cross the column
-    define_pdn_grid -name sram -macro -cells $sram_master -halo $sram_halo -voltage_domains CORE
+    # the sram rails are on M4. straps of the sram grid meet them on the lines of the core straps, so
+    # that joining pieces below can carry the core straps through the column.
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set sram_x [expr {double([[[lindex [macro_instances] 0] getBBox] xMin]) / $units}]
+    lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
+    set strap_x [expr {$core_lx + 0.3 + ceil(($sram_x + 0.5 - $core_lx - 0.3) / 4.32) * 4.32}]
+    set first [expr {$strap_x - floor(($strap_x - $sram_x - 0.3) / 2.16) * 2.16}]
+    define_pdn_grid -name sram -macro -cells $sram_master -halo 0 -voltage_domains CORE
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.168 -pitch 2.16 -offset [expr {$first - $sram_x}]
     add_pdn_connect -grid sram -layers {M4 M5}
   }
   exu_exec {
@@ -111,3 +118,25 @@ switch $level {
 }
 
 pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
+
+# straps stop short of the sram column on both sides. an M5 piece along each strap line over the column
+# joins the core straps above and below it with the sram straps. the pieces are also pins, since M5 is too
+# thin to carry the srams' current along the column from its ends.
+if {$level eq "exu_thread"} {
+  set block [ord::get_db_block]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set column_ux [expr {$sram_x + [microns [[[ord::get_db] findMaster $sram_master] getWidth]]}]
+  foreach net {VSS VDD} x [list $first [expr {$first + 0.288}]] {
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    set port [lindex [[$block findNet $net] getBTerms] 0]
+    for {} {$x + 0.06 < $column_ux} {set x [expr {$x + 2.16}]} {
+      set center [expr {round($x * $units)}]
+      set box [list [expr {$center - 60}] [expr {round($core_ly * $units)}] [expr {$center + 60}] [expr {round($core_uy * $units)}]]
+      odb::dbSBox_create $swire $m5 {*}$box STRIPE
+      set pin [odb::dbBPin_create $port]
+      odb::dbBox_create $pin $m5 {*}$box
+      $pin setPlacementStatus FIRM
+      puts [format "pdn: %s joined along x %.3f" $net $x]
+    }
+  }
+}

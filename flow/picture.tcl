@@ -7,9 +7,14 @@ read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $lef_dir/$sram_master.lef
 if {$level eq "exu_top"} {
   foreach master {exu_thread exu_exec} {
-    read_lef $::env(PART_DIR)/$master/$master.lef
+    read_lef $::env(PART_DIR)/$master/final/$master.lef
   }
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.1 $::env(PICTURE)
+# the routed picture leaves out the grid, so that the cells and signal wires show
+set options {}
+if {[info exists ::env(HIDE_POWER)]} {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
+save_image -resolution 0.1 {*}$options $::env(PICTURE)

@@ -12,6 +12,8 @@ global_placement -skip_io -density 0.65
 scan_stitch
 global_placement -timing_driven -density 0.65
 
+# a buffer at every switching port, so that the budgets see a known driver and load
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
@@ -38,9 +40,3 @@ puts "placed cells: $cells"
 write_db $build_dir/place.odb
 write_def $build_dir/place.def
 write_verilog $build_dir/place.v
-
-# views of a partition for the top's placement
-if {$level ne "exu_top"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
-  write_timing_model $build_dir/$level.lib
-}

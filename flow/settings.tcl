@@ -20,10 +20,9 @@ set partitions {
   u_exec    exu_exec   R0
 }
 
-# outline per level
+# outline per level: partitions from their cell area, the top from the partitions' rows
 switch $level {
   exu_thread {
-    set die {0 0 59.4 69.12}
     set core_margin 0.54
     set target_utilization 54
     set signal_layers M2-M5
@@ -31,7 +30,6 @@ switch $level {
     set scan_chains 2
   }
   exu_exec {
-    set die {0 0 49.2 69.12}
     set core_margin 0.54
     set target_utilization 58
     set signal_layers M2-M6
@@ -39,16 +37,19 @@ switch $level {
     set scan_chains 2
   }
   exu_top {
-    set die {0 0 196.0 156.24}
     set core_margin 0.54
     set edge_margin 4.0
     set channel 10.0
+    set aspect_ratio 1.5
     set target_utilization 0
     set signal_layers M2-M7
     set top_layer M7
     set scan_chains 2
   }
 }
+
+# rows above and below the sram column leave room for the core straps that the column's straps join
+set column_rows 6
 
 # sram column, thread only
 set sram_halo 0.54
@@ -57,3 +58,32 @@ set hold_strip 4.0
 # bumps at the top, per rail
 set bump_pitch 50.0
 set bump_width 16.0
+
+# pick region at the top, south-west corner of the top region
+set pick_utilization 50
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set clock_skew 25
+set clock_slew 45
+set clock_layer M5
+
+# timing repair
+set setup_margin 20
+set hold_margin 12
+
+# routing
+# the top keeps more of each layer, since every partition pin meets its wire in the channels
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+if {$level eq "exu_top"} {
+  set layer_adjustments {M2 0.2 M3 0.15 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
+}
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -6,8 +6,8 @@ read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $lef_dir/$sram_master.lef
 if {$level eq "exu_top"} {
-  read_lef $::env(PART_DIR)/exu_thread/exu_thread.lef
-  read_lef $::env(PART_DIR)/exu_exec/exu_exec.lef
+  read_lef $::env(PART_DIR)/exu_thread/final/exu_thread.lef
+  read_lef $::env(PART_DIR)/exu_exec/final/exu_exec.lef
 }
 read_def $::env(DEF)
 

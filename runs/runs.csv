@@ -1,0 +1,19 @@
+stage,level,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,decided
+routed,exu_thread,-9.9,-127.7,17.6,3,0,2520.9,15751,first thread layout; sram rails cut off and sram clock pins on leaf nets (exu_thread_signoff_first.rst)
+signoff,exu_thread,-8.7,,9.5,,0,2520.9,15751,first whole sign-off: grid; macros; port buffers; clock slew 81 ps at TT; setup
+global route,exu_top,,,,109636,,,,repair_design at global route added 16766 buffers against crosstalk over the partitions; taken out of the route stage
+global route,exu_top,,,,2024 nets over 1766 tracks,,,,channel under u_thread1 short of tracks at the flat 0.5 to 0.2 layer adjustments; the top keeps more of each layer
+detailed route,exu_top,,,,115,,,,2138 partition pins off the tracks after place_macro -exact; partitions now snap to tracks
+placed,exu_thread,-19.0,-763.2,,,,,13466,every port buffered
+cts,exu_thread,-18.2,-1703.8,12.0,,,,,sram clock buffers beside the leaves; 45 ps slew aim
+global route,exu_thread,-19.4,-3524.2,12.0,21,,,,
+routed,exu_thread,-14.0,-795.9,24.9,0,0,2542.9,16339,second thread layout (extracted; flow constraints)
+routed,exu_exec,50.6,0.0,28.6,0,0,2078.9,13741,
+signoff,exu_thread,-7.8,,9.2,,0,2542.9,16339,second whole sign-off: sram column still an island of each rail; setup behind the event inputs (exu_thread_signoff_second.rst)
+signoff,exu_thread,-4.4,,10.1,,0,2574.7,,third whole sign-off: IR drop 177% at the srams fed by one thin M5 strap from the column ends (exu_thread_signoff_third.rst)
+signoff,exu_thread,12.4,,10.5,0,0,2589.2,16644,fourth whole sign-off: every layout check passes; IR drop 0.58%; mutants and the AXI gate-level test fail
+routed,exu_exec,51.4,0.0,25.3,0,0,2075.6,13718,flow's own timing after the thread's grid change
+routed,exu_top,41.6,0.0,30.7,0,0,2486.7,17005,routed on the fourth thread and its views; top logic at 17% of the area outside the partitions
+signoff,exu_exec,65.5,,6.9,0,0,2075.6,13718,first whole sign-off: every layout check passes; IR drop 0.21%; the random bench test fails on RTL and netlists (exu_exec_signoff_first.rst)
+signoff,exu_top,74.8,,10.8,0,7707,2486.7,17005,first whole sign-off: south threads misplaced in the GDS (relative LEF paths); 60 slew misses into partitions; IR drop 4.76% (exu_top_signoff_first.rst)
+lvs,exu_top,,,,,,,,GDS written with absolute LEF paths: mirrored threads in place; lvs passes 7 of 7 (drc not rerun)

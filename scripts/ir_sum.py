@@ -1,0 +1,34 @@
+#!/usr/bin/env python3
+import json
+import sys
+
+LIMIT_PCT = 2.5
+
+
+def drop(report_path):
+    with open(report_path) as report_file:
+        report = json.load(report_file)
+    figures = report.get("figures", {})
+    if "ir_drop_pct" not in figures:
+        raise SystemExit(f"FAIL: {report_path} has no ir_drop_pct (verdict {report.get('verdict')})")
+    return float(figures["ir_drop_pct"])
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit("usage: ir_sum.py TOP_REPORT THREAD_REPORT EXEC_REPORT")
+    top, thread, execution = (drop(path) for path in sys.argv[1:])
+
+    # a cell inside a partition sees the top's drop and its own partition's
+    worst_partition = max(thread, execution)
+    total = top + worst_partition
+    print(f"ir drop: top {top:.3f}%, exu_thread {thread:.3f}%, exu_exec {execution:.3f}%")
+    print(f"ir drop sum: {total:.3f}% (top and worst partition), at most {LIMIT_PCT}%")
+    if total > LIMIT_PCT:
+        print("FAIL: ir drop sum")
+        sys.exit(1)
+    print("pass: ir drop sum")
+
+
+if __name__ == "__main__":
+    main()
