@@ -305,12 +305,14 @@ classes are those of the specification.
      - in
      - 1
      - 687.5 ps
-     - a variable result of this thread is pending
+     - a variable result of this thread is pending, read by the ready check ahead of the ``cand_valid``
+       register
    * - ``evt_valid``, ``evt_kind``, ``evt_cause``, ``evt_data``, ``evt_pc``
      - in
      - 1, 3, 4, 32, 32
      - 1,000 ps
-     - event of this thread from WB, registered at the pin and acted on in the next cycle
+     - event of this thread from WB, registered at the pin and acted on in the next cycle (bits 1:0 of
+       ``evt_pc`` are not used)
    * - ``halted``, ``stop_cause``, ``rf_ready``
      - out
      - 1, 2, 1
@@ -322,6 +324,11 @@ Ports of exu_exec
 
 The layouts are ``ex_op_t`` (140 bits per pipe), ``ex_result_t`` (120 bits per pipe) and ``late_result_t``
 (41 bits) of ``exu_pkg``. Pipe p occupies bits [p*W +: W].
+
+The ``valid`` bit of ``ex_result`` is set for every op that was in EX in that pipe, including dropped and
+killed ops, so that their releases (``var_release``, ``mrq_release``, ``div_cancel``) reach the top. What
+the op did is given by ``retire``, ``write`` and ``evt_valid``, which are set only for an op that reached
+EX with the live epoch and was not killed. ``ecc_corr`` and ``ecc_fatal`` are zero for the others.
 
 .. list-table::
    :header-rows: 1
@@ -364,12 +371,12 @@ The layouts are ``ex_op_t`` (140 bits per pipe), ``ex_result_t`` (120 bits per p
    * - ``dc_req_*``
      - out
      - 72
-     - 610 ps
+     - 660 ps
      - the request, as at the top
    * - ``dc_req_ready``, ``dc_rsp_*``
      - in
      - 37
-     - 700 ps
+     - 750 ps
      - the handshake and the response, as at the top
 
 West link
@@ -448,9 +455,10 @@ program order.
 
 Each load gets exactly one response, in request order, as a one-cycle ``dc_rsp_valid`` at the earliest in
 the cycle after it is accepted. Stores get none. The cluster always takes a response. ``dc_rsp_tid``
-repeats the load's thread. A response with ``dc_rsp_error`` high stops the thread (see the
-specification) and its data is not written. The cache must perform accepted requests in order, and a load then
-returns the data of every store accepted before it.
+repeats the load's thread and is not read by the cluster, which matches responses to loads by order. A
+response with ``dc_rsp_error`` high stops the thread (see the specification) and its data is not
+written. The cache must perform accepted requests in order, and a load then returns the data of every
+store accepted before it.
 
 The cluster never has more than eight loads and stores outstanding between pick and acceptance or
 response. Misaligned accesses trap and are never sent.
@@ -554,12 +562,16 @@ Requests that meet
      - both are taken, and their redirects leave one per cycle, lowest thread number first
    * - a fixed result and a variable result for one thread in one cycle
      - the fixed result is written and the variable result waits
-   * - two variable results for one thread in one cycle
-     - the order of their writes is free
-   * - a load error and a STOP_ECC event for one thread in one cycle
-     - the thread halts with stop cause ECC, and ECC_UNCORRECTABLE counts the event
-   * - a load error and a redirect or trap event for one thread in one cycle
-     - the thread halts and sends no redirect
+   * - a load and a divide result for one thread in one cycle
+     - the load is written first and the divide waits in the pending buffer
+   * - a load error and a STOP_ECC event of one thread in WB in one cycle
+     - the load error acts in the thread a cycle before the event, so the thread halts with stop cause
+       LOAD_ERROR and ignores the event, and ECC_UNCORRECTABLE still counts it
+   * - a load error and a redirect or trap event of one thread in WB in one cycle
+     - the thread halts with stop cause LOAD_ERROR and sends no redirect
+   * - a cancelling event in WB one cycle before a load error of its thread
+     - both act in the thread in one cycle. A STOP_ECC event sets stop cause ECC. A redirect, trap or mret
+       event still sends its redirect, and the thread halts with stop cause LOAD_ERROR
    * - two memory ops in one pick
      - cannot happen, only pipe 1 takes them
    * - a divide while the divider is busy
@@ -590,11 +602,13 @@ Minimum lengths and the effect of each reset are given in the specification. The
      - a transfer may still be accepted at the first AXI edge after ``rst_n`` is first sampled low, and it
        completes with SLVERR. No transfer is accepted after that edge until the core logic has left reset.
        A transfer that was accepted before the reset completes with OKAY or SLVERR, and registers read after
-       the reset hold their reset values. The ready outputs rise within four AXI edges after ``rst_n`` is
-       first sampled high.
+       the reset hold their reset values. The ready outputs rise at the second AXI edge after the first
+       edge that samples ``rst_n`` high.
      - the ready outputs are low from the first AXI edge after ``s_axi_aresetn`` is first sampled low. A
        transfer presented after the release is accepted at the third AXI edge after ``s_axi_aresetn`` rises
        at the earliest.
 
-``s_axi_aresetn`` must change only after an AXI rising edge, like the other ``s_axi_*`` inputs. While both
-resets are asserted, ``axi_phase`` is high in every cycle.
+``s_axi_aresetn`` must change only after an AXI rising edge, like the other ``s_axi_*`` inputs. When both
+resets are sampled low from core edge e on, the divider is forced and ``axi_phase`` is high in every
+cycle from edge e + 7 at the latest. It falls at the second edge after either reset is first sampled
+high.

@@ -54,12 +54,13 @@ Units
      - contents
    * - instruction buffer
      - exu_thread
-     - ``IBUF_DEPTH`` decoded ops of 80 bits, two writes and up to two pops a cycle, one clock gate per
-       entry, head entries with predecoded class and source fields
+     - ``IBUF_DEPTH`` decoded ops of 80 bits, two writes and up to two pops a cycle, held as two head
+       registers with predecoded class and source fields and a ring of ``IBUF_DEPTH`` - 2 entries with one
+       clock gate each
    * - scoreboard
      - exu_thread
-     - count and busy state of 32 registers, write-slot reservations, ready check and pairing of the two
-       oldest ops
+     - count and busy state of registers 1 to 31, the long-write reservation bit, ready check and pairing
+       of the two oldest ops
    * - thread control
      - exu_thread
      - issue and link epochs, machine-mode CSRs, traps, mret, redirect request, credit return, halt,
@@ -193,24 +194,27 @@ A thread offers its two oldest ops as slot A and slot B. Slot B is offered only 
 the two may pair. A thread issues in order, and slot B is always younger than slot A.
 
 An op is ready when every source that it uses (other than x0) has count 0 and busy 0, and, if it writes
-a register, when its destination also has count 0 and busy 0, its write slot is free and the thread has
-no pending variable result. Each thread keeps a count and a busy bit per register and a write-slot
-reservation shift register of eight bits. Bit k of the reservation register means that the thread has a
-fixed-latency result in WB k cycles from now. A short op needs bit 6 clear and sets it, and a long op
-needs bit 8 clear and sets it. Variable results are written only in a cycle without a fixed write of the
-same thread. Every thread therefore writes its register file at most once per cycle.
+a register, when its destination also has count 0 and busy 0, its write slot is free and ``wb_hold`` is
+low. Each thread keeps a count and a busy bit per register. The ready check is made a cycle ahead for
+each possible grant, and its result is the registered ``cand_valid``.
+
+Two fixed results of one thread can only meet in WB when a short op is picked two cycles after a long op.
+The thread therefore keeps a single reservation bit, set for the cycle after the pick of a long op that
+writes a register, and while it is set no short op that writes a register is offered for the next
+cycle. Variable results are written only in a cycle without a fixed write of the same thread. Every
+thread therefore writes its register file at most once per cycle.
 
 Two ops of one thread pair only if at most one of them writes a register, slot B does not read the
 destination of slot A, neither is a solo op, and one can go to each pipe. CSR and SYSTEM ops (ecall,
-ebreak, mret, fence) are solo ops. A solo op issues alone in slot A, and only when the thread is
-drained, which means no pick of that thread in the last eight cycles and no busy register. FENCE then
-retires with no other effect, since all memory requests of the cluster leaves through one queue in
-pick order.
+ebreak, mret, fence) are solo ops. A solo op is offered in slot A without a slot B, and only when the
+thread is drained, which means no pick of that thread in the last eight cycles and no busy register. An
+op of another thread may share its pick. FENCE then retires with no other effect, since all memory
+requests of the cluster leave through one queue in pick order.
 
 Pipe 0 takes every class except LOAD and STORE. Pipe 1 takes every class except MUL, DIV and CLMUL.
 
-The pick runs in the top. A thread is eligible unless the top blocks it for the cycle after one of its
-cancelling events reaches WB. A memory op also needs a free entry of the memory request queue (the top's
+The pick runs in the top. A thread is eligible unless the top blocks it for the two cycles after one of
+its cancelling events reaches WB. A memory op also needs a free entry of the memory request queue (the top's
 reservation count is below 8), and a divide needs the divider to be free. Thread priority rotates by one
 every cycle, whether or not anything is picked, in the order rr, rr+1, rr+2, rr+3.
 
@@ -258,7 +262,9 @@ cycle in which the release reaches the thread, which is the cycle in which the r
 
 The same rule holds for a later writer of the destination (write after write). A load response that
 reaches the east edge in cycle r is written at the end of cycle r + 3 at the earliest. Its first
-dependent op is then picked in cycle r + 4 at the earliest.
+dependent op is then picked in cycle r + 4 at the earliest. A divide reaches the top in cycle 39, is
+written at the end of cycle 40 at the earliest, and its first dependent op is picked in cycle 41 at the
+earliest.
 
 The bypass keeps, per thread, a history of its fixed-latency results. Age 0 is the exu_exec result
 register in WB (pipe 0, pipe 1 or the multiplier port, at most one per thread by the reservation rule),
@@ -277,8 +283,12 @@ Memory request queue and writeback
 Loads and stores share one memory request queue of ``MRQ_DEPTH`` entries at the east edge of exu_exec,
 in pick order. At most one enters per cycle, since only pipe 1 takes memory ops. The top counts reservations
 from 0 to 8. A pick of a load or store adds one. One is removed for each memory op that is dropped,
-killed or traps (reported at WB), for each accepted store (``st_accept``) and for each load that is
-written back or returns an error. No memory op is picked while the count is 8.
+killed or traps (reported at WB), for each accepted store (``st_accept``) and for each load response
+that the writeback steering takes, whether it is written, carries an error or belongs to a load to x0.
+No memory op is picked while the count is 8.
+
+A load to x0 (``writes_rd`` clear) is sent like any other load. Its response takes a write slot of its
+thread and frees its reservation but writes nothing, and an error response still stops the thread.
 
 The head of the queue is the ``dc_req_*`` output register. A store leaves the queue when it is accepted.
 A load leaves when it is accepted and then waits in a response queue of ``MRQ_DEPTH`` entries until its
@@ -286,19 +296,22 @@ response returns, in request order. Responses are registered in exu_exec, aligne
 the top on the load port as a one-cycle pulse.
 
 The multiplier, the divider and the load path each have a late result port to the top. The top writes
-each thread at most once per cycle. A fixed result of that thread has priority, and otherwise the oldest
-pending variable result of that thread is written. The order of two variable results that reach the top
-in the same cycle is free. Variable results that cannot be written at once wait in a pending buffer of
-``MRQ_DEPTH`` + 1 entries, which never overflows because loads keep their reservation until written and
-only one divide is in flight. While a thread has a pending variable result the top raises its
-``wb_hold``. The thread registers ``wb_hold`` at its input and then picks no op that writes a register,
-so a writing op may still be picked in the cycle after the top raises it. This only delays the drain.
-The divider presents its result for one cycle only, and the top always takes it.
+each thread at most once per cycle. A fixed result of that thread has priority. Otherwise the oldest
+pending variable result of that thread is written, then a load arriving in that cycle, then an arriving
+divide. A load and a divide of one thread that reach the top together are therefore written in that
+order. Variable results that cannot be written at once wait in a pending buffer of ``MRQ_DEPTH`` + 1
+entries. The first ``MRQ_DEPTH`` hold loads and never overflow, because loads keep their reservation until
+they are taken. The last holds a divide. The divider is freed when its result reaches the top, but the
+next divide reaches the top at least 39 cycles later, and a waiting divide is written long before that
+because its thread picks no more writers. While a thread has a pending variable result the top raises
+its registered ``wb_hold``. The thread uses it in the ready check made a cycle ahead, so a writing op may
+still be picked in the first cycle in which ``wb_hold`` is high. This only delays the drain. The divider
+presents its result for one cycle only, and the top always takes it.
 
 The write of the register file happens in RW. The top loads the thread's writeback register at the end of
 WB with the destination, the data, the injection mask, the releases (port 0 for the variable result
-written in this cycle, port 1 for a variable op that was dropped or trapped) and the event of that
-thread.
+written in this cycle, port 1 for a variable op that was dropped or trapped), ``stop_load_error`` and
+the event of that thread.
 
 Cancellation
 ------------
@@ -310,10 +323,12 @@ other pipe in the same cycle and flips the live epoch at the end of the cycle. T
 EX in the same cycle always come from one pick, and the recorded age bit tells which one is younger. When
 both raise a cancelling event, the older one's event is taken and the younger op is killed.
 
-The event reaches the top in WB (cycle 6) and the thread's pin register in cycle 7. In cycle 8 the thread
-flips its issue epoch, flushes its buffer and returns those credits, flips its link epoch, and either
-requests a redirect in cycle 9 or halts. Ops picked in cycle 6 carry the old epoch and are dropped in EX,
-and the top blocks picks of that thread in cycles 7 and 8. Each thread therefore has at most one redirect per epoch.
+The event reaches the top in WB (cycle 6) and the thread's pins in cycle 7. The thread registers it at
+the pins and acts on it in cycle 8. At the end of cycle 8 it flips its issue epoch and its link epoch and
+flushes its buffer, the flushed credits leave in cycle 9, and it either requests a redirect in cycle 9 or
+halts. Ops picked up to cycle 6 carry the old epoch and are dropped in EX, and the top blocks picks of
+that thread in cycles 7 and 8, since a grant in cycle 8 would meet the flush. Each thread therefore has
+at most one redirect per epoch.
 
 A dropped or killed op writes nothing, sends no request, starts no divide, raises no event and does not
 retire. exu_exec reports at WB what it held. A load or divide that writes a register releases its busy
@@ -350,9 +365,10 @@ reports the same releases.
 
 A load whose response carries ``dc_rsp_error`` writes nothing, releases its busy bit and its
 reservation, and stops its thread with stop cause LOAD_ERROR through ``stop_load_error``. The thread
-halts at the end of the cycle in which ``stop_load_error`` arrives, which is the cycle in which the busy
-bit of the load's destination clears, so no op that reads it is ever picked. Other ops of that thread
-that were picked before the halt complete and retire. A halted thread keeps no op, drops every arriving
+halts and flushes its buffer at the end of the cycle in which ``stop_load_error`` arrives, which is the
+cycle in which the busy bit of the load's destination clears, so no op that reads it is ever picked. The
+top does not block picks for a load error. Other ops of that thread that were picked up to and including
+that cycle complete and retire. A halted thread keeps no op, ignores later events, drops every arriving
 op and returns its credit. Only ``rst_n`` ends the halt.
 
 An op retires when it reaches EX with the live epoch, is not killed and raises no TRAP or STOP_ECC event.
@@ -413,9 +429,11 @@ inputs.
      - thread index
      -
 
-CSRRW always writes. CSRRS, CSRRC and the immediate forms write only when the rs1 field (or zimm) is not
-zero. A write to misa or mhartid, or any access to another address, is illegal. The CSR op writes the old
-value to rd as a short result, and the thread writes the new value when the CSR event reaches it.
+CSRRW and CSRRWI always write. CSRRS, CSRRC, CSRRSI and CSRRCI write only when the rs1 field (or zimm)
+is not zero. A write to misa or mhartid, an access to another address or an unknown CSR function is
+illegal. The CSR op writes the old value to rd as a short result. Every legal CSR op raises a CSR event
+with the new value, which the thread writes into the CSR read at RA when the event acts in cycle 8. A
+form that does not write carries the old value back.
 
 .. list-table:: Trap causes
    :header-rows: 1
@@ -488,18 +506,23 @@ next register write of a chosen thread. The flip is applied to exactly one write
 Multiplier and carry-less multiplier
 ------------------------------------
 
-The 32 x 32 multiplier is pipelined over EX1, EX2 and EX3 for MUL, MULH, MULHSU and MULHU. The carry-less
-multiplier shares its stages, its reservation class and its late port. Product bit k of the carry-less
-product is the XOR of the terms a(i) AND b(j) with i + j = k. The array is the partial-product array of a
-standard-basis multiplier over GF(2^m) without the reduction by the field polynomial, as in section III of
-"Low System Complexity Bit-Parallel Architecture for Computing AB²+C in a Class of Finite Fields
-GF(2^m)". It needs 1,024 AND2 and 961 XOR2 gates, and bit 31, the widest, sums 32 terms in five XOR2
-levels. The rows are registered between stages in the manner of the parallel semi-systolic array of
-section III.1 of "AB² Semi-systolic Architecture over GF(2^m)". CLMUL returns product bits 31:0, CLMULH
-bits 63:32 and CLMULR bits 62:31.
+The 32 x 32 multiplier is pipelined over EX1, EX2 and EX3 for MUL, MULH, MULHSU and MULHU. EX1 forms
+17 radix-4 Booth rows and a sign-correction row and reduces them to eight, EX2 reduces them to two and
+EX3 adds them. The carry-less multiplier shares its stages, its reservation class and its late port.
+Product bit k of the carry-less product is the XOR of the terms a(i) AND b(j) with i + j = k. The array
+is the partial-product array of a standard-basis multiplier over GF(2^m) without the reduction by the
+field polynomial, as in section III of "Low System Complexity Bit-Parallel Architecture for Computing
+AB²+C in a Class of Finite Fields GF(2^m)". Only the low half of the product is formed, with 528 AND2
+and 496 XOR2 gates. CLMULH and CLMULR reverse both operands and the result, since CLMULR(a, b) is the
+reverse of CLMUL on the reversed operands and CLMULH is CLMULR shifted right by one. Bit 31, the widest,
+sums 32 terms in five XOR2 levels: three in EX1 over groups of eight rows, one in EX2 over pairs of
+groups and one in EX3. The parallel semi-systolic array of section 3.1 of "AB² Semi-systolic
+Architecture over GF(2^m)" registers after every row, which would not fit three stages. CLMUL returns
+product bits 31:0, CLMULH bits 63:32 and CLMULR bits 62:31.
 
-The divider is iterative, behind its own clock gate that is enabled only while it is busy. It handles one
-divide at a time.
+The divider is iterative, with one restoring step per cycle, behind its own clock gate that is enabled
+only while it is busy. It handles one divide at a time. A divide in EX in cycle 5 takes 32 steps and
+reaches the top on the divide port in cycle 39.
 
 Clocks
 ------
@@ -855,7 +878,8 @@ registered boundary, it takes the top's share and the partition's share together
      - 962.5 ps
      -
    * - exu_thread
-     - ``wb_valid``, ``wb_rd``, ``wb_data``, ``wb_flip``, ``rel_valid``, ``rel_rd``, ``stop_load_error``
+     - ``wb_valid``, ``wb_rd``, ``wb_data``, ``wb_flip``, ``wb_hold``, ``rel_valid``, ``rel_rd``,
+       ``stop_load_error``
      - writeback in
      - 687.5 ps
      -
@@ -882,21 +906,22 @@ registered boundary, it takes the top's share and the partition's share together
    * - exu_exec
      - ``dc_req_ready``, ``dc_rsp_*``
      - east port in
-     - 700 ps
+     - 750 ps
      -
    * - exu_exec
      - ``dc_req_*`` outputs
      - east port out
      -
-     - 610 ps
+     - 660 ps
 
-The east pins of exu_exec take the top's port budget (650 ps in, 560 ps out) plus 50 ps for the top's
+The east pins of exu_exec take the top's port budget (650 ps in, 560 ps out) plus 100 ps for the top's
 port buffer and wire across the margin. In shift mode each partition port has 40% of the period, as at
 the top. Partition inputs are driven by BUFx4_ASAP7_75t_L and partition outputs see 10 fF, as at the
 top's ports. Each level's analysis applies the clock uncertainty on its own side.
 
 ``stop_load_error`` is in the writeback class because the thread must halt in the same cycle as the
-release of the errored load. ``wb_hold`` and the ``evt_*`` inputs are registered.
+release of the errored load. ``wb_hold`` is in it too, because it enters the ready check ahead of the
+``cand_valid`` register. The ``evt_*`` inputs are registered at the pins.
 
 Vt, layers and flow
 -------------------
