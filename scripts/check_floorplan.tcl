@@ -173,7 +173,7 @@ foreach inst $cells {
     incr flops
   }
 }
-# scan inputs and ports that a net reaches, through the buffers and inverters that repair added
+# scan inputs and ports that a net reaches, through the buffers and inverters (clock inverters too) that repair added
 proc scan_loads {net} {
   set inputs {}
   set ports {}
@@ -188,7 +188,7 @@ proc scan_loads {net} {
       set master [[$iterm getInst] getMaster]
       if {$pin eq "SI"} {
         lappend inputs $iterm
-      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
