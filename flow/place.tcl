@@ -21,6 +21,10 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 detailed_placement
 check_placement -verbose
 
+# an unconnected supply stops the flow here rather than at sign-off
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 1
