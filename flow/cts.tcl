@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_skew -max_slew $clock_slew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
 # leaf nets of the register tree

@@ -16,6 +16,42 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay min -group_path_count 10 -format end
 
+# nets over the slew aim or the load limit on extracted wires. only these are buffered, since a repair
+# of the whole design would also buffer every long net that crosses a partition.
+set_max_transition $eco_slew [current_design]
+report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_limits.rpt
+set file [open $build_dir/eco_limits.rpt]
+set limit_nets {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line found pin_name]} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net ne "" && [lsearch -exact $limit_nets [get_full_name $net]] < 0} {
+      lappend limit_nets [get_full_name $net]
+    }
+  }
+}
+close $file
+puts "eco: [llength $limit_nets] nets over the slew aim of $eco_slew ps or the load limit"
+
+if {[llength $limit_nets] > 0} {
+  set kept [get_nets *]
+  set_dont_touch $kept
+  unset_dont_touch [get_nets $limit_nets]
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental
+  unset_dont_touch $kept
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/eco_limits.spef
+  read_spef $build_dir/eco_limits.spef
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
 # last misses on extracted wires, mended on the routed database
 set setup [worst_slack -max]
 set hold [worst_slack -min]
@@ -39,7 +75,7 @@ if {$setup < 0 || $hold < 0} {
 
 # router markers left from the route are taken up again around their places
 proc router_markers {report} {
-  detailed_route -check_only -output_drc $report
+  check_routed_drc $report
   set markers 0
   set file [open $report]
   foreach line [split [read $file] "\n"] {

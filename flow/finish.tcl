@@ -11,7 +11,7 @@ source $platform_dir/setRC.tcl
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $build_dir/final/drc.rpt
+check_routed_drc $build_dir/final/drc.rpt
 
 # written before extraction, which drops the router's patches
 set final_dir $build_dir/final

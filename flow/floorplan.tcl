@@ -83,7 +83,11 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [microns [$site_db getWidth]]
 set row_height [microns [$site_db getHeight]]
 
-# partition outline: core height from the sram column, width from the cell area at the target utilization
+# the outline is fixed, and the one that the netlist would give is printed beside it
+lassign $die_size die_width die_height
+set die [list 0 0 $die_width $die_height]
+
+# partition outline from the cell area: core height from the sram column, width at the target utilization
 if {$level ne "exu_top"} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
@@ -94,9 +98,10 @@ if {$level ne "exu_top"} {
   set column_height [expr {4 * [microns [$sram_master_db getHeight]]}]
   set core_height [expr {[snap $column_height $row_height] + 2 * $column_rows * $row_height}]
   set core_width [snap [expr {$cell_area / ($target_utilization / 100.0) / $core_height}] $site_width]
-  set die [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
-  puts [format "outline: cells %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $core_width $core_height [lindex $die 2] [lindex $die 3]]
+  set core_size [list [expr {$die_width - 2 * $core_margin}] [expr {$die_height - 2 * $core_margin}]]
+  puts [format "outline: cells %.1f um2 at %.1f%% of the fixed core %.3f x %.3f um, netlist would give die %.3f x %.3f um" \
+    $cell_area [expr {100.0 * $cell_area / ([lindex $core_size 0] * [lindex $core_size 1])}] {*}$core_size \
+    [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
 }
 
 # top outline: two rows of partitions around the channel, die width from the aspect ratio
@@ -107,15 +112,14 @@ if {$level eq "exu_top"} {
   set thread_height [microns [$thread_master getHeight]]
   set exec_width [microns [$exec_master getWidth]]
   set partition_height [expr {max($thread_height, [microns [$exec_master getHeight]])}]
-  set die_height [snap [expr {2 * ($partition_height + $edge_margin) + $channel}] $row_height]
-  set die_width [snap [expr {$aspect_ratio * $die_height}] $site_width]
+  set rows_height [snap [expr {2 * ($partition_height + $edge_margin) + $channel}] $row_height]
+  set ratio_width [snap [expr {$aspect_ratio * $rows_height}] $site_width]
   set needed [expr {2 * $edge_margin + 2 * ($thread_width + $channel) + $exec_width}]
-  if {$die_width < $needed} {
-    error "outline: die width $die_width is below the $needed um that the partitions need"
+  if {$die_width < $needed || $die_height < 2 * ($partition_height + $edge_margin) + $channel} {
+    error "outline: the fixed die $die_width x $die_height um cannot hold the partitions ($needed um wide)"
   }
-  set die [list 0 0 $die_width $die_height]
-  puts [format "outline: die %.2f x %.2f um, east column %.2f um for u_exec of %.2f um" \
-    $die_width $die_height [expr {$die_width - $needed + $exec_width}] $exec_width]
+  puts [format "outline: fixed die %.3f x %.3f um, partitions would give %.3f x %.3f um, east column %.2f um for u_exec of %.2f um" \
+    $die_width $die_height $ratio_width $rows_height [expr {$die_width - $needed + $exec_width}] $exec_width]
 }
 
 lassign $die die_lx die_ly die_ux die_uy

@@ -1,4 +1,4 @@
-# PNR and PNR_FLAGS come from the tool include
+# PNR, PNR_FLAGS and LAYOUT_HOOKS come from the tool include
 BUILD ?= build
 LEVELS := exu_thread exu_exec exu_top
 PARTITIONS := exu_thread exu_exec
@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 FLOW_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 
 stage = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PART_DIR=$(BUILD) NETLIST=$(BUILD)/$(1)/synth.v \
-  SDC=$(BUILD)/$(1)/flow.sdc $(3) $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/$(2).tcl \
+  SDC=$(BUILD)/$(1)/flow.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/$(2).tcl \
   > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1)
 
 # a stage restarts only when the content of its input changes, not its date
@@ -37,16 +37,16 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.sum flow/floorplan.tcl $(FLOW_SCRIPTS
 $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb flow/place.tcl $(BUILD)/%/flow.sdc $(FLOW_SCRIPTS)
 	$(call stage,$*,place,CORNER=slow)
 
-$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $(BUILD)/%/flow.sdc
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $(BUILD)/%/flow.sdc $(LAYOUT_HOOKS)
 	$(call stage,$*,cts)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl $(BUILD)/%/flow.sdc
 	$(call stage,$*,route)
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/eco.tcl $(BUILD)/%/flow.sdc
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/eco.tcl $(BUILD)/%/flow.sdc $(LAYOUT_HOOKS)
 	$(call stage,$*,eco)
 
-$(BUILD)/%/final/done: $(BUILD)/%/eco.odb flow/finish.tcl
+$(BUILD)/%/final/done: $(BUILD)/%/eco.odb flow/finish.tcl $(LAYOUT_HOOKS)
 	@mkdir -p $(@D)
 	$(call stage,$*,finish,CORNER=slow)
 	touch $@

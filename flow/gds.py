@@ -59,5 +59,8 @@ for index in top.each_child_cell():
     if name not in drawn and name != sram_master and not name.startswith("VIA"):
         raise SystemExit("no layout for " + name)
 
-layout.write(os.path.join(final_dir, level + ".gds"))
+# no time stamps, so that an unchanged layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.path.join(final_dir, level + ".gds"), save)
 print("written", os.path.join(final_dir, level + ".gds"), "cells", top.child_cells())

@@ -46,8 +46,11 @@ switch $level {
     add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch 4.32 -offset 0.3
-    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.288 -pitch 4.32 -offset 0.5 -extend_to_boundary
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -extend_to_boundary
+
+    # these offsets keep every M6 and M7 strap clear of the partition edges, because a strap that
+    # overlaps a partition's pins by a sliver gets no via there
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.288 -pitch 4.32 -offset 0.1 -extend_to_boundary
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.2 -extend_to_boundary
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 11.7 -extend_to_boundary
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
@@ -58,9 +61,24 @@ switch $level {
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-    # M9 straps under every bump: a regular column per rail every 50 um, and a column of each rail over
-    # each sram column, since the rows of srams draw several times the current of the logic
+    # rows in the north and south margins meet the M7 straps through a pair of M6 straps of their own
     set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
+    set partitions_ly inf
+    set partitions_uy 0
+    foreach {instance master orientation} $partitions {
+      set box [[[ord::get_db_block] findInst $instance] getBBox]
+      set partitions_ly [expr {min($partitions_ly, double([$box yMin]) / $units)}]
+      set partitions_uy [expr {max($partitions_uy, double([$box yMax]) / $units)}]
+    }
+    foreach middle [list [expr {($core_ly + $partitions_ly) / 2.0}] [expr {($partitions_uy + $core_uy) / 2.0}]] {
+      add_strap M6 VDD [expr {$middle - 0.3}] 0.288
+      add_strap M6 VSS [expr {$middle + 0.3}] 0.288
+    }
+
+    # M9 straps under every bump: a regular column per rail every 50 um, and a column of each rail over
+    # each sram column, since the rows of srams draw several times the current of the logic.
+    # the two straps over a column stand 4.8 um apart, since the grid drops one of two that stand closer.
     set sram_columns {}
     foreach {instance master orientation} $partitions {
       if {$master eq "exu_thread"} {
@@ -73,7 +91,7 @@ switch $level {
     }
     set bump_columns {}
     foreach column_x $sram_columns {
-      lappend bump_columns VDD [expr {$column_x - 1.6}] VSS [expr {$column_x + 1.6}]
+      lappend bump_columns VDD [expr {$column_x - 2.4}] VSS [expr {$column_x + 2.4}]
     }
     lassign $die die_lx die_ly die_ux die_uy
     set rail 0
@@ -93,22 +111,6 @@ switch $level {
       add_strap M9 $net $x 1.6
     }
 
-    # a bump of each rail every 50 um along its column, the two rails a half pitch apart
-    set bump_file [open $build_dir/bumps.toml w]
-    foreach net {VDD VSS} first [list [expr {$bump_pitch / 2.0}] $bump_pitch] {
-      set points {}
-      foreach {column_net x} $bump_columns {
-        if {$column_net ne $net} {
-          continue
-        }
-        for {set y $first} {$y < $die_uy - $bump_width / 2.0} {set y [expr {$y + $bump_pitch}]} {
-          lappend points [format {["M9", %.3f, %.3f]} $x $y]
-        }
-      }
-      puts $bump_file "sources.$net = \[[join $points {, }]\]"
-    }
-    close $bump_file
-
     # partition rails join the grid from their top layer
     define_pdn_grid -name thread -macro -cells exu_thread -halo 0 -voltage_domains CORE
     add_pdn_connect -grid thread -layers {M5 M6}
@@ -118,6 +120,36 @@ switch $level {
 }
 
 pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
+
+# a bump of each rail where each of its M9 straps crosses every second M8 strap of the same rail, so
+# about every 50 um. a bump between two M8 straps would feed the grid through 12 um of M9 first.
+if {$level eq "exu_top"} {
+  set bump_file [open $build_dir/bumps.toml w]
+  foreach net {VDD VSS} first {0 1} {
+    set columns {}
+    set rows {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        switch [[$box getTechLayer] getName] {
+          M9 { lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] }
+          M8 { lappend rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] }
+        }
+      }
+    }
+    set rows [lsort -real -unique $rows]
+    set points {}
+    foreach x [lsort -real -unique $columns] {
+      for {set index $first} {$index < [llength $rows]} {incr index 2} {
+        lappend points [format {["M9", %.3f, %.3f]} $x [lindex $rows $index]]
+      }
+    }
+    puts $bump_file "sources.$net = \[[join $points {, }]\]"
+  }
+  close $bump_file
+}
 
 # straps stop short of the sram column on both sides. an M5 piece along each strap line over the column
 # joins the core straps above and below it with the sram straps. the pieces are also pins, since M5 is too

@@ -20,9 +20,10 @@ set partitions {
   u_exec    exu_exec   R0
 }
 
-# outline per level: partitions from their cell area, the top from the partitions' rows
+# outline per level, fixed at rtl freeze
 switch $level {
   exu_thread {
+    set die_size {68.904 71.550}
     set core_margin 0.54
     set target_utilization 54
     set signal_layers M2-M5
@@ -30,6 +31,7 @@ switch $level {
     set scan_chains 2
   }
   exu_exec {
+    set die_size {46.926 71.550}
     set core_margin 0.54
     set target_utilization 58
     set signal_layers M2-M6
@@ -37,6 +39,7 @@ switch $level {
     set scan_chains 2
   }
   exu_top {
+    set die_size {241.812 161.190}
     set core_margin 0.54
     set edge_margin 4.0
     set channel 10.0
@@ -69,10 +72,14 @@ set sram_clock_buffer BUFx12_ASAP7_75t_L
 set clock_skew 25
 set clock_slew 45
 set clock_layer M5
+set clock_tree_options {}
 
 # timing repair
 set setup_margin 20
 set hold_margin 12
+
+# eco slew aim, below the cells' 320 ps because the sign-off extraction reads long nets a few percent slower
+set eco_slew 290
 
 # routing
 # the top keeps more of each layer, since every partition pin meets its wire in the channels
@@ -87,3 +94,13 @@ foreach flavour {L SL} {
   }
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# routed wires checked in place
+proc check_routed_drc {report} {
+  drt::check_drc -output_file $report
+}
+
+# the router's own commands and options, where the tool include names them
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}

@@ -17,3 +17,8 @@ routed,exu_top,41.6,0.0,30.7,0,0,2486.7,17005,routed on the fourth thread and it
 signoff,exu_exec,65.5,,6.9,0,0,2075.6,13718,first whole sign-off: every layout check passes; IR drop 0.21%; the random bench test fails on RTL and netlists (exu_exec_signoff_first.rst)
 signoff,exu_top,74.8,,10.8,0,7707,2486.7,17005,first whole sign-off: south threads misplaced in the GDS (relative LEF paths); 60 slew misses into partitions; IR drop 4.76% (exu_top_signoff_first.rst)
 lvs,exu_top,,,,,,,,GDS written with absolute LEF paths: mirrored threads in place; lvs passes 7 of 7 (drc not rerun)
+routed,exu_thread,7.1,0.0,29.6,27,0,,,fixed outline; plain OpenROAD tree and wire check without the tool hooks (exu_thread_signoff_fifth.rst)
+routed,exu_thread,15.2,0.0,27.7,14,0,2605.2,16693,fixed outline 68.904 x 71.550 um on the frozen RTL; tree aims and wire check through the tool hooks
+signoff,exu_thread,15.7,,7.9,,0,2605.2,16693,fifth whole sign-off: SIGNOFF PASS (exu_thread_signoff_fifth.rst)
+routed,exu_exec,51.4,0.0,25.3,1,0,2075.6,13718,fixed outline 46.926 x 71.550 um; same layout as before
+routed,exu_top,8.7,0.0,33.7,38,0,2633.0,17631,eco buffers the 9 nets over 290 ps (23 buffers); M6 and M7 straps clear of partition edges; M6 pairs in the margins; both M9 straps over each sram column (exu_top_signoff_second.rst)

@@ -19,32 +19,32 @@ exu_thread,bench_load_request_latency_max,6
 exu_thread,bench_operand_latency_max,5
 exu_thread,bench_operand_latency_min,5
 exu_thread,bench_sustained_ipc,2
-exu_thread,cell_area_um2,2589.22
+exu_thread,cell_area_um2,2605.2
 exu_thread,core_area_um2,4779.56
 exu_thread,die_area_um2,4930.08
 exu_thread,excepted_endpoints,0
 exu_thread,exceptions,2
-exu_thread,hold_slack_ns,0.010482
+exu_thread,hold_slack_ns,0.007922
 exu_thread,period_ns,1.25
-exu_thread,power_mw,30.0583
-exu_thread,setup_slack_ns,0.012437
-exu_thread,synth_cells,12028
+exu_thread,power_mw,30.4417
+exu_thread,setup_slack_ns,0.01572
+exu_thread,synth_cells,12064
 exu_thread,timed_endpoints,14296
-exu_thread,wire_length_um,107704
+exu_thread,wire_length_um,107628
 exu_top,bench_load_request_latency_max,6
 exu_top,bench_operand_latency_max,5
 exu_top,bench_operand_latency_min,5
 exu_top,bench_sustained_ipc,2
-exu_top,cell_area_um2,2486.68
+exu_top,cell_area_um2,2633
 exu_top,core_area_um2,38543.6
 exu_top,die_area_um2,38977.7
 exu_top,excepted_endpoints,0
 exu_top,exceptions,2
-exu_top,hold_slack_ns,0.010816
+exu_top,hold_slack_ns,0.010773
 exu_top,operand_latency_spread,0
 exu_top,period_ns,1.25
-exu_top,power_mw,134.918
-exu_top,setup_slack_ns,0.074781
+exu_top,power_mw,136.678
+exu_top,setup_slack_ns,0.046476
 exu_top,synth_cells,12066
 exu_top,timed_endpoints,13978
-exu_top,wire_length_um,431525
+exu_top,wire_length_um,422669
