@@ -71,3 +71,4 @@ sim:
 # simulator command lines for the project's own checks, up to the name of the top module
 SIMULATE = poppy sim --threads $(THREADS) --top
 SIMULATE_CELLS = poppy sim --threads $(THREADS) -nospecify --top
+LAYOUT_HOOKS := tools/layout_hooks.tcl

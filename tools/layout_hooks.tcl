@@ -1,0 +1,7 @@
+# skew and slew aims of the tree
+set clock_tree_options [list -max_skew $clock_skew -max_slew $clock_slew]
+
+# the detailed router checks its own wires in place
+proc check_routed_drc {report} {
+  detailed_route -check_only -output_drc $report
+}
