@@ -44,6 +44,9 @@ A check with ``--only`` and without the power check counts no partition power, a
 The remaining drop is that of the partitions' current.
 The analysis puts the 30.4 mW of each thread on one node of its instance, and top cells in the north margin over the threads also drop by 21 to 28 mV, so the M8 and M9 straps between the bumps are too narrow for 195 mA from 15 points of each rail.
 
+A trial in a scratch build with M8 straps of 2.0 um every 12.5 um and M9 straps of 2.0 um, bumps again every 50 um on the crossings, read 3.97% on VDD and 2.89% on VSS, so wider and denser straps alone do not close it.
+That trial was not taken into the flow, and its DRC was not run.
+
 =========================  ==========  ==========
 figure                     first run   second run
 =========================  ==========  ==========
@@ -63,3 +66,20 @@ placed cells               17,005      17,631
 
 The first run was fed over the whole length of its M9 straps, and the second at the 15 bumps of each rail, so its drop is the larger for the same grid.
 Power and IR drop rest on the typical-only SRAM model and are estimates.
+
+Own checks on the final layouts
+-------------------------------
+
+The project's own scripts ran on the same layouts of all three levels:
+
+=============================  ===========================================================
+script                         result
+=============================  ===========================================================
+clock report, SS               thread skew 31.5 ps (162 to 194 ps), exec 8.4 ps (127 to 136 ps), top 21.8 ps (347 to 369 ps), AXI clock 2.1 ps
+clock report, FF               thread 18.6 ps, exec 8.4 ps, top 20.3 ps
+worst clock slew, SS           thread 63.4 ps (SRAM clock buffer), exec 46.7 ps, top 77.1 ps, no limit in the SDC
+layout figures                 pass: SLVT 13.6%, 4.5% and 0.6% of cells, channels 10.0 um, ratio 1.500
+flat timing, slow              pass: setup +46.1 ps, hold +27.7 ps
+flat timing, fast              pass: setup +125.3 ps, hold +10.4 ps
+IR sum                         FAIL: 14.42% (top 13.84%, exu_thread 0.58%) against 2.5%
+=============================  ===========================================================

@@ -22,3 +22,6 @@ routed,exu_thread,15.2,0.0,27.7,14,0,2605.2,16693,fixed outline 68.904 x 71.550 
 signoff,exu_thread,15.7,,7.9,,0,2605.2,16693,fifth whole sign-off: SIGNOFF PASS (exu_thread_signoff_fifth.rst)
 routed,exu_exec,51.4,0.0,25.3,1,0,2075.6,13718,fixed outline 46.926 x 71.550 um; same layout as before
 routed,exu_top,8.7,0.0,33.7,38,0,2633.0,17631,eco buffers the 9 nets over 290 ps (23 buffers); M6 and M7 straps clear of partition edges; M6 pairs in the margins; both M9 straps over each sram column (exu_top_signoff_second.rst)
+signoff,exu_exec,65.4,,6.9,,0,2075.6,13718,second whole sign-off: SIGNOFF PASS (exu_exec_signoff_second.rst)
+signoff,exu_top,46.5,,10.8,,0,2633.0,17631,second whole sign-off: only ir fails (VDD 3.63%, VSS 13.84% with the VSS bumps off the M8 straps) (exu_top_signoff_second.rst)
+ir,exu_top,,,,,,,,bumps moved onto the M8 crossings: VDD 3.47%, VSS 4.37% on the same layout (--only power,ir)
