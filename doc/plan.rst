@@ -825,6 +825,12 @@ Partitions bring their rails out as straps on their top layer. The static IR-dro
 because the drops add and the SRAM columns draw a high local current. Each SRAM is taken at 2 mW, an
 estimate.
 
+As built, the top's M6 and M7 straps stand clear of the partitions' edges so that they meet the
+partitions' own straps in vias, a pair of M6 straps runs along the north and south margins, both M9 straps
+of each rail lie over each SRAM column, and each bump sits on a crossing of the M8 and M9 straps, where the
+sign-off analysis takes it as a source. The drop at the top is still over its share (see the open items of
+the README).
+
 Partition budgets
 -----------------
 

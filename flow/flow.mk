@@ -156,6 +156,6 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final/gds.done
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.whole
 
 signoff: gds views
-	@status=0; for step in $(addprefix signoff-,$(LEVELS)) ir-sum clock-report layout-figures flat-timing; do \
+	@status=0; for step in $(addprefix signoff-,$(LEVELS)) ir-sum clock-report layout-figures flat-timing reset-check scan-shift; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; exit $$status
