@@ -12,7 +12,11 @@ bench_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 .SECONDEXPANSION:
 
 # synthesis
-$(BUILD)/%/synth.v: tools/synthesis.tcl constraints/%_func.sdc designs/%.json $$(call design_files,$$*)
+$(BUILD)/%/synth.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(call content,tools/synthesis.tcl constraints/$*_func.sdc designs/$*.json $(call design_files,$*),$@)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	@mkdir -p $(BUILD)/$*/synth
 	gatesyn tools/synthesis.tcl $* $@ $(BUILD)/$*/synth $(THREADS) $(call design_files,$*) \
 		> $(BUILD)/$*/synth/log.txt 2>&1 || { tail -n 30 $(BUILD)/$*/synth/log.txt; exit 1; }
