@@ -10,6 +10,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include tests/tests.mk
 
 # synthesis

@@ -12,8 +12,25 @@ stage = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PART_DIR=$(BUILD) NETLIST=$(BUILD)/$(
   SDC=$(BUILD)/$(1)/flow.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/$(2).tcl \
   > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1)
 
-# a stage restarts only when the content of its input changes, not its date
+# a stage restarts only when the content of its inputs changes, not their dates. each stage has a
+# stamp of its scripts that is rewritten only when one of them changes.
 content = md5sum $(1) | sed 's| .*||' | cmp -s - $(2) || md5sum $(1) | sed 's| .*||' > $(2)
+
+.PHONY: FORCE
+FORCE:
+
+stage_inputs.floorplan = flow/floorplan.tcl $(FLOW_SCRIPTS)
+stage_inputs.place = flow/place.tcl $(FLOW_SCRIPTS)
+stage_inputs.cts = flow/cts.tcl $(LAYOUT_HOOKS)
+stage_inputs.route = flow/route.tcl
+stage_inputs.eco = flow/eco.tcl $(LAYOUT_HOOKS)
+stage_inputs.finish = flow/finish.tcl $(LAYOUT_HOOKS)
+stage_inputs.gds = flow/gds.py
+stage_inputs.views = flow/views.tcl
+
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(call content,$(stage_inputs.$(notdir $*)),$@)
 
 $(BUILD)/%/synth.sum: $(BUILD)/%/synth.v
 	$(call content,$<,$@)
@@ -29,36 +46,37 @@ $(BUILD)/%/flow.sdc: constraints/%_func.sdc
 # partition views leave out the port drivers, which the top models with its own cells
 $(BUILD)/%/views.sdc: constraints/%_func.sdc
 	@mkdir -p $(@D)
-	sed -e '/set_driving_cell/d' $< > $@
+	sed -e '/set_driving_cell/d' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.sum flow/floorplan.tcl $(FLOW_SCRIPTS)
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.sum $(BUILD)/%/floorplan.inputs
 	$(call stage,$*,floorplan,CORNER=slow)
 
-$(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb flow/place.tcl $(BUILD)/%/flow.sdc $(FLOW_SCRIPTS)
+$(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb $(BUILD)/%/place.inputs $(BUILD)/%/flow.sdc
 	$(call stage,$*,place,CORNER=slow)
 
-$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $(BUILD)/%/flow.sdc $(LAYOUT_HOOKS)
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $(BUILD)/%/cts.inputs $(BUILD)/%/flow.sdc
 	$(call stage,$*,cts)
 
-$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl $(BUILD)/%/flow.sdc
+$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $(BUILD)/%/route.inputs $(BUILD)/%/flow.sdc
 	$(call stage,$*,route)
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/eco.tcl $(BUILD)/%/flow.sdc $(LAYOUT_HOOKS)
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(BUILD)/%/eco.inputs $(BUILD)/%/flow.sdc
 	$(call stage,$*,eco)
 
-$(BUILD)/%/final/done: $(BUILD)/%/eco.odb flow/finish.tcl $(LAYOUT_HOOKS)
+$(BUILD)/%/final/done: $(BUILD)/%/eco.odb $(BUILD)/%/finish.inputs
 	@mkdir -p $(@D)
 	$(call stage,$*,finish,CORNER=slow)
 	touch $@
 
-$(BUILD)/%/final/gds.done: $(BUILD)/%/final/done flow/gds.py
+$(BUILD)/%/final/gds.done: $(BUILD)/%/final/done $(BUILD)/%/gds.inputs
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PART_DIR=$(BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PYTHON_EXE) flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || (tail -n 20 $(BUILD)/$*/gds.log; exit 1)
 	touch $@
 
 # partition views, one corner a session
 define partition_views
-$(BUILD)/$(1)/final/$(1)_%.lib: $(BUILD)/$(1)/final/done $(BUILD)/$(1)/views.sdc flow/views.tcl
+$(BUILD)/$(1)/final/$(1)_%.lib: $(BUILD)/$(1)/final/done $(BUILD)/$(1)/views.sdc $(BUILD)/$(1)/views.inputs
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PART_DIR=$(BUILD) SDC=$(BUILD)/$(1)/views.sdc CORNER=$$* \
 	  $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/views.tcl > $(BUILD)/$(1)/views_$$*.log 2>&1 \
 	  || (tail -n 30 $(BUILD)/$(1)/views_$$*.log; exit 1)
@@ -81,7 +99,7 @@ runs/%_routed.png: $(BUILD)/%/final/done flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PART_DIR=$(BUILD) DEF=$(BUILD)/$*/final/$*.def PICTURE=$@ HIDE_POWER=1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
 
-.PHONY: floorplan place cts route layout gds views handoff pictures check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route layout gds views pictures check-floorplan check-floorplan-bad
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts.odb)
@@ -96,15 +114,6 @@ $(foreach level,$(LEVELS),place-$(level)): place-%: $(BUILD)/%/place.odb
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: $(BUILD)/%/cts.odb
 $(foreach level,$(LEVELS),route-$(level)): route-%: $(BUILD)/%/route.odb
 $(foreach level,$(LEVELS),gds-$(level)): gds-%: $(BUILD)/%/final/gds.done
-
-# hand-off views: gds, lef, liberty per corner, netlist, spef and sdc of every level
-handoff: gds views
-	@for level in $(LEVELS); do \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(BUILD)/$$level/final/ && \
-	  ls $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.def $(BUILD)/$$level/final/$$level.v \
-	    $(BUILD)/$$level/final/$$level.spef $(BUILD)/$$level/final/$${level}_*.sdc || exit 1; \
-	done
-	@for part in $(PARTITIONS); do ls $(BUILD)/$$part/final/$$part.lef $(BUILD)/$$part/final/$${part}_*.lib || exit 1; done
 
 check-floorplan: place
 	for level in $(LEVELS); do \
