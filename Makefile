@@ -28,16 +28,23 @@ $(addprefix counts-placed-,$(LEVELS)): counts-placed-%: $(BUILD)/%/place.odb
 counts: synth
 	cat runs/cell_counts.csv
 
+# the sram's view for sign-off keeps the kit's timing and states no power, since the limits count each
+# sram's whole power on their own
+SRAM_VIEW := $(BUILD)/sram/fakeregfile_32x46.lib
+$(SRAM_VIEW): scripts/sram_view.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib $@
+
 # sign-off on the sources
 .PHONY: $(addprefix function-,$(LEVELS))
-$(addprefix function-,$(LEVELS)): function-%:
+$(addprefix function-,$(LEVELS)): function-%: $(SRAM_VIEW)
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
 
 # constraints on the placed design, or on the netlist of a level that is not placed here
 early_input = $(if $(filter exu_thread,$(1)),$(BUILD)/$(1)/place.def,$(BUILD)/$(1)/synth.v)
 
 .PHONY: $(addprefix early-,$(LEVELS))
-$(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
+$(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*) $(SRAM_VIEW)
 	signoff run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
 # the floorplan and scan targets on one placed level

@@ -161,7 +161,7 @@ ir-sum:
 	python3 scripts/ir_sum.py $(foreach level,exu_top exu_thread exu_exec,$(BUILD)/signoff/$(level).whole/report.json)
 
 # whole sign-off, one level at a time in this order, since a run takes most of the machine's memory
-$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final/gds.done
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final/gds.done $(SRAM_VIEW)
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.whole
 
 signoff: gds views

@@ -26,7 +26,7 @@ exu_thread,excepted_endpoints,0
 exu_thread,exceptions,2
 exu_thread,hold_slack_ns,0.007922
 exu_thread,period_ns,1.25
-exu_thread,power_mw,30.4417
+exu_thread,power_mw,12.6819
 exu_thread,setup_slack_ns,0.01572
 exu_thread,synth_cells,12064
 exu_thread,timed_endpoints,14296

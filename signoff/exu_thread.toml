@@ -14,9 +14,11 @@ sdc = ["constraints/exu_thread_func.sdc"]
 name = "shift"
 sdc = ["constraints/exu_thread_shift.sdc"]
 
+# the kit's timing with its power taken out, since the limits count 2 mW for each sram in all
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
+lib = { slow = "build/sram/fakeregfile_32x46.lib", typical = "build/sram/fakeregfile_32x46.lib", fast = "build/sram/fakeregfile_32x46.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

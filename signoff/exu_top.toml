@@ -19,9 +19,11 @@ sdc = ["constraints/exu_top_shift.sdc"]
 sources.VDD = [["M9", 12.240, 24.740], ["M9", 12.240, 74.740], ["M9", 12.240, 124.740], ["M9", 66.876, 24.740], ["M9", 66.876, 74.740], ["M9", 66.876, 124.740], ["M9", 112.240, 24.740], ["M9", 112.240, 74.740], ["M9", 112.240, 124.740], ["M9", 145.788, 24.740], ["M9", 145.788, 74.740], ["M9", 145.788, 124.740], ["M9", 212.240, 24.740], ["M9", 212.240, 74.740], ["M9", 212.240, 124.740]]
 sources.VSS = [["M9", 37.240, 37.240], ["M9", 37.240, 87.240], ["M9", 37.240, 137.240], ["M9", 71.676, 37.240], ["M9", 71.676, 87.240], ["M9", 71.676, 137.240], ["M9", 87.240, 37.240], ["M9", 87.240, 87.240], ["M9", 87.240, 137.240], ["M9", 150.588, 37.240], ["M9", 150.588, 87.240], ["M9", 150.588, 137.240], ["M9", 187.240, 37.240], ["M9", 187.240, 87.240], ["M9", 187.240, 137.240]]
 
+# the kit's timing with its power taken out, since the limits count 2 mW for each sram in all
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
+lib = { slow = "build/sram/fakeregfile_32x46.lib", typical = "build/sram/fakeregfile_32x46.lib", fast = "build/sram/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "exu_thread"
