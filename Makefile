@@ -37,14 +37,14 @@ $(SRAM_VIEW): scripts/sram_view.py
 
 # sign-off on the sources
 .PHONY: $(addprefix function-,$(LEVELS))
-$(addprefix function-,$(LEVELS)): function-%: $(SRAM_VIEW)
+$(addprefix function-,$(LEVELS)): function-%: $(SRAM_VIEW) $(BUMP_MAP)
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
 
 # constraints on the placed design, or on the netlist of a level that is not placed here
 early_input = $(if $(filter exu_thread,$(1)),$(BUILD)/$(1)/place.def,$(BUILD)/$(1)/synth.v)
 
 .PHONY: $(addprefix early-,$(LEVELS))
-$(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*) $(SRAM_VIEW)
+$(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*) $(SRAM_VIEW) $(BUMP_MAP)
 	signoff run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
 # the floorplan and scan targets on one placed level

@@ -6,7 +6,7 @@ CORNERS := slow typical fast
 PNR_THREADS ?= 4
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-FLOW_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/pins.tcl flow/pdn.tcl flow/bumps.tcl flow/scan.tcl
 
 stage = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PART_DIR=$(BUILD) NETLIST=$(BUILD)/$(1)/synth.v \
   SDC=$(BUILD)/$(1)/flow.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/$(2).tcl \
@@ -42,6 +42,12 @@ $(BUILD)/%/flow.sdc: constraints/%_func.sdc
 	sed -e '/set_case_analysis .*scan_en/d' $< > $@.new
 	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# the top's bump map and the drop analysis' feed points under the pads
+BUMP_MAP := $(BUILD)/exu_top/bumps.toml
+$(BUMP_MAP): flow/bumps.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	LEVEL=exu_top BUILD_DIR=$(@D) BUMP_MAP=$(basename $@) tclsh flow/bumps.tcl
 
 # partition views leave out the port drivers, which the top models with its own cells
 $(BUILD)/%/views.sdc: constraints/%_func.sdc
@@ -161,7 +167,7 @@ ir-sum:
 	python3 scripts/ir_sum.py $(foreach level,exu_top exu_thread exu_exec,$(BUILD)/signoff/$(level).whole/report.json)
 
 # whole sign-off, one level at a time in this order, since a run takes most of the machine's memory
-$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final/gds.done $(SRAM_VIEW)
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final/gds.done $(SRAM_VIEW) $(BUMP_MAP)
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.whole
 
 signoff: gds views

@@ -47,69 +47,30 @@ switch $level {
     add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch 4.32 -offset 0.3
 
-    # these offsets keep every M6 and M7 strap clear of the partition edges, because a strap that
-    # overlaps a partition's pins by a sliver gets no via there
-    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.288 -pitch 4.32 -offset 0.1 -extend_to_boundary
+    # the M6 pitch and offset keep every strap at least 0.5 um from the ends of the threads' M5 pins and
+    # off the 1.6 um at each thread's edge where two pin shapes overlap, because pdngen makes no via on a
+    # pin's end or on overlapping shapes. they also put a pair of straps over each margin row band and
+    # leave only two pairs in the channel, whose horizontal tracks are the scarcest.
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.288 -pitch 5.44 -offset 0.844 -extend_to_boundary
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.2 -extend_to_boundary
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 11.7 -extend_to_boundary
+    add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
+      -pitch [expr {2 * ($top_strap_width + $top_strap_spacing)}] -offset 0.5 -extend_to_boundary
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
 
-    # cut pitches that keep the via arrays within the drc deck's spacing
+    # cut pitches that keep the via arrays within the drc deck's spacing. M8 and M9 cross every few
+    # microns, so their arrays are kept sparse.
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid core -layers {M7 M8}
-    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_via_pitch
 
-    # rows in the north and south margins meet the M7 straps through a pair of M6 straps of their own
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    # M9 straps as the bump map lists them, the rails alternating as on M8
+    source [file dirname [info script]]/bumps.tcl
     lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
-    set partitions_ly inf
-    set partitions_uy 0
-    foreach {instance master orientation} $partitions {
-      set box [[[ord::get_db_block] findInst $instance] getBBox]
-      set partitions_ly [expr {min($partitions_ly, double([$box yMin]) / $units)}]
-      set partitions_uy [expr {max($partitions_uy, double([$box yMax]) / $units)}]
-    }
-    foreach middle [list [expr {($core_ly + $partitions_ly) / 2.0}] [expr {($partitions_uy + $core_uy) / 2.0}]] {
-      add_strap M6 VDD [expr {$middle - 0.3}] 0.288
-      add_strap M6 VSS [expr {$middle + 0.3}] 0.288
-    }
-
-    # M9 straps under every bump: a regular column per rail every 50 um, and a column of each rail over
-    # each sram column, since the rows of srams draw several times the current of the logic.
-    # the two straps over a column stand 4.8 um apart, since the grid drops one of two that stand closer.
-    set sram_columns {}
-    foreach {instance master orientation} $partitions {
-      if {$master eq "exu_thread"} {
-        set box [[[ord::get_db_block] findInst $instance] getBBox]
-        set column_x [expr {double([$box xMax]) / $units - 3.4}]
-        if {[lsearch -real $sram_columns $column_x] < 0} {
-          lappend sram_columns $column_x
-        }
-      }
-    }
-    set bump_columns {}
-    foreach column_x $sram_columns {
-      lappend bump_columns VDD [expr {$column_x - 2.4}] VSS [expr {$column_x + 2.4}]
-    }
-    lassign $die die_lx die_ly die_ux die_uy
-    set rail 0
-    for {set x [expr {$die_lx + $bump_pitch / 4.0}]} {$x < $die_ux - $bump_width / 2.0} {set x [expr {$x + $bump_pitch / 2.0}]} {
-      set clear 1
-      foreach column_x $sram_columns {
-        if {abs($x - $column_x) < $bump_width} {
-          set clear 0
-        }
-      }
-      if {$clear} {
-        lappend bump_columns [lindex {VDD VSS} [expr {$rail % 2}]] $x
-      }
-      incr rail
-    }
-    foreach {net x} $bump_columns {
-      add_strap M9 $net $x 1.6
-    }
+    add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $top_strap_width -spacing $top_strap_spacing \
+      -pitch [expr {2 * ($top_strap_width + $top_strap_spacing)}] -offset [expr {[lindex $m9_straps 0 1] - $core_lx}] \
+      -extend_to_boundary
 
     # partition rails join the grid from their top layer
     define_pdn_grid -name thread -macro -cells exu_thread -halo 0 -voltage_domains CORE
@@ -119,36 +80,27 @@ switch $level {
   }
 }
 
+file delete -force $build_dir/pdn_failed_vias.rpt
 pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
 
-# a bump of each rail where each of its M9 straps crosses every second M8 strap of the same rail, so
-# about every 50 um. a bump between two M8 straps would feed the grid through 12 um of M9 first.
+# the drop analysis feeds the grid where the bump map puts the straps, so the two must agree
 if {$level eq "exu_top"} {
-  set bump_file [open $build_dir/bumps.toml w]
-  foreach net {VDD VSS} first {0 1} {
-    set columns {}
-    set rows {}
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set built {}
+  foreach net {VDD VSS} {
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          continue
-        }
-        switch [[$box getTechLayer] getName] {
-          M9 { lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] }
-          M8 { lappend rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] }
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend built [list $net [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]]]
         }
       }
     }
-    set rows [lsort -real -unique $rows]
-    set points {}
-    foreach x [lsort -real -unique $columns] {
-      for {set index $first} {$index < [llength $rows]} {incr index 2} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [lindex $rows $index]]
-      }
-    }
-    puts $bump_file "sources.$net = \[[join $points {, }]\]"
   }
-  close $bump_file
+  set built [lsort -unique -real -index 1 $built]
+  if {$built ne [lsort -real -index 1 $m9_straps]} {
+    error "pdn: the M9 straps differ from the bump map's: [llength $built] built, [llength $m9_straps] listed"
+  }
+  puts "pdn: [llength $built] M9 straps as the bump map lists them"
 }
 
 # straps stop short of the sram column on both sides. an M5 piece along each strap line over the column

@@ -58,9 +58,14 @@ set column_rows 6
 set sram_halo 0.54
 set hold_strip 4.0
 
-# bumps at the top, per rail
+# bumps at the top: pitch per rail and pad size
 set bump_pitch 50.0
 set bump_width 16.0
+
+# M8 and M9 straps at the top, at the deck's widest and closest
+set top_strap_width 2.0
+set top_strap_spacing 1.0
+set top_via_pitch 0.4
 
 # pick region at the top, south-west corner of the top region
 set pick_utilization 50

@@ -25,3 +25,6 @@ routed,exu_top,8.7,0.0,33.7,38,0,2633.0,17631,eco buffers the 9 nets over 290 ps
 signoff,exu_exec,65.4,,6.9,,0,2075.6,13718,second whole sign-off: SIGNOFF PASS (exu_exec_signoff_second.rst)
 signoff,exu_top,46.5,,10.8,,0,2633.0,17631,second whole sign-off: only ir fails (VDD 3.63%, VSS 13.84% with the VSS bumps off the M8 straps) (exu_top_signoff_second.rst)
 ir,exu_top,,,,,,,,bumps moved onto the M8 crossings: VDD 3.47%, VSS 4.37% on the same layout (--only power,ir)
+signoff,exu_thread,15.7,,7.9,,0,2605.2,16693,sixth whole sign-off: SIGNOFF PASS with the SRAM view without power; 12.68 mW (exu_thread_signoff_sixth.rst)
+ir,exu_top,,,,,,,,third grid attempt: SRAM view without power; M8 and M9 at 2.0 um straps and 1.0 um spacing; bumps on a 50 um array with 16 um pads; M6 at 5.44 um: VDD 0.75% VSS 0.88% (exu_top_grid.rst)
+routed,exu_top,33.3,0.0,11.5,254,0,,,third grid attempt routed with no router marker; no failed via (exu_top_grid.rst)

@@ -1,4 +1,5 @@
-include = "signoff/exu_top.limits.toml"
+# the bump map's feed points come from the flow
+include = ["signoff/exu_top.limits.toml", "build/exu_top/bumps.toml"]
 design = "designs/exu_top.json"
 
 [files]
@@ -14,12 +15,6 @@ sdc = ["constraints/exu_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/exu_top_shift.sdc"]
 
-# bumps where the M9 straps cross the M8 straps, as flow/pdn.tcl places them and lists them in build/exu_top/bumps.toml
-[power]
-sources.VDD = [["M9", 12.240, 24.740], ["M9", 12.240, 74.740], ["M9", 12.240, 124.740], ["M9", 66.876, 24.740], ["M9", 66.876, 74.740], ["M9", 66.876, 124.740], ["M9", 112.240, 24.740], ["M9", 112.240, 74.740], ["M9", 112.240, 124.740], ["M9", 145.788, 24.740], ["M9", 145.788, 74.740], ["M9", 145.788, 124.740], ["M9", 212.240, 24.740], ["M9", 212.240, 74.740], ["M9", 212.240, 124.740]]
-sources.VSS = [["M9", 37.240, 37.240], ["M9", 37.240, 87.240], ["M9", 37.240, 137.240], ["M9", 71.676, 37.240], ["M9", 71.676, 87.240], ["M9", 71.676, 137.240], ["M9", 87.240, 37.240], ["M9", 87.240, 87.240], ["M9", 87.240, 137.240], ["M9", 150.588, 37.240], ["M9", 150.588, 87.240], ["M9", 150.588, 137.240], ["M9", 187.240, 37.240], ["M9", 187.240, 87.240], ["M9", 187.240, 137.240]]
-
-# the kit's timing with its power taken out, since the limits count 2 mW for each sram in all
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
