@@ -17,8 +17,10 @@ partitions and the AXI domain, and its insertion delay is given in the Liberty v
 Resets
 ------
 
-Both resets are synchronous and active low. The front end and the data cache must take ``rst_n`` as well,
-clear their credits and drop outstanding responses.
+Both resets are synchronous and active low, and each is registered three times on ``clk`` before it
+acts. ``rst_n`` resets the core logic, and the front end and the data cache must take it as well, clear
+their credits and drop outstanding responses. ``s_axi_aresetn`` resets the AXI protocol logic alone and,
+like the other ``s_axi_*`` inputs, changes only after an AXI rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +38,21 @@ clear their credits and drop outstanding responses.
      - 8 cycles of ``clk`` of overlap
      -
 
-At power-up both resets must be asserted together for at least 8 cycles of ``clk``, because the divider's
-state is defined only by a joint reset that forces it. Either may be released first. After ``rst_n`` each thread clears its register file, and the
-first credits reach the front end at least 32 and at most 40 cycles after ``rst_n`` rises. The AXI slave
-accepts a transfer within four AXI edges after the last reset rises. ``s_axi_aresetn`` must change only
-after an AXI rising edge.
+The power-up sequence is as follows.
+
+#. ``clk`` runs, and ``rst_n`` and ``s_axi_aresetn`` are asserted together for at least 8 cycles of
+   ``clk``. The divider's state is unknown until a joint reset of that length forces it.
+#. The resets are released in either order, ``s_axi_aresetn`` after an AXI rising edge.
+#. Each thread clears its register file and then returns its first credits, at least 32 and at most 40
+   cycles after the first edge that samples ``rst_n`` high. The front end holds no credit until then.
+#. The AXI slave raises its ready outputs once both resets have ended, as the interface document gives
+   edge by edge.
+
+Later resets, alone or together, need only their own minimum lengths. During ``rst_n`` alone the AXI
+clock keeps running and the slave completes a transfer that it had accepted, and during
+``s_axi_aresetn`` alone the threads and the execution partition keep running. ``make reset-check``
+applies every reset at its minimum length from an unknown start state, with the two releases up to four
+cycles apart in either order.
 
 Port budgets
 ------------
@@ -81,26 +93,113 @@ sampled on ``clk`` at the edge 1.25 ns after the AXI edge that launched it.
 Pin sides
 ---------
 
+The signal ports of the block are placed in the groups below. Within a group the ports follow in name
+order with bit 0 first, from south to north on the west and east edges and from west to east on the
+north edge. Positions are along the edge from the die's lower left corner. The position, layer, width and
+order of every pin, the supply pins included, are given in ``exu_top_pins.csv`` of the hand-off, which is
+the reference for the pin order.
+
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
-     - layers
-   * - west
-     - ``fe_*``
-     - M4 at the channel mouth, M6 along the western thread partitions
-   * - east
-     - ``dc_*``
-     - M4 and M6 beside the execution partition
+     - layer
+     - position (um)
+   * - west, along ``u_thread2``
+     - ``fe_op1``
+     - M6
+     - 4.4 to 75.1
+   * - west, channel mouth
+     - ``fe_valid``, ``fe_tid``, ``fe_op_valid``, ``fe_credit_*``, ``fe_redirect_*``
+     - M4
+     - 76.1 to 85.0
+   * - west, along ``u_thread0``
+     - ``fe_op0``
+     - M6
+     - 86.0 to 156.6
+   * - east, beside ``u_exec``
+     - ``dc_req_*``, ``dc_rsp_*``
+     - M4
+     - 4.4 to 75.3
+   * - north, over the top region
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``axi_phase``, ``rst_n``
+     - M5
+     - 162.1 to 184.8
    * - north
-     - ``s_axi_*``, ``axi_phase``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - M5 and M7 over the top region
+     - ``clk``
+     - M5
+     - 185.3
+   * - north
+     - ``s_axi_aresetn``, ``s_axi_ar*``, ``s_axi_r*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - 185.8 to 208.6
    * - south
      - none
      -
+     -
 
-The pin order is the block's own and is given in its LEF view.
+VDD and VSS are pins on the M9 straps, which run over the full height of the die. The ends of the M6,
+M7 and M8 straps at the die edges are pins of the same rails.
+
+.. list-table:: Columns of the pin-order files
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``pin``
+     - port name, one row for each shape of the pin
+   * - ``direction``
+     - ``input``, ``output`` or ``inout``
+   * - ``use``
+     - ``signal``, ``power`` or ``ground``
+   * - ``side``
+     - ``north``, ``east``, ``south`` or ``west``, or ``top`` for a supply strap that reaches half way
+       across the die or further and is reached from above
+   * - ``order``
+     - place along the side from 1, counted from west to east on the north and south edges and for
+       ``top``, and from south to north on the east and west edges
+   * - ``layer``
+     - metal layer of the shape
+   * - ``x_um``, ``y_um``
+     - centre of the shape, from the lower left corner of the level's die
+   * - ``width_um``
+     - extent along the side, or the width of a ``top`` strap
+   * - ``length_um``
+     - extent into the die, or the length of a ``top`` strap
+
+Each level's file gives its pins in its own orientation. ``u_thread2`` and ``u_thread3`` are placed
+mirrored (MX), so their pins on the south edge of ``exu_thread_pins.csv`` face north at the top.
+``scripts/pin_order.tcl`` writes the files from the final layouts and stops on a signal pin that is not
+on exactly one edge.
+
+Metal layers
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - signal pins
+     - supply
+   * - exu_thread
+     - M2 to M5
+     - M3 and M5, south edge
+     - M1 and M2 rails, M5 straps as its supply pins, SRAM rails on M4 joined on M5
+   * - exu_exec
+     - M2 to M6
+     - M3 and M5 on the north edge, M4 on the east edge
+     - M1 and M2 rails, M5 straps, M6 straps as its supply pins
+   * - exu_top
+     - M2 to M7
+     - M4, M5 and M6
+     - M1 and M2 rails, M5 to M8 straps, M9 straps as its supply pins
+
+M1 is used inside the cells only, and M8 and M9 carry no signal. The thread partitions join the top's
+grid from M5 to M6, and exu_exec from M6 to M7. Each abstract blocks every layer that its level uses over
+its whole area, so the top routes over a thread partition on M6 and M7 only and over exu_exec on M7 only,
+and nothing is routed across exu_top.
 
 Power
 -----
@@ -114,23 +213,37 @@ grid comes on top of it. The estimate assumes 2 mW per register-file SRAM.
 Hand-off views
 --------------
 
+``make handoff`` builds every level from a clean checkout and copies its views into
+``build/handoff/<level>/``, one folder each for ``exu_thread``, ``exu_exec`` and ``exu_top``.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - merged layout, with the register-file macros as black boxes
-   * - LEF
-     - abstract with pins, blockages and the power pins
-   * - Liberty
-     - one view per corner (slow and fast)
-   * - netlist
-     - Verilog of every level
-   * - SPEF
-     - extracted parasitics of every level
-   * - SDC
-     - constraints of the top in func and shift mode
+   * - ``<level>.gds``
+     - merged layout of the level with its cells and, at the top, the partitions, where the
+       register-file macro is an empty black box
+   * - ``<level>.lef``
+     - abstract with the outline, the signal and supply pins and a blockage on every layer that the level
+       uses
+   * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - timing model in func mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), from the
+       routed layout and its parasitics, one corner a session
+   * - ``<level>.v``
+     - routed netlist with scan, fill and tap cells, in which the top instantiates the partitions as
+       ``exu_thread`` and ``exu_exec``
+   * - ``<level>.spef``
+     - extracted parasitics of the level's own nets
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of the level in each mode, which for a partition are its budget, given as the input
+       and output delays of its pins
+   * - ``<level>_pins.csv``
+     - pin order, with side, layer, position and width of every pin
 
-The views are built by the Makefile. Figures that rest on the register-file macro's typical-only model are
-marked as estimates in the specification.
+The timing models of the top are built on those of the partitions. Paths through the register-file SRAM
+rest on its typical-only model at every corner and are estimates. The top's model relates the
+``s_axi_*`` pins to ``clk``, so a chip analysis that takes them as single-cycle paths of ``clk`` is one
+core cycle stricter than the AXI clock needs. The constraint files set their port delays against the mean
+clock arrival at the level's registers through the ``at_mean_arrival`` procedure of the sign-off
+command, which they source. A flow without it must give the delays against the clock alone.

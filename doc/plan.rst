@@ -948,6 +948,223 @@ top's ports. Each level's analysis applies the clock uncertainty on its own side
 release of the errored load. ``wb_hold`` is in it too, because it enters the ready check ahead of the
 ``cand_valid`` register. The ``evt_*`` inputs are registered at the pins.
 
+Measured across the boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below give, for each class of the port budgets above, its budget as the partition's
+constraints state it and the worst slack of the paths through the class's pins in each instance. The
+slacks are measured on the flat design, which is the top's netlist with each partition's netlist and
+parasitics under its instance, at SS and FF with 5% OCV in func mode. They were measured on the final
+layouts of the runs recorded in ``runs/exu_thread_signoff_fifth.rst``, ``runs/exu_exec_signoff_second.rst``
+and ``runs/exu_top_signoff_second.rst``, and will be measured again on the top's final layout. The worst
+path of each class is listed in ``runs/flat_timing_boundaries.rst``.
+
+A flat slack covers the whole path, so it gives the margin left over both shares together and not the use
+of either one. The issue loop's worst setup path passes ``cand_*`` and ``grant`` of the same thread, and
+both tables show it. Writeback paths into the register-file SRAMs rest on the typical-only SRAM model
+and are estimates.
+
+.. list-table:: Issue loop out, 27% (337.5 ps) in the thread and 73% (912.5 ps) outside
+   :header-rows: 1
+
+   * - instance
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - u_thread0
+     - 225.9 ps
+     - 220.0 ps
+     - 611.4 ps
+     - 124.0 ps
+   * - u_thread1
+     - 377.0 ps
+     - 146.9 ps
+     - 716.1 ps
+     - 74.2 ps
+   * - u_thread2
+     - 320.3 ps
+     - 213.6 ps
+     - 654.8 ps
+     - 112.6 ps
+   * - u_thread3
+     - 403.9 ps
+     - 121.7 ps
+     - 736.3 ps
+     - 63.6 ps
+
+.. list-table:: Issue loop in, 23% (287.5 ps) in the thread and 77% (962.5 ps) outside
+   :header-rows: 1
+
+   * - instance
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - u_thread0
+     - 225.9 ps
+     - 295.4 ps
+     - 611.4 ps
+     - 169.8 ps
+   * - u_thread1
+     - 312.7 ps
+     - 235.8 ps
+     - 693.7 ps
+     - 123.0 ps
+   * - u_thread2
+     - 226.5 ps
+     - 320.5 ps
+     - 635.1 ps
+     - 179.6 ps
+   * - u_thread3
+     - 312.7 ps
+     - 244.7 ps
+     - 694.2 ps
+     - 129.0 ps
+
+.. list-table:: Writeback in, 45% (562.5 ps) in the thread and 55% (687.5 ps) outside
+   :header-rows: 1
+
+   * - instance
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - u_thread0
+     - 330.7 ps
+     - 170.7 ps
+     - 711.2 ps
+     - 73.8 ps
+   * - u_thread1
+     - 483.0 ps
+     - 170.5 ps
+     - 785.8 ps
+     - 88.4 ps
+   * - u_thread2
+     - 352.2 ps
+     - 175.0 ps
+     - 707.6 ps
+     - 73.8 ps
+   * - u_thread3
+     - 475.4 ps
+     - 175.4 ps
+     - 781.3 ps
+     - 92.3 ps
+
+.. list-table:: Registered inputs of the thread, 20% (250 ps) in the thread and 80% (1,000 ps) outside
+   :header-rows: 1
+
+   * - instance
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - u_thread0
+     - 331.2 ps
+     - 44.0 ps
+     - 484.2 ps
+     - 12.4 ps
+   * - u_thread1
+     - 254.8 ps
+     - 94.6 ps
+     - 475.7 ps
+     - 44.6 ps
+   * - u_thread2
+     - 370.1 ps
+     - 42.9 ps
+     - 517.6 ps
+     - 11.1 ps
+   * - u_thread3
+     - 291.2 ps
+     - 94.9 ps
+     - 488.0 ps
+     - 45.0 ps
+
+.. list-table:: Registered outputs of the thread, 20% (250 ps) in the thread and 80% (1,000 ps) outside
+   :header-rows: 1
+
+   * - instance
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - u_thread0
+     - 238.0 ps
+     - 139.0 ps
+     - 408.6 ps
+     - 68.5 ps
+   * - u_thread1
+     - 355.2 ps
+     - 101.8 ps
+     - 491.4 ps
+     - 54.1 ps
+   * - u_thread2
+     - 205.6 ps
+     - 136.2 ps
+     - 410.9 ps
+     - 66.2 ps
+   * - u_thread3
+     - 308.5 ps
+     - 110.0 ps
+     - 460.0 ps
+     - 56.8 ps
+
+.. list-table:: Registered inputs of exu_exec, 20% (250 ps) inside and 80% (1,000 ps) outside
+   :header-rows: 1
+
+   * - instance
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - u_exec
+     - 242.1 ps
+     - 85.7 ps
+     - 576.0 ps
+     - 40.5 ps
+
+.. list-table:: Registered outputs of exu_exec, 20% (250 ps) inside and 80% (1,000 ps) outside
+   :header-rows: 1
+
+   * - instance
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - u_exec
+     - 198.7 ps
+     - 68.6 ps
+     - 515.0 ps
+     - 32.4 ps
+
+.. list-table:: East inputs of exu_exec, 40% (500 ps) inside and 60% (750 ps) outside
+   :header-rows: 1
+
+   * - instance
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - u_exec
+     - 151.7 ps
+     - 49.4 ps
+     - 329.5 ps
+     - 15.6 ps
+
+.. list-table:: East outputs of exu_exec, 47.2% (590 ps) inside and 52.8% (660 ps) outside
+   :header-rows: 1
+
+   * - instance
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - u_exec
+     - 429.1 ps
+     - 134.9 ps
+     - 540.9 ps
+     - 67.3 ps
+
 Vt, layers and flow
 -------------------
 

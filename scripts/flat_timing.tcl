@@ -71,6 +71,95 @@ foreach pin [all_registers -data_pins] {
 }
 
 puts "flat timing at $corner: setup [worst max] ps, hold [worst min] ps, tns [format %.1f [total_negative_slack -max]] ps"
+
+# boundary groups as the partitions' constraints budget them, first match wins
+set groups {
+  exu_thread {
+    issue_out      output {cand_*}
+    issue_in       input  {grant}
+    writeback      input  {wb_* rel_* stop_load_error}
+    registered_in  input  {*}
+    registered_out output {*}
+  }
+  exu_exec {
+    registered_in  input  {rst_n scan_en scan_in ex_op}
+    registered_out output {scan_out ex_result mul_result div_result load_result st_accept}
+    east_in        input  {dc_*}
+    east_out       output {dc_*}
+  }
+}
+
+# slack and endpoint of the worst path through any of the pins
+proc worst_through {pins side} {
+  set worst {}
+  foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq {} || $slack < [lindex $worst 0]} {
+      set worst [list $slack [[$end path] pin]]
+    }
+  }
+  return $worst
+}
+
+# worst paths through each group of each instance. the clock pin belongs to no group.
+set unmeasured 0
+set members_of {}
+set boundary {}
+set endpoints {}
+foreach {instance master orientation} $partitions {
+  set members {}
+  foreach pin [get_pins $instance/*] {
+    set port [regsub {\[[0-9]+\]$} [string range [get_full_name $pin] [string length $instance/] end] {}]
+    if {$port eq "clk"} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    set found ""
+    foreach {group group_direction patterns} [dict get $groups $master] {
+      if {$direction ne $group_direction} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+          set found $group
+          break
+        }
+      }
+      if {$found ne ""} {
+        break
+      }
+    }
+    if {$found eq ""} {
+      puts "FAIL: $instance/$port ($direction) is in no boundary group"
+      incr unmeasured
+      continue
+    }
+    dict lappend members $found $pin
+  }
+  dict set members_of $instance $members
+
+  foreach {group group_direction patterns} [dict get $groups $master] {
+    if {![dict exists $members $group]} {
+      puts "FAIL: no pin of $instance in $group"
+      incr unmeasured
+      continue
+    }
+    set pins [dict get $members $group]
+    foreach side {max min} {
+      set worst [worst_through $pins $side]
+      if {$worst eq {}} {
+        puts "FAIL: no $side path through $group of $instance"
+        incr unmeasured
+        set worst {inf {}}
+      }
+      dict set boundary $instance $group $side [lindex $worst 0]
+      dict set endpoints $instance $group $side [lindex $worst 1]
+    }
+    puts [format "boundary %-10s %-14s %4d pins  setup %8.1f  hold %8.1f" $instance $group [llength $pins] \
+      [dict get $boundary $instance $group max] [dict get $boundary $instance $group min]]
+  }
+}
+
 puts [format "%-10s %-10s %10s %10s %10s %10s" instance level "own setup" "own hold" "flat setup" "flat hold"]
 foreach owner [lsort [dict keys $flat]] {
   set master [expr {$owner eq "exu_top" ? "exu_top" : [dict get {u_thread0 exu_thread u_thread1 exu_thread u_thread2 exu_thread u_thread3 exu_thread u_exec exu_exec} $owner]}]
@@ -83,3 +172,29 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+
+# the worst path through each group, over the instances of its partition
+foreach master {exu_thread exu_exec} {
+  foreach {group group_direction patterns} [dict get $groups $master] {
+    foreach side {max min} {
+      set worst ""
+      foreach {instance instance_master orientation} $partitions {
+        if {$instance_master eq $master && [dict exists $boundary $instance $group $side] &&
+            ($worst eq "" || [dict get $boundary $instance $group $side] < [dict get $boundary $worst $group $side])} {
+          set worst $instance
+        }
+      }
+      if {$worst eq "" || [dict get $endpoints $worst $group $side] eq {}} {
+        continue
+      }
+      puts "boundary path: $master $group [dict get {max setup min hold} $side], worst at $worst"
+      report_checks -through [dict get $members_of $worst $group] -to [dict get $endpoints $worst $group $side] \
+        -path_delay $side -digits 1
+    }
+  }
+}
+
+if {$unmeasured} {
+  puts "flat timing: FAIL, $unmeasured boundary groups or pins not measured"
+  exit 1
+}

@@ -30,3 +30,20 @@ scan-shift-bad: $(PLACED_LEVELS)
 	test $$status -ne 0 && grep -qE 'chain [89]: [0-9]+ flops, [a-z]+, [1-9]' $(VERIF)/scan_shift_bad.log \
 	  && ! grep -qE 'chain ([0-7]|1[01]): [0-9]+ flops, [a-z]+, [1-9]' $(VERIF)/scan_shift_bad.log \
 	  || { echo "scan shift: the cut link was not caught on its own chain"; exit 1; }
+
+# pins off the edge, on a corner, outside the die and with no shape must each fail, and no file is written
+.PHONY: check-pin-order-bad
+check-pin-order-bad:
+	@mkdir -p $(BUILD)/pin_order_check
+	rm -f $(BUILD)/pin_order_check/exu_thread_pins.csv
+	LEVEL=exu_thread BUILD_DIR=$(BUILD)/pin_order_check PART_DIR=$(BUILD) DEF=tests/cases/pin_order_bad/exu_thread.def \
+	  PIN_ORDER=$(BUILD)/pin_order_check/exu_thread_pins.csv $(OPENROAD) -exit -no_init scripts/pin_order.tcl \
+	  > $(BUILD)/pin_order_check/bad.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|pin_order)' $(BUILD)/pin_order_check/bad.log; \
+	test $$status -ne 0 && test ! -e $(BUILD)/pin_order_check/exu_thread_pins.csv \
+	  && ! grep -qE '^FAIL: (grant|VDD)' $(BUILD)/pin_order_check/bad.log \
+	  || { echo "pin order: the bad case passed or failed a good pin"; exit 1; }; \
+	for fault in 'cand_valid\[0\] is not on an edge' 'cand_valid\[1\] touches more than one edge' \
+	  'cand_mem\[0\] is outside the die' 'halted has no shape'; do \
+	  grep -q "^FAIL: $$fault" $(BUILD)/pin_order_check/bad.log || { echo "pin order: bad case passed $$fault"; exit 1; }; \
+	done
