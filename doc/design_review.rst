@@ -4,7 +4,8 @@ lambrusco-exu design review
 The plan was reviewed before design work by working concrete cases through it: area and pins against the
 floorplan, budgets across boundaries and corners, the clock and power plans and the design's own hazards.
 Only faults shown with a failing case are listed. Rows R1 to R13 come from that review, and rows S1 to S3
-from a later reading of the plan that held for it. Each fix is in the specification. Where a run of the
+from a later reading of the plan that held for it. Rows M1 to M4 give the sign-off command's mutants that
+survive the testbench, with the reason why no port shows them. Each fix is in the specification. Where a run of the
 testbench is named, it is one of its twelve runs.
 
 .. list-table::
@@ -143,3 +144,40 @@ testbench is named, it is one of its twelve runs.
      - The errored load writes nothing, releases its busy bit and its queue reservation, and stops its
        thread with stop cause LOAD_ERROR in STATUS. Ops that read its destination are never picked.
      - load_error run: ``lw x5, 0(x6)`` answered with an error, followed by ``addi x6, x6, 4`` and stores
+   * - M1
+     - none
+     - Sign-off mutants of exu_thread that write 0 instead of 1 into the count of a short writer's
+       destination (``count_next`` in exu_scoreboard, for one register and one grant value) survive. A
+       short writer is granted only while its destination has count 0, and a count of 1 is read like 0,
+       because the ready check looks only at bit 1 of the count and both values decrement to 0. The
+       partition's proof finds a difference only for a grant that the top never gives, a writer granted
+       while its destination is blocked.
+     - None. The count keeps the value in the specification.
+     - none possible, since no port of the cluster differs
+   * - M2
+     - none
+     - Sign-off mutants of exu_exec that hold the divider's clock gate open (the enable, or its ``start``
+       term, stuck at 1) survive. While the divider is idle its iteration registers keep shifting and the
+       data of ``div_result`` changes with its valid bit low. Writeback reads that data only with valid, so
+       no port of exu_top differs and the cost is power alone.
+     - None.
+     - none in the top's testbench, which does not reach inside the design. A bench of exu_exec alone
+       could check that ``div_result`` holds its value while valid is low.
+   * - M3
+     - none
+     - A sign-off mutant of exu_exec that kills the younger op in pipe 1 without checking that both ops
+       are live (``killed`` in exu_pipe) survives. An op in pipe 1 marked younger is always slot B of the
+       thread whose slot A is in pipe 0 in the same cycle, picked with it and carrying the same epoch, so
+       the two are live together and the kill is unchanged. The partition's proof finds a difference only
+       for a younger op without a live partner, which the top never sends.
+     - None.
+     - none possible, since no port of the cluster differs
+   * - M4
+     - none
+     - A sign-off mutant of exu_top that inverts the clock at the gate of one instruction-buffer entry
+       survives. The entry then loads in the middle of the cycle in which it is written instead of at its
+       end. An entry is never used in the cycle in which it is written, since it is free then or the ring
+       is empty, so in zero-delay simulation every register and port holds the same value at every rising
+       edge.
+     - None.
+     - none in simulation, since the testbench does not reach inside the design to watch a gated clock

@@ -577,6 +577,38 @@ Requests that meet
    * - a divide while the divider is busy
      - the divide is not picked until the divider is free
 
+Pick timing
+-----------
+
+The pick rules in the specification decide which ready ops are granted, but the ports show a pick only as
+the credit that its thread returns one cycle later. The cases below follow from those rules when nothing
+but the named condition holds an op back, and each gives a fixed number of cycles between two picks. The
+testbench measures them as the distance between the credits of the first and the last op of a chain, and
+a chain picked at any other distance fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - property
+     - checked in
+   * - Two threads each offer a ready slot A in every cycle, one of the two ops can go to each pipe, and no
+       other thread offers an op.
+     - Both threads are granted in every cycle, whatever the thread priority, because the other thread is
+       always the next eligible thread whose pipe needs fit. Each thread returns one credit per cycle, so
+       a stream of n ops is picked in n consecutive cycles.
+     - pairs run: a stream of ``IBUF_DEPTH`` ALU ops against a stream of multiplies, for every two threads
+       in both roles, each held by a load until both buffers are full
+   * - One thread alone offers two pairs, each ready and able to pair, one behind the other.
+     - The two pairs are picked in consecutive cycles.
+     - dependency run: every register written in slot A and in slot B of the second pair and read by the
+       op behind it
+   * - A dependent op waits only for its long producer (MUL or CLMUL).
+     - It is picked in the first pick cycle of its producer class, also when its thread is granted single
+       ops or pairs in every cycle between.
+     - dependency run: a multiply into every register, three single or paired picks, and a store of that
+       register
+
 Behaviour at reset
 ------------------
 
