@@ -204,11 +204,23 @@ and nothing is routed across exu_top.
 Power
 -----
 
-The block uses M1 to M7 for signals. Its power grid is on M8 and M9 over the whole die, fed at bump sites
-at a 50 um pitch for each rail, with a bump column of each rail over each SRAM column. The chip must
-connect VDD and VSS at those sites. The block's static IR drop stays within 2.5% per rail, shared as 1.8%
-at its top level and 0.7% in each partition, with the bump sites as sources. The drop of the chip's own
-grid comes on top of it. The estimate assumes 2 mW per register-file SRAM.
+The block is fed through bumps on its M9 straps, on a regular array for each rail at a 50 um pitch, the
+VSS array 25 um east of the VDD array. Each bump stands for a pad of 16 x 16 um. The die holds 15 VDD and
+12 VSS bumps in three rows at y = 30.595, 80.595 and 130.595 um, VDD at x = 20.906 + 50 k um and VSS at
+x = 45.906 + 50 k um. ``exu_top_bumps.csv`` of the hand-off lists every site with its rail. The chip must
+connect VDD and VSS at those sites. M9 holds 2.0 um straps at a 3.0 um pitch with the rails alternating,
+so two or three straps of the pad's rail lie under each pad.
+
+The static IR drop of the block stays within 2.5% per rail at the typical corner, shared as 1.8% at its
+top level and 0.7% in each partition, with the straps under each pad as the sources. The drop of the
+chip's own grid and bumps comes on top of it.
+
+Power is counted at the typical corner with the activity of the testbench's workload. Each register-file
+SRAM counts 2 mW in all, the figure of the specification. The kit's Liberty view of the SRAM states its
+own clock energy and leakage, so sign-off reads a copy that the build writes without them
+(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. The thread partition draws 12.7 mW, of
+which 8.0 mW are its four SRAMs, exu_exec 6.7 mW, and the whole block about 65 mW. These figures rest on
+the SRAM estimate.
 
 Hand-off views
 --------------

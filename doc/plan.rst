@@ -14,33 +14,35 @@ integration notes.
 
    * - level
      - instances
-     - cells (estimate)
+     - cells as placed
      - macros
      - starting utilization
      - signal layers
    * - exu_thread
      - 4
-     - 19,000
+     - 16,700
      - 4 x fakeregfile_32x46
      - 54%
      - M1 to M5
    * - exu_exec
      - 1
-     - 21,000
+     - 13,700
      - none
      - 58%
      - M1 to M6
    * - exu_top (own logic)
      - 1
-     - 13,000
+     - 17,600
      - the five partitions
      - about 36% in its region
      - M1 to M7, with M8 and M9 for power
 
-The total is about 110,000 cells as placed. ``IBUF_DEPTH`` in ``exu_pkg`` is the only sizing parameter.
-It is 16 at the start and may be set anywhere from 8 to 24. Cells are counted after the first synthesis
-of every level and again after placement and repair, and ``IBUF_DEPTH`` is then set once so that the
-placed total comes nearest 110,000. The top instantiates the partitions without a parameter override.
+The total is about 98,100 cells as placed. ``IBUF_DEPTH`` in ``exu_pkg`` is the only sizing parameter and
+may be set anywhere from 8 to 24. The first estimate of the plan was about 110,000 cells (19,000 for each
+thread, 21,000 for exu_exec and 13,000 for the top's own logic), and ``IBUF_DEPTH`` was set once, to 24,
+as the depth whose placed total comes nearest to it. The figures above are those measured at that depth,
+and the section on the size at RTL freeze gives the reasons for the difference. The top instantiates the
+partitions without a parameter override.
 ``MRQ_DEPTH`` is 8.
 
 Units
@@ -814,6 +816,51 @@ the top region and exu_exec, takes what the two thread columns leave. The outlin
 The die is 1.500 times wider than tall. Its width is 4 + 68.9 + 10 + 68.9 + 10 + 75.1 + 4 um, where the
 east column of 75.1 um holds the top region above exu_exec, and its height is 4 + 71.55 + 10 + 71.55 + 4
 um. The channels are 10 um wide against the limit of 12 um.
+
+Size at RTL freeze
+~~~~~~~~~~~~~~~~~~
+
+The cell counts below were taken from the routed levels of the whole sign-off runs at ``IBUF_DEPTH`` 24
+(exu_thread sixth run, exu_exec second run, exu_top second run). They include scan flops, clock buffers,
+taps, tie cells and every repair buffer, but no filler or decap cells. The synthesis counts are the
+sign-off command's.
+
+.. list-table:: Cells against the first estimate
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesis
+     - as placed and routed
+   * - exu_thread (each of four)
+     - 19,000
+     - 12,064
+     - 16,693
+   * - exu_exec
+     - 21,000
+     - 11,335
+     - 13,718
+   * - exu_top (own logic)
+     - 13,000
+     - 12,066
+     - 17,631
+   * - total
+     - 110,000
+     - 71,657
+     - 98,121
+
+The thread partition is 12% below its estimate. Its register file lies in the four SRAMs, and each of the
+24 instruction-buffer entries is a row of scan flops behind one clock gate with a single write
+multiplexer, so little logic surrounds its 3,285 registers. Layout adds 38% to its synthesized count, for
+the clock tree, the port buffers and the hold buffers in front of the SRAM inputs, which need about 50 ps
+of hold at every corner.
+
+exu_exec is 35% below its estimate. The radix-4 Booth multiplier, the carry-less multiplier and the
+iterative divider synthesize to fewer cells than the estimate assumed for them, and layout adds 21%.
+
+The top's own logic synthesizes close to its estimate but adds 47% in layout. Its pick, crossbar, bypass
+and writeback nets run between the partitions across the channels, tens of microns long, and they are
+buffered for slew and for setup and hold against the partitions' budgets.
 
 Power grid
 ~~~~~~~~~~

@@ -17,8 +17,12 @@ $(HANDOFF)/$(1).done: $(BUILD)/$(1)/final/gds.done $(BUILD)/$(1)/views.sum $(BUI
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(addprefix $(BUILD)/$(1)/final/,$(call handoff_views,$(1))) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
 	  $(HANDOFF)/$(1)/
+	$(if $(filter exu_top,$(1)),cp $(BUILD)/exu_top/bumps.csv $(HANDOFF)/$(1)/exu_top_bumps.csv)
 	touch $$@
 endef
+
+# the bump map goes with the top's views
+$(HANDOFF)/exu_top.done: $(BUMP_MAP)
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 .PHONY: handoff
