@@ -28,13 +28,6 @@ $(addprefix counts-placed-,$(LEVELS)): counts-placed-%: $(BUILD)/%/place.odb
 counts: synth
 	cat runs/cell_counts.csv
 
-# the sram's view for sign-off keeps the kit's timing and states no power, since the limits count each
-# sram's whole power on their own
-SRAM_VIEW := $(BUILD)/sram/fakeregfile_32x46.lib
-$(SRAM_VIEW): scripts/sram_view.py
-	@mkdir -p $(@D)
-	python3 scripts/sram_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib $@
-
 # sign-off on the sources
 .PHONY: $(addprefix function-,$(LEVELS))
 $(addprefix function-,$(LEVELS)): function-%: $(SRAM_VIEW) $(BUMP_MAP)

@@ -43,6 +43,13 @@ $(BUILD)/%/flow.sdc: constraints/%_func.sdc
 	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# the sram's view for sign-off keeps the kit's timing and states no power, since the limits count each
+# sram's whole power on their own
+SRAM_VIEW := $(BUILD)/sram/fakeregfile_32x46.lib
+$(SRAM_VIEW): scripts/sram_view.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib $@
+
 # the top's bump map and the drop analysis' feed points under the pads
 BUMP_MAP := $(BUILD)/exu_top/bumps.toml
 $(BUMP_MAP): flow/bumps.tcl flow/settings.tcl
