@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 floorplan, budgets across boundaries and corners, the clock and power plans and the design's own hazards.
 Only faults shown with a failing case are listed. Rows R1 to R13 come from that review, and rows S1 to S3
 from a later reading of the plan that held for it. Rows M1 to M4 give the sign-off command's mutants that
-survive the testbench, with the reason why no port shows them. Each fix is in the specification. Where a run of the
+survive the top's testbench, with the reason why no port of the cluster shows them. Each fix is in the specification. Where a run of the
 testbench is named, it is one of its twelve runs.
 
 .. list-table::
@@ -157,12 +157,13 @@ testbench is named, it is one of its twelve runs.
    * - M2
      - none
      - Sign-off mutants of exu_exec that hold the divider's clock gate open (the enable, or its ``start``
-       term, stuck at 1) survive. While the divider is idle its iteration registers keep shifting and the
-       data of ``div_result`` changes with its valid bit low. Writeback reads that data only with valid, so
-       no port of exu_top differs and the cost is power alone.
-     - None.
-     - none in the top's testbench, which does not reach inside the design. A bench of exu_exec alone
-       could check that ``div_result`` holds its value while valid is low.
+       term, stuck at 1) survive the top's testbench. While the divider is idle its iteration registers keep
+       shifting and the data of ``div_result`` changes with its valid bit low. Writeback reads that data only
+       with valid, so no port of exu_top differs and the cost is power alone. The bench of exu_exec alone
+       catches both mutants, because it checks in every cycle that the data holds while the divider is idle.
+     - None in the design. The interface states when the data of ``div_result`` holds.
+     - ``exu_exec_tb``, the bench of exu_exec alone (runs seed=1 and seed=2): the data of ``div_result`` in
+       every idle cycle, and each divide against the reference model after idle gaps of 0 to 100 cycles
    * - M3
      - none
      - A sign-off mutant of exu_exec that kills the younger op in pipe 1 without checking that both ops

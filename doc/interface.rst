@@ -379,6 +379,13 @@ EX with the live epoch and was not killed. ``ecc_corr`` and ``ecc_fatal`` are ze
      - 750 ps
      - the handshake and the response, as at the top
 
+The data of ``div_result`` changes only while a divide is in progress, because the divider's registers are
+behind its clock gate. A divide in EX in cycle e gives its result with ``valid`` high in cycle e + 34. The
+data can change once more in cycle e + 35, with ``valid`` low, because the divider's registers take one more
+step on the edge that loads the result. It then keeps that value through cycle e' + 1, where e' is the EX
+cycle of the next divide. It also holds from the end of reset to the first divide. The writeback logic and
+its wires therefore see no toggling from an idle divider.
+
 West link
 ---------
 

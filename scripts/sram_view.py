@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
-"""Write the register-file SRAM's Liberty view for sign-off with its power taken out.
-
-The specification counts 2 mW for each SRAM in all, and sign-off adds that figure to whatever the
-view states, so the view must state none. Internal power groups and leakage are removed; every
-other group, timing included, is copied unchanged.
-"""
+# the limits count 2 mW for each sram in all, and sign-off adds that figure to whatever the view
+# states, so the view written here keeps the kit's timing and states no power of its own
 
 import re
 import sys

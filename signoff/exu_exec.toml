@@ -49,3 +49,9 @@ load_ff = 10.0
 what = "unread_input"
 names = ["dc_rsp_tid"]
 reason = "responses return in request order, so the queue knows the thread of each one; the thread number is checked by the testbench"
+
+# a bench of the partition alone, which checks that the divide data holds while the divider is idle
+[[extra_bench]]
+top = "exu_exec_tb"
+files = ["model/exu_reference_model.sv", "tb/exu_tb_pkg.sv", "tb/exu_exec_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
