@@ -14,6 +14,35 @@ and move only in cycles in which ``axi_phase`` is high, with its outputs changin
 rising edge. There are no asynchronous crossings. The block's clock tree is balanced against its
 partitions and the AXI domain, and its insertion delay is given in the Liberty view.
 
+The table gives the insertion delay from each level's ``clk`` pin to its registers' clock pins and the
+skew between them in func mode, as ``make clock-report`` measured them on the release layouts. A
+partition's figures start at its own ``clk`` pin, and the flat timing across the levels includes the
+top's tree up to that pin.
+
+.. list-table:: Clock insertion delay and skew (ps)
+   :header-rows: 1
+
+   * - level and clock
+     - SS
+     - TT
+     - FF
+   * - exu_top, ``core_clk``
+     - 315.4 to 327.8, skew 12.4
+     - 233.5 to 244.7, skew 11.3
+     - 185.7 to 198.0, skew 12.3
+   * - exu_top, ``axi_clk``
+     - 325.3 to 327.0, skew 1.7
+     - 242.0 to 243.6, skew 1.6
+     - 194.6 to 196.1, skew 1.6
+   * - exu_thread, ``core_clk``
+     - 162.3 to 193.9, skew 31.5
+     - 122.5 to 145.3, skew 22.8
+     - 99.8 to 118.3, skew 18.6
+   * - exu_exec, ``core_clk``
+     - 127.1 to 135.5, skew 8.4
+     - 93.0 to 101.1, skew 8.1
+     - 73.7 to 82.1, skew 8.4
+
 Resets
 ------
 

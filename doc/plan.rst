@@ -32,12 +32,12 @@ integration notes.
      - M1 to M6
    * - exu_top (own logic)
      - 1
-     - 17,600
+     - 17,100
      - the five partitions
      - about 36% in its region
      - M1 to M7, with M8 and M9 for power
 
-The total is about 98,100 cells as placed. ``IBUF_DEPTH`` in ``exu_pkg`` is the only sizing parameter and
+The total is about 97,600 cells as placed. ``IBUF_DEPTH`` in ``exu_pkg`` is the only sizing parameter and
 may be set anywhere from 8 to 24. The first estimate of the plan was about 110,000 cells (19,000 for each
 thread, 21,000 for exu_exec and 13,000 for the top's own logic), and ``IBUF_DEPTH`` was set once, to 24,
 as the depth whose placed total comes nearest to it. The figures above are those measured at that depth,
@@ -820,8 +820,8 @@ um. The channels are 10 um wide against the limit of 12 um.
 Size at RTL freeze
 ~~~~~~~~~~~~~~~~~~
 
-The cell counts below were taken from the routed levels of the whole sign-off runs at ``IBUF_DEPTH`` 24
-(exu_thread sixth run, exu_exec second run, exu_top second run). They include scan flops, clock buffers,
+The cell counts below were taken from the routed levels of the release runs at ``IBUF_DEPTH`` 24
+(``runs/release_1_0.rst``). The top's earlier layout, before its power grid was rebuilt, held 17,631. They include scan flops, clock buffers,
 taps, tie cells and every repair buffer, but no filler or decap cells. The synthesis counts are the
 sign-off command's.
 
@@ -843,11 +843,11 @@ sign-off command's.
    * - exu_top (own logic)
      - 13,000
      - 12,066
-     - 17,631
+     - 17,114
    * - total
      - 110,000
      - 71,657
-     - 98,121
+     - 97,604
 
 The thread partition is 12% below its estimate. Its register file lies in the four SRAMs, and each of the
 24 instruction-buffer entries is a row of scan flops behind one clock gate with a single write
@@ -858,7 +858,7 @@ of hold at every corner.
 exu_exec is 35% below its estimate. The radix-4 Booth multiplier, the carry-less multiplier and the
 iterative divider synthesize to fewer cells than the estimate assumed for them, and layout adds 21%.
 
-The top's own logic synthesizes close to its estimate but adds 47% in layout. Its pick, crossbar, bypass
+The top's own logic synthesizes close to its estimate but adds 42% in layout. Its pick, crossbar, bypass
 and writeback nets run between the partitions across the channels, tens of microns long, and they are
 buffered for slew and for setup and hold against the partitions' budgets.
 
@@ -998,219 +998,81 @@ release of the errored load. ``wb_hold`` is in it too, because it enters the rea
 Measured across the boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables below give, for each class of the port budgets above, its budget as the partition's
-constraints state it and the worst slack of the paths through the class's pins in each instance. The
-slacks are measured on the flat design, which is the top's netlist with each partition's netlist and
-parasitics under its instance, at SS and FF with 5% OCV in func mode. They were measured on the final
-layouts of the runs recorded in ``runs/exu_thread_signoff_fifth.rst``, ``runs/exu_exec_signoff_second.rst``
-and ``runs/exu_top_signoff_second.rst``, and will be measured again on the top's final layout. The worst
-path of each class is listed in ``runs/flat_timing_boundaries.rst``.
+Each budget was checked on the flat design, the top's netlist with each partition's netlist and parasitics
+under its instance, in func mode at SS and FF. The table gives, for each class of the port budgets above,
+the worst slack of the paths through the class's pins over all instances of the partition. A flat slack
+covers the whole path, so it is the margin left over both shares together. The figures come from the
+final layouts of the release (``runs/release_1_0.rst``), and the worst path of each class at each corner
+is listed in ``runs/flat_timing_boundaries.rst``.
 
-A flat slack covers the whole path, so it gives the margin left over both shares together and not the use
-of either one. The issue loop's worst setup path passes ``cand_*`` and ``grant`` of the same thread, and
-both tables show it. Writeback paths into the register-file SRAMs rest on the typical-only SRAM model
-and are estimates.
-
-.. list-table:: Issue loop out, 27% (337.5 ps) in the thread and 73% (912.5 ps) outside
+.. list-table:: Worst flat slack of each boundary class over its instances, in ps
    :header-rows: 1
 
-   * - instance
+   * - class
+     - budget (partition, outside)
      - setup, SS
      - hold, SS
      - setup, FF
      - hold, FF
-   * - u_thread0
-     - 225.9 ps
-     - 220.0 ps
-     - 611.4 ps
-     - 124.0 ps
-   * - u_thread1
-     - 377.0 ps
-     - 146.9 ps
-     - 716.1 ps
-     - 74.2 ps
-   * - u_thread2
-     - 320.3 ps
-     - 213.6 ps
-     - 654.8 ps
-     - 112.6 ps
-   * - u_thread3
-     - 403.9 ps
-     - 121.7 ps
-     - 736.3 ps
-     - 63.6 ps
+   * - Issue loop out
+     - 27% in, 73% out
+     - 183.7
+     - 116.0
+     - 640.4
+     - 62.9
+   * - Issue loop in
+     - 23% in, 77% out
+     - 183.7
+     - 243.4
+     - 640.4
+     - 125.3
+   * - Writeback in
+     - 45% in, 55% out
+     - 287.7
+     - 174.6
+     - 695.3
+     - 66.0
+   * - Registered inputs of the thread
+     - 20% in, 80% out
+     - 241.1
+     - 104.1
+     - 467.0
+     - 31.8
+   * - Registered outputs of the thread
+     - 20% in, 80% out
+     - 249.3
+     - 54.9
+     - 420.8
+     - 33.8
+   * - Registered inputs of exu_exec
+     - 20% in, 80% out
+     - 215.7
+     - 102.3
+     - 582.0
+     - 41.2
+   * - Registered outputs of exu_exec
+     - 20% in, 80% out
+     - 198.5
+     - 76.4
+     - 514.8
+     - 39.4
+   * - East inputs of exu_exec
+     - 40% in, 60% out
+     - 144.4
+     - 66.2
+     - 333.2
+     - 17.3
+   * - East outputs of exu_exec
+     - 47.2% in, 52.8% out
+     - 438.4
+     - 120.6
+     - 538.9
+     - 68.2
 
-.. list-table:: Issue loop in, 23% (287.5 ps) in the thread and 77% (962.5 ps) outside
-   :header-rows: 1
-
-   * - instance
-     - setup, SS
-     - hold, SS
-     - setup, FF
-     - hold, FF
-   * - u_thread0
-     - 225.9 ps
-     - 295.4 ps
-     - 611.4 ps
-     - 169.8 ps
-   * - u_thread1
-     - 312.7 ps
-     - 235.8 ps
-     - 693.7 ps
-     - 123.0 ps
-   * - u_thread2
-     - 226.5 ps
-     - 320.5 ps
-     - 635.1 ps
-     - 179.6 ps
-   * - u_thread3
-     - 312.7 ps
-     - 244.7 ps
-     - 694.2 ps
-     - 129.0 ps
-
-.. list-table:: Writeback in, 45% (562.5 ps) in the thread and 55% (687.5 ps) outside
-   :header-rows: 1
-
-   * - instance
-     - setup, SS
-     - hold, SS
-     - setup, FF
-     - hold, FF
-   * - u_thread0
-     - 330.7 ps
-     - 170.7 ps
-     - 711.2 ps
-     - 73.8 ps
-   * - u_thread1
-     - 483.0 ps
-     - 170.5 ps
-     - 785.8 ps
-     - 88.4 ps
-   * - u_thread2
-     - 352.2 ps
-     - 175.0 ps
-     - 707.6 ps
-     - 73.8 ps
-   * - u_thread3
-     - 475.4 ps
-     - 175.4 ps
-     - 781.3 ps
-     - 92.3 ps
-
-.. list-table:: Registered inputs of the thread, 20% (250 ps) in the thread and 80% (1,000 ps) outside
-   :header-rows: 1
-
-   * - instance
-     - setup, SS
-     - hold, SS
-     - setup, FF
-     - hold, FF
-   * - u_thread0
-     - 331.2 ps
-     - 44.0 ps
-     - 484.2 ps
-     - 12.4 ps
-   * - u_thread1
-     - 254.8 ps
-     - 94.6 ps
-     - 475.7 ps
-     - 44.6 ps
-   * - u_thread2
-     - 370.1 ps
-     - 42.9 ps
-     - 517.6 ps
-     - 11.1 ps
-   * - u_thread3
-     - 291.2 ps
-     - 94.9 ps
-     - 488.0 ps
-     - 45.0 ps
-
-.. list-table:: Registered outputs of the thread, 20% (250 ps) in the thread and 80% (1,000 ps) outside
-   :header-rows: 1
-
-   * - instance
-     - setup, SS
-     - hold, SS
-     - setup, FF
-     - hold, FF
-   * - u_thread0
-     - 238.0 ps
-     - 139.0 ps
-     - 408.6 ps
-     - 68.5 ps
-   * - u_thread1
-     - 355.2 ps
-     - 101.8 ps
-     - 491.4 ps
-     - 54.1 ps
-   * - u_thread2
-     - 205.6 ps
-     - 136.2 ps
-     - 410.9 ps
-     - 66.2 ps
-   * - u_thread3
-     - 308.5 ps
-     - 110.0 ps
-     - 460.0 ps
-     - 56.8 ps
-
-.. list-table:: Registered inputs of exu_exec, 20% (250 ps) inside and 80% (1,000 ps) outside
-   :header-rows: 1
-
-   * - instance
-     - setup, SS
-     - hold, SS
-     - setup, FF
-     - hold, FF
-   * - u_exec
-     - 242.1 ps
-     - 85.7 ps
-     - 576.0 ps
-     - 40.5 ps
-
-.. list-table:: Registered outputs of exu_exec, 20% (250 ps) inside and 80% (1,000 ps) outside
-   :header-rows: 1
-
-   * - instance
-     - setup, SS
-     - hold, SS
-     - setup, FF
-     - hold, FF
-   * - u_exec
-     - 198.7 ps
-     - 68.6 ps
-     - 515.0 ps
-     - 32.4 ps
-
-.. list-table:: East inputs of exu_exec, 40% (500 ps) inside and 60% (750 ps) outside
-   :header-rows: 1
-
-   * - instance
-     - setup, SS
-     - hold, SS
-     - setup, FF
-     - hold, FF
-   * - u_exec
-     - 151.7 ps
-     - 49.4 ps
-     - 329.5 ps
-     - 15.6 ps
-
-.. list-table:: East outputs of exu_exec, 47.2% (590 ps) inside and 52.8% (660 ps) outside
-   :header-rows: 1
-
-   * - instance
-     - setup, SS
-     - hold, SS
-     - setup, FF
-     - hold, FF
-   * - u_exec
-     - 429.1 ps
-     - 134.9 ps
-     - 540.9 ps
-     - 67.3 ps
+Every class holds at both corners. The smallest margin is the hold of the east inputs of exu_exec at FF,
+which run from a port of the top through a few buffers to a register just inside the partition. Writeback
+paths that end at the register-file SRAMs rest on its typical-only model and are estimates. Shift mode
+and the typical corner are timed by each level alone.
 
 Vt, layers and flow
 -------------------
@@ -1224,6 +1086,8 @@ in DRC and LVS. The tools that run each step are listed in ``tools/README.rst``.
 Targets
 -------
 
+Measured on the release layouts (``runs/release_1_0.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -1233,18 +1097,16 @@ Targets
    * - ``sustained_ipc`` (retired instructions per cycle, branch-free code on four threads, read from the
        retired counters over AXI)
      - 2.0 or more
-     - not yet measured
+     - 2.000
    * - ``operand_latency_max``
      - 6 or less, equal to ``operand_latency_min``
-     - not yet measured
+     - 5, equal
    * - ``load_request_latency_max``
      - 8 or less
-     - not yet measured
+     - 6
    * - cells as placed (exu_thread, exu_exec, exu_top)
      - 38,000, 42,000 and 26,000 at most
-     - not yet measured
+     - 16,693, 13,718 and 17,114
    * - static IR drop
      - 0.7% in each partition, 1.8% at the top
-     - not yet measured
-
-Measured figures will be added from the runs, and until then all sizes in this document are an estimate.
+     - 0.18% (exu_thread), 0.21% (exu_exec), 0.88% (top)

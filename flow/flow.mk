@@ -170,6 +170,13 @@ flat-timing: layout
 	    > $(BUILD)/exu_top/flat_timing_$${corner}_$$scope.log 2>&1 || status=1; \
 	done; sed -n '/^flat timing/,/^u_thread3/p' $(BUILD)/exu_top/flat_timing_$${corner}_exu_top.log; done; exit $$status
 
+# the boundary classes of the last flat timing run, as a record under runs/
+.PHONY: flat-timing-excerpt
+flat-timing-excerpt:
+	python3 scripts/flat_timing_excerpt.py $(BUILD)/exu_top/flat_timing_slow_exu_top.log \
+	  $(BUILD)/exu_top/flat_timing_fast_exu_top.log > runs/flat_timing_boundaries.rst.new
+	mv runs/flat_timing_boundaries.rst.new runs/flat_timing_boundaries.rst
+
 ir-sum:
 	python3 scripts/ir_sum.py $(foreach level,exu_top exu_thread exu_exec,$(BUILD)/signoff/$(level).whole/report.json)
 

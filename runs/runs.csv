@@ -28,3 +28,6 @@ ir,exu_top,,,,,,,,bumps moved onto the M8 crossings: VDD 3.47%, VSS 4.37% on the
 signoff,exu_thread,15.7,,7.9,,0,2605.2,16693,sixth whole sign-off: SIGNOFF PASS with the SRAM view without power; 12.68 mW (exu_thread_signoff_sixth.rst)
 ir,exu_top,,,,,,,,third grid attempt: SRAM view without power; M8 and M9 at 2.0 um straps and 1.0 um spacing; bumps on a 50 um array with 16 um pads; M6 at 5.44 um: VDD 0.75% VSS 0.88% (exu_top_grid.rst)
 routed,exu_top,33.3,0.0,11.5,254,0,,,third grid attempt routed with no router marker; no failed via (exu_top_grid.rst)
+signoff,exu_thread,15.7,,7.9,,0,2605.2,16693,make signoff from a clean clone of 9c1238b: SIGNOFF PASS (release_1_0.rst)
+signoff,exu_exec,65.4,,6.9,,0,2075.6,13718,make signoff from a clean clone of 9c1238b: SIGNOFF PASS with the stand-alone bench (release_1_0.rst)
+signoff,exu_top,66.3,,11.2,,0,2486.4,17114,make signoff from a clean clone of 9c1238b: SIGNOFF PASS; IR 0.88%; own checks pass (release_1_0.rst)

@@ -35,16 +35,16 @@ exu_top,bench_load_request_latency_max,6
 exu_top,bench_operand_latency_max,5
 exu_top,bench_operand_latency_min,5
 exu_top,bench_sustained_ipc,2
-exu_top,cell_area_um2,2633
+exu_top,cell_area_um2,2486.4
 exu_top,core_area_um2,38543.6
 exu_top,die_area_um2,38977.7
 exu_top,excepted_endpoints,0
 exu_top,exceptions,2
-exu_top,hold_slack_ns,0.010773
+exu_top,hold_slack_ns,0.01115
 exu_top,operand_latency_spread,0
 exu_top,period_ns,1.25
-exu_top,power_mw,136.678
-exu_top,setup_slack_ns,0.046476
+exu_top,power_mw,65.4199
+exu_top,setup_slack_ns,0.06627
 exu_top,synth_cells,12066
 exu_top,timed_endpoints,13978
-exu_top,wire_length_um,422669
+exu_top,wire_length_um,424085
