@@ -1,5 +1,4 @@
-# bump map of the top and its M9 straps. the power grid sources this file, and make runs it on
-# its own to write the map and the drop analysis' feed points.
+# run alone by make to write the map and the feed points, or sourced by the power grid
 if {![info exists die_size]} {
   set ::env(LEVEL) exu_top
   source [file dirname [info script]]/settings.tcl

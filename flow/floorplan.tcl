@@ -25,7 +25,7 @@ proc snap {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
-# the pick's registers keep its name; its gates are found back from the grants and from those registers
+# the pick's registers keep its name, and its gates are traced back from the grants and those registers
 proc pick_instances {} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -72,7 +72,7 @@ proc pick_instances {} {
 }
 
 # scan flops first, so that the outline is sized with them
-scan_replace
+swap_scan_flops
 
 foreach library [[ord::get_db] getLibs] {
   set site_db [$library findSite $site]

@@ -3,14 +3,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# a single strap of one rail at a given position
-proc add_strap {layer net center width} {
-  lassign [ord::get_die_area] die_lx die_ly die_ux die_uy
-  set span [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL" ? $die_ux - $die_lx : $die_uy - $die_ly}]
-  add_pdn_stripe -grid core -layer $layer -nets $net -width $width \
-    -offset [expr {$center - $width / 2.0}] -pitch $span -number_of_straps 1 -extend_to_boundary
-}
-
 switch $level {
   exu_thread {
     define_pdn_grid -name core -voltage_domains CORE -pins M5

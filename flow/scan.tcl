@@ -31,7 +31,7 @@ proc scan_flops {} {
 }
 
 # swap every DFFHQN for the SDFH of the same drive and threshold, which also has QN only
-proc scan_replace {} {
+proc swap_scan_flops {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable [port_net scan_en]
@@ -104,7 +104,7 @@ proc scan_stitch {} {
       set previous [$output getNet]
     }
 
-    # the tie that holds the output low in the netlist gives way to the chain
+    # the tie that holds the output low in the netlist is replaced by the chain
     set out_term [$block findBTerm $scan_out]
     set tied [$out_term getNet]
     if {$tied ne "NULL"} {

@@ -58,7 +58,7 @@ module exu_multiplier
   end
 
   // the sign bit of each row is inverted and the rest goes to the constant row,
-  // and the +1 of a negative row rides in the two free bits below the next row
+  // and the +1 of a negative row is carried in the two free bits below the next row
   always_comb begin
     for (int i = 0; i < 17; i++) begin
       rows[i] = {30'b0, !selected[i][33], selected[i][32:0]} << (2 * i);

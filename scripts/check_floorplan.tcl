@@ -162,9 +162,16 @@ foreach bterm [$block getBTerms] {
 }
 verdict "pin sides and layers" [expr {[llength $wrong] == 0}] "[llength $wrong] wrong [lrange $wrong 0 4]"
 
+# a partition's clock pin at the middle of its edge, the top's over the east column that holds its registers
 lassign [side_of [$block findBTerm clk]] side layer along
-set middle [expr {$level eq "exu_top" ? $along : ([um [[$block getDieArea] xMin]] + [um [[$block getDieArea] xMax]]) / 2.0}]
-verdict "clock pin" [expr {abs($along - $middle) < 1.0}] "$side $layer at $along"
+if {$level eq "exu_top"} {
+  set column_lx [um [[[$block findInst u_exec] getBBox] xMin]]
+  set clock_ok [expr {$along >= $column_lx && $along <= [um [[$block getDieArea] xMax]]}]
+} else {
+  set middle [expr {([um [[$block getDieArea] xMin]] + [um [[$block getDieArea] xMax]]) / 2.0}]
+  set clock_ok [expr {abs($along - $middle) < 1.0}]
+}
+verdict "clock pin" $clock_ok "$side $layer at $along"
 
 # scan chains from scan_in to scan_out through every scan flop once
 set flops 0
@@ -173,6 +180,7 @@ foreach inst $cells {
     incr flops
   }
 }
+
 # scan inputs and ports that a net reaches, through the buffers and inverters (clock inverters too) that repair added
 proc scan_loads {net} {
   set inputs {}

@@ -18,7 +18,6 @@ foreach line [split [read [open $sdc]] "\n"] {
   }
 }
 
-
 foreach clock [all_clocks] {
   set name [get_name $clock]
 

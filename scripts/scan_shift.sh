@@ -6,6 +6,7 @@ thread_netlist=${1:-$build/exu_thread/place.v}
 exec_netlist=${2:-$build/exu_exec/place.v}
 top_netlist=${3:-$build/exu_top/place.v}
 work=$build/verif/scan_shift${4:+_$4}
+
 # the simulator's command line for netlists, up to the name of the top module, comes from the make include
 # of tools/
 if [ -z "${SIMULATE_CELLS:-}" ]; then

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-# the limits count 2 mW for each sram in all, and sign-off adds that figure to whatever the view
-# states, so the view written here keeps the kit's timing and states no power of its own
-
 import re
 import sys
 
@@ -18,6 +15,8 @@ def group_end(text, start):
     raise SystemExit(f"sram_view: group at offset {start} is not closed")
 
 
+# the limits count 2 mW for each sram in all, and sign-off adds that figure to whatever the view
+# states, so the view written here keeps the kit's timing and states no power of its own
 def strip_power(text):
     kept = []
     position = 0

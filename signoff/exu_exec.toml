@@ -48,7 +48,7 @@ load_ff = 10.0
 [[allow]]
 what = "unread_input"
 names = ["dc_rsp_tid"]
-reason = "responses return in request order, so the queue knows the thread of each one; the thread number is checked by the testbench"
+reason = "responses return in request order, so the queue knows the thread of each one. The thread number is checked by the testbench."
 
 # a bench of the partition alone, which checks that the divide data holds while the divider is idle
 [[extra_bench]]
