@@ -20,8 +20,8 @@ testbench is named, it is one of its twelve runs.
    * - R1
      - serious
      - A taken branch paired with a younger store let the store leave the east edge, because the cancel
-       covered only RA to BY. The op picked in the resolving cycle also escaped, and a second taken branch
-       among the escapees flipped the link epoch back and let old-path ops in.
+       covered only RA to BY. The op picked in the resolving cycle was not cancelled either, and a second
+       taken branch among those ops flipped the link epoch back and let old-path ops in.
      - Ops carry their thread's issue epoch. exu_exec kills the younger op of a pair in the same cycle and
        drops every later op of that thread with the old epoch in EX. Dropped ops release what they held.
      - pairs run: taken branch, jump and misaligned access paired with a younger store, ALU op, branch,
@@ -175,8 +175,8 @@ testbench is named, it is one of its twelve runs.
      - none possible, since no port of the cluster differs
    * - M4
      - none
-     - A sign-off mutant of exu_top that inverts the clock at the gate of one instruction-buffer entry
-       survives. The entry then loads in the middle of the cycle in which it is written instead of at its
+     - A sign-off mutant drawn at the top level, in ``u_thread2``, that inverts the clock at the gate of one
+       instruction-buffer entry survives. The entry then loads in the middle of the cycle in which it is written instead of at its
        end. An entry is never used in the cycle in which it is written, since it is free then or the ring
        is empty, so in zero-delay simulation every register and port holds the same value at every rising
        edge.

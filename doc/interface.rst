@@ -280,7 +280,7 @@ classes are those of the specification.
      - in
      - 2
      - 962.5 ps
-     - slots granted (slot B only with slot A); the pipe of each slot stays in the top's pick record
+     - slots granted (slot B only with slot A), while the pipe of each slot stays in the top's pick record
    * - ``iss``
      - out
      - 298
@@ -580,7 +580,7 @@ Requests that meet
      - both act in the thread in one cycle. A STOP_ECC event sets stop cause ECC. A redirect, trap or mret
        event still sends its redirect, and the thread halts with stop cause LOAD_ERROR
    * - two memory ops in one pick
-     - cannot happen, only pipe 1 takes them
+     - cannot happen, because only pipe 1 takes them
    * - a divide while the divider is busy
      - the divide is not picked until the divider is free
 

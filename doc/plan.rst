@@ -821,9 +821,9 @@ Size at RTL freeze
 ~~~~~~~~~~~~~~~~~~
 
 The cell counts below were taken from the routed levels of the release runs at ``IBUF_DEPTH`` 24
-(``runs/release_1_0.rst``). The top's earlier layout, before its power grid was rebuilt, held 17,631. They include scan flops, clock buffers,
-taps, tie cells and every repair buffer, but no filler or decap cells. The synthesis counts are the
-sign-off command's.
+(``runs/release_1_0.rst``). They include scan flops, clock buffers, taps, tie cells and every repair
+buffer, but no filler or decap cells. The synthesis counts are the sign-off command's. The top's earlier
+layout, before its power grid was rebuilt, held 17,631 cells.
 
 .. list-table:: Cells against the first estimate
    :header-rows: 1
@@ -871,16 +871,16 @@ shared as 1.8% (12.6 mV) at the top and 0.7% (4.9 mV) inside each partition, bec
 Each register-file SRAM counts 2 mW in all, as the limits state. The kit's view of the SRAM gives its
 clocks 1.345 pJ an edge and 0.13 mW of leakage, about 4.4 mW at 800 MHz, and sign-off adds the 2 mW of
 the limits to what a view states. Sign-off therefore reads a copy of the view that the build writes
-without its power groups and leakage, with its timing unchanged. At that count the cluster draws about
-66 mW at the typical corner (four threads of 12.7 mW, exu_exec 6.7 mW and the top's own logic), or 94 mA
-in each rail.
+without its power groups and leakage, with its timing unchanged. At that count the cluster draws 65.4 mW
+at the typical corner in the release runs (four threads of 12.7 mW, exu_exec 6.7 mW and the top's own
+logic), or 93 mA in each rail.
 
 The top is fed from bumps on a regular array for each rail, at a 50 um pitch with 16 um pads, the VSS
 array 25 um east of the VDD array. The die holds 15 VDD and 12 VSS bumps in three rows, so each VDD bump
-delivers about 6.3 mA and each VSS bump about 7.8 mA.
+delivers about 6.2 mA and each VSS bump about 7.8 mA.
 
-M8 and M9 carry nothing but power, so they are filled as densely as the deck allows: straps of 2.0 um,
-the widest that M8.W.5 and M9.W.5 allow, at the 1.0 um spacing of M8.S.8 and M9.S.8, with the rails
+M8 and M9 carry only power and are filled as densely as the deck allows, with straps of 2.0 um (the
+widest that M8.W.5 and M9.W.5 allow) at the 1.0 um spacing of M8.S.8 and M9.S.8 and the rails
 alternating. Each rail then holds a third of each layer, about 1.2 ohm per square along the straps at
 0.401 ohm per square of metal. The drop across a 50 um cell around a bump, which draws its current
 evenly and is fed over the straps under a 16 um pad, is about I R / 2 pi (ln(b / r) - 1/2), where b is the

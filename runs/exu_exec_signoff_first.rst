@@ -26,4 +26,4 @@ The verdict was ``SIGNOFF FAIL`` on the bench and the checks that run it::
     FAIL  gatesim  fail synth/test=random: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 821
 
 The random test fails the same way on the RTL, the synthesized netlist and the final netlist, so the fault lies in the RTL or the bench and not in the layout.
-Hold at the fast corner has 6.9 ps, less than the 4 to 6 ps that flat timing can take from a partition, and the flat run of the top is the check on it.
+Hold at the fast corner has 6.9 ps. Flat timing can take 4 to 6 ps from a partition, which would leave 1 to 3 ps, so the flat run of the top is the check on it.

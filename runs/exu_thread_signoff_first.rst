@@ -19,12 +19,12 @@ Coverage, mutants, gate-level simulation, power and IR drop depend on the bench 
 Diagnosis
 ---------
 
-The sram grid only joined M4 to M5, but held no M5 straps of its own, so the rails of the four srams were islands.
-The core straps that cross the column are cut back to its halo and never met the sram pins.
+The SRAM grid only joined M4 to M5, but held no M5 straps of its own, so the rails of the four SRAMs were cut off from the core grid.
+The core straps that cross the column are cut back to its halo and never met the SRAM pins.
 
 The placement stage put no buffer on the ports, so 101 inputs drove logic directly.
 
-Both clock pins of each sram were hung on the nearest leaf net after the tree was built.
+Both clock pins of each SRAM were hung on the nearest leaf net after the tree was built.
 Each pin adds 25 fF, so those leaves reached 113 ps of slew at the slow corner and 81 ps at the typical one, against 60 ps.
 
 The setup miss is on the path from the event inputs to the credit register, which holds about 200 ps of logic behind a 20% input budget.
@@ -34,9 +34,9 @@ The unread inputs and the bench that does not build are faults of the RTL and of
 Fix
 ---
 
-The sram grid got M5 straps of its own at the pitch of the core straps, which meet the sram rails through M4 to M5 vias.
+The SRAM grid got M5 straps of its own at the pitch of the core straps, which meet the SRAM rails through M4 to M5 vias.
 The placement stage now buffers every port.
-Each sram now hangs on a buffer of its own beside the nearest leaf buffer, fed from the same parent net, and the tree is built for 45 ps of slew at the slow corner.
+Each SRAM now hangs on a buffer of its own beside the nearest leaf buffer, fed from the same parent net, and the tree is built for 45 ps of slew at the slow corner.
 
 =========================  ==========  ==========
 figure                     first run   next run
@@ -45,6 +45,6 @@ setup, func, SS            -8.7 ps     see runs.csv
 hold, func, FF             9.5 ps
 clock-pin slew, TT         81.4 ps
 ports without a buffer     101
-sram supply pins cut off   8
+SRAM supply pins cut off   8
 DRC violations             0
 =========================  ==========  ==========

@@ -1,7 +1,7 @@
 Second whole sign-off of exu_thread
 ===================================
 
-The thread partition was rebuilt on the resynthesized netlist (``IBUF_DEPTH`` 24) with a buffer on every port, its own buffer for each sram clock and straps of the sram grid over the column.
+The thread partition was rebuilt on the resynthesized netlist (``IBUF_DEPTH`` 24) with a buffer on every port, its own buffer for each SRAM clock and straps of the SRAM grid over the column.
 Eighteen checks passed, among them clocks, electrical, DRC, routing, equivalence and the bench.
 The verdict was ``SIGNOFF FAIL`` on these lines::
 
@@ -18,9 +18,9 @@ The verdict was ``SIGNOFF FAIL`` on these lines::
 Diagnosis
 ---------
 
-The straps of the sram grid now reach the sram rails, but they end at the edges of each sram.
+The straps of the SRAM grid now reach the SRAM rails, but they end at the edges of each SRAM.
 The core straps that would cross the column are dropped over its whole height, because the two rows above and below the column lie inside its halo.
-The column was therefore still an island of each rail, and the IR-drop check could not run.
+The column was therefore still cut off from the core grid of each rail, and the IR-drop check could not run.
 
 The setup miss has moved from the credit register to the buffer's read pointers, again behind the event inputs.
 Synthesis already reports the clock missed by 90 ps on the candidate path, and the layout closes to within 8 ps of it.
@@ -31,7 +31,7 @@ Fix
 ---
 
 Six rows are now kept above and below the column, so that the core straps and rails reach it.
-The sram grid's straps are laid on the lines of the core straps, and one M5 piece along each of those lines joins the core straps above and below the column with the four srams' straps.
+The SRAM grid's straps are laid on the lines of the core straps, and one M5 piece along each of those lines joins the core straps above and below the column with the four SRAMs' straps.
 ``check_power_grid`` then passes on both rails of the floorplan.
 
 =========================  ==========  ==========  ==========
@@ -41,7 +41,7 @@ setup, func, SS            -8.7 ps     -7.8 ps     see runs.csv
 hold, FF                   9.5 ps      9.2 ps
 clock-pin slew             81.4 ps     33.0 ps
 ports without a buffer     101         0
-sram supply pins cut off   8           8
+SRAM supply pins cut off   8           8
 placed cells               15,751      16,339
 utilization                69.9%       69.6%
 DRC violations             0           0

@@ -22,14 +22,14 @@ Causes
 Changes
 -------
 
-- Sign-off reads the SRAM view without power: each thread now counts 12.68 mW.
+- Sign-off reads the SRAM view without power, and each thread now counts 12.68 mW.
 - ``flow/bumps.tcl`` places the bumps on a regular array for each rail at the 50 um pitch, the VSS array
-  25 um east of the VDD array, with 16 um pads: 15 VDD and 12 VSS bumps in three rows. It writes
+  25 um east of the VDD array, with 16 um pads. The die holds 15 VDD and 12 VSS bumps in three rows. It writes
   ``bumps.csv`` and the feed points for sign-off (``bumps.toml``, which ``signoff/exu_top.toml``
-  includes): a point every 2 um along every M9 strap of the pad's rail that lies wholly under the pad.
+  includes), with a point every 2 um along every M9 strap of the pad's rail that lies wholly under the pad.
 - M8 and M9 are filled with 2.0 um straps at 1.0 um spacing, the rails alternating, so each rail holds a
-  third of each layer. The power grid script stops if its M9 straps differ from the bump map's; it was
-  seen to stop when the M9 offset was moved by 3 um.
+  third of each layer. The power grid script stops if its M9 straps differ from the bump map's, and it
+  was seen to stop when the M9 offset was moved by 3 um.
 - M6 runs at a 5.44 um pitch from an offset that keeps every strap 0.59 um or more from the threads' pin
   ends and off the overlapping pin shapes. The same grid puts a pair of M6 straps over each margin row
   band and leaves two pairs in the channel. A 4.224 um pitch left the eight vias unmade, and a 4.32 um

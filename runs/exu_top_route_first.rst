@@ -6,12 +6,15 @@ The top was placed on the routed partitions' views and failed global routing twi
 Crosstalk buffers at global route
 ---------------------------------
 
-The first attempt repaired the design on global routes before its timing repair. The report read::
+The first attempt repaired the design on global routes before its timing repair. The repair reported
+5,949 nets into or over blocks as needing sharper edges, inserted 16,766 buffers in 13,646 nets, and the
+global route then found 17% of the die over what detailed routing can fill, up to 549% near (67.3, 70.7)
+um, and stopped::
 
-    [INFO RSZ-9972] Found 5949 net(s) into or over blocks that need sharper edges.
     [INFO RSZ-0038] Inserted 16766 buffers in 13646 nets.
-    [WARNING GRT-9012] 17% of the die asks for more than detailed routing can fill, up to 549% near (67.3, 70.7) um.
     [ERROR GRT-0232] Routing congestion too high.
+
+The router's own messages of this run are quoted in ``tools/README.rst``.
 
 The repair had buffered every net over a partition against crosstalk, which no limit asks for, and the buffers filled the channels.
 The route stage now repairs only timing after global routing. Slew, capacitance and fanout are repaired at placement.
@@ -19,10 +22,9 @@ The route stage now repairs only timing after global routing. Slew, capacitance 
 Tracks in the channel
 ---------------------
 
-Without those buffers the first global route still stopped::
-
-    [WARNING GRT-1285] 2024 nets must cross the edge of the area from (83.8, 72.4) to (135.7, 83.8) um,
-    but at these settings the router counts 1766 tracks across it, so the route can't finish.
+Without those buffers the first global route still stopped. 2,024 nets had to cross the edge of the area
+from (83.8, 72.4) to (135.7, 83.8) um, where the router counted 1,766 tracks at the layer adjustments of
+the time.
 
 The channel under ``u_thread1`` carries the pins of two partitions and the buses of the two western ones.
 The layer adjustments of the partitions (0.5 on M2 down to 0.2 on M7) held back a fifth to a half of every layer.

@@ -40,9 +40,9 @@ far-bank operand path that the plan expected, from the south-west thread to the 
 Synthesis had reported the thread's issue loop (``blocked`` to ``cand_valid``) 90 ps short and the grant
 input 128 ps short of their shares. The RTL was then restructured so that candidates leave the thread from
 registers and the grant selects precomputed next states at the end, and the event inputs were registered at
-the thread's pins; the synthesis estimate of the thread went to -15 ps on plain register-to-port outputs.
+the thread's pins. The synthesis estimate of the thread then went to -15 ps on plain register-to-port outputs.
 
 The die came out 1.25 to 1 with these partitions, against the 1.5 to 1 of the specification. After
 ``IBUF_DEPTH`` was set to 24, the die width was set by the ratio (241.8 x 161.2 um) and the top region
-took the rest of the east column. The pictures of this placement were replaced by later ones; the placed
+took the rest of the east column. The pictures of this placement were replaced by later ones, and the placed
 pictures under ``runs/`` are of the frozen RTL.
