@@ -281,6 +281,8 @@ Hand-off views
        and output delays of its pins
    * - ``<level>_pins.csv``
      - pin order, with side, layer, position and width of every pin
+   * - ``exu_top_bumps.csv``
+     - bump map of the top, each site with its rail, position and pad size
 
 The timing models of the top are built on those of the partitions. Paths through the register-file SRAM
 rest on its typical-only model at every corner and are estimates. The top's model relates the

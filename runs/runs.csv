@@ -31,3 +31,6 @@ routed,exu_top,33.3,0.0,11.5,254,0,,,third grid attempt routed with no router ma
 signoff,exu_thread,15.7,,7.9,,0,2605.2,16693,make signoff from a clean clone of 9c1238b: SIGNOFF PASS (release_1_0.rst)
 signoff,exu_exec,65.4,,6.9,,0,2075.6,13718,make signoff from a clean clone of 9c1238b: SIGNOFF PASS with the stand-alone bench (release_1_0.rst)
 signoff,exu_top,66.3,,11.2,,0,2486.4,17114,make signoff from a clean clone of 9c1238b: SIGNOFF PASS; IR 0.88%; own checks pass (release_1_0.rst)
+signoff,exu_thread,15.7,,7.9,,0,2605.2,16693,make signoff from a clean clone of dede0e3 and release run: SIGNOFF PASS (release_1_0.rst)
+signoff,exu_exec,65.4,,6.9,,0,2075.6,13718,make signoff from a clean clone of dede0e3 and release run: SIGNOFF PASS (release_1_0.rst)
+signoff,exu_top,66.3,,11.2,,0,2486.4,17114,make signoff from a clean clone of dede0e3 and release run: SIGNOFF PASS; own checks pass (release_1_0.rst)
