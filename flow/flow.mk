@@ -164,17 +164,21 @@ layout-figures: layout
 
 # the top's netlist with each partition's netlist and parasitics under its instances, after each partition alone
 STA ?= sta
+FLAT_LOGS ?= $(BUILD)/exu_top
+FLAT_RUNS := func_slow func_typical func_fast shift_slow shift_fast
 flat-timing: layout
-	@status=0; for corner in slow fast; do for scope in exu_thread exu_exec exu_top; do \
-	  PART_DIR=$(BUILD) CORNER=$$corner SCOPE=$$scope $(STA) -no_init -exit scripts/flat_timing.tcl \
-	    > $(BUILD)/exu_top/flat_timing_$${corner}_$$scope.log 2>&1 || status=1; \
-	done; sed -n '/^flat timing/,/^u_thread3/p' $(BUILD)/exu_top/flat_timing_$${corner}_exu_top.log; done; exit $$status
+	@mkdir -p $(FLAT_LOGS); status=0; for run in $(FLAT_RUNS); do for scope in exu_thread exu_exec exu_top; do \
+	  log=$(FLAT_LOGS)/flat_timing_$${run}_$$scope.log; \
+	  PART_DIR=$(BUILD) FLAT_LOGS=$(FLAT_LOGS) MODE=$${run%_*} CORNER=$${run#*_} SCOPE=$$scope \
+	    $(STA) -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 && tail -n 1 $$log | grep -qx 'flat timing: PASS' || \
+	    { status=1; grep -h '^FAIL' $$log; echo "flat timing $$run $$scope: FAIL, see $$log"; }; \
+	done; sed -n '/^flat timing/,/^u_thread3/p' $(FLAT_LOGS)/flat_timing_$${run}_exu_top.log; done; exit $$status
 
 # the boundary classes of the last flat timing run, as a record under runs/
 .PHONY: flat-timing-excerpt
 flat-timing-excerpt:
-	python3 scripts/flat_timing_excerpt.py $(BUILD)/exu_top/flat_timing_slow_exu_top.log \
-	  $(BUILD)/exu_top/flat_timing_fast_exu_top.log > runs/flat_timing_boundaries.rst.new
+	python3 scripts/flat_timing_excerpt.py $(foreach run,$(FLAT_RUNS),$(FLAT_LOGS)/flat_timing_$(run)_exu_top.log) \
+	  > runs/flat_timing_boundaries.rst.new
 	mv runs/flat_timing_boundaries.rst.new runs/flat_timing_boundaries.rst
 
 ir-sum:

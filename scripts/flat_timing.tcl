@@ -2,7 +2,28 @@ set ::env(LEVEL) exu_top
 set ::env(BUILD_DIR) $::env(PART_DIR)/exu_top
 source [file dirname [info script]]/../flow/settings.tcl
 
+set mode $::env(MODE)
 set corner $::env(CORNER)
+set scope $::env(SCOPE)
+set logs $::env(FLAT_LOGS)
+set failures 0
+
+# a partition's result must come from this session, never from an earlier one
+set result $logs/own_timing_${scope}_${mode}_$corner.txt
+file delete $result
+puts "run: $scope, $mode mode, $corner corner, [clock format [clock seconds] -format {%Y-%m-%d %H:%M UTC} -gmt 1]"
+
+# a missing input ends the session at once
+proc require {path} {
+  if {![file readable $path]} {
+    puts "FAIL: $path is missing"
+    puts "flat timing: FAIL"
+    exit 1
+  }
+  puts "input: $path"
+  return $path
+}
+
 set code [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $platform_dir/lib/NLDM
 foreach vt {LVT SLVT} {
@@ -11,11 +32,10 @@ foreach vt {LVT SLVT} {
     read_liberty $library
   }
 }
-read_liberty $lib_dir/$sram_master.lib
+read_liberty [require $lib_dir/$sram_master.lib]
 
-set scope $::env(SCOPE)
 foreach part [expr {$scope eq "exu_top" ? {exu_thread exu_exec exu_top} : [list $scope]}] {
-  read_verilog $::env(PART_DIR)/$part/final/$part.v
+  read_verilog [require $::env(PART_DIR)/$part/final/$part.v]
 }
 set ::clock_tree_built 1
 
@@ -23,30 +43,71 @@ proc worst {side} {
   return [format %.1f [worst_slack -$side]]
 }
 
+proc check_slack {what} {
+  foreach {side name} {max setup min hold} {
+    if {[worst_slack -$side] < 0} {
+      puts "FAIL: $name slack of $what is [worst $side] ps"
+      incr ::failures
+    }
+  }
+}
+
+proc finish {} {
+  if {$::failures} {
+    puts "flat timing: FAIL"
+    exit 1
+  }
+  puts "flat timing: PASS"
+  exit
+}
+
 # a partition alone, with its own constraints and parasitics, for the comparison
 if {$scope ne "exu_top"} {
   link_design $scope
-  read_sdc constraints/${scope}_func.sdc
+  read_sdc [require constraints/${scope}_$mode.sdc]
   set_propagated_clock [all_clocks]
-  read_spef $::env(PART_DIR)/$scope/final/$scope.spef
-  set file [open $::env(PART_DIR)/$scope/own_timing_$corner.txt w]
+  read_spef [require $::env(PART_DIR)/$scope/final/$scope.spef]
+  set file [open $result w]
   puts $file "[worst max] [worst min]"
   close $file
-  puts "own timing $scope at $corner: setup [worst max] ps, hold [worst min] ps"
-  exit
+  puts "own timing $scope $mode $corner: setup [worst max] ps, hold [worst min] ps"
+  check_slack "$scope alone"
+  finish
 }
 
 # the flat top, every partition's parasitics under its instance
 link_design exu_top
-read_sdc constraints/exu_top_func.sdc
+read_sdc [require constraints/exu_top_$mode.sdc]
+
+# The register-file macro gets the thread's 10% derate in place of the top's 5%, because it has a typical
+# view only. The lines are read from the thread's constraints of this mode, so the two cannot drift apart.
+set thread_sdc constraints/exu_thread_$mode.sdc
+if {[info exists ::env(SRAM_DERATE_SDC)]} {
+  set thread_sdc $::env(SRAM_DERATE_SDC)
+}
+set file [open [require $thread_sdc]]
+set derates 0
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*set_timing_derate\s} $line] && [string match *$sram_master* $line]} {
+    puts "sram derate: $line"
+    eval $line
+    incr derates
+  }
+}
+close $file
+if {!$derates} {
+  puts "FAIL: $thread_sdc has no derate on $sram_master"
+  incr failures
+}
+
 set_propagated_clock [all_clocks]
-read_spef $::env(PART_DIR)/exu_top/final/exu_top.spef
+read_spef [require $::env(PART_DIR)/exu_top/final/exu_top.spef]
 foreach {instance master orientation} $partitions {
-  read_spef -path $instance $::env(PART_DIR)/$master/final/$master.spef
+  read_spef -path $instance [require $::env(PART_DIR)/$master/final/$master.spef]
 }
 set own [dict create exu_top {- -}]
 foreach part {exu_thread exu_exec} {
-  set file [open $::env(PART_DIR)/$part/own_timing_$corner.txt]
+  set file [open [require $logs/own_timing_${part}_${mode}_$corner.txt]]
   dict set own $part [string trim [read $file]]
   close $file
 }
@@ -70,7 +131,8 @@ foreach pin [all_registers -data_pins] {
   }
 }
 
-puts "flat timing at $corner: setup [worst max] ps, hold [worst min] ps, tns [format %.1f [total_negative_slack -max]] ps"
+puts "flat timing $mode $corner: setup [worst max] ps, hold [worst min] ps, tns [format %.1f [total_negative_slack -max]] ps"
+check_slack "the flat top"
 
 # boundary groups as the partitions' constraints budget them, first match wins
 set groups {
@@ -90,9 +152,9 @@ set groups {
 }
 
 # slack and endpoint of the worst path through any of the pins
-proc worst_through {pins side} {
+proc worst_through {side args} {
   set worst {}
-  foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+  foreach end [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
     set slack [sta::time_sta_ui [$end slack]]
     if {$worst eq {} || $slack < [lindex $worst 0]} {
       set worst [list $slack [[$end path] pin]]
@@ -146,7 +208,7 @@ foreach {instance master orientation} $partitions {
     }
     set pins [dict get $members $group]
     foreach side {max min} {
-      set worst [worst_through $pins $side]
+      set worst [worst_through $side -through $pins]
       if {$worst eq {}} {
         puts "FAIL: no $side path through $group of $instance"
         incr unmeasured
@@ -158,6 +220,32 @@ foreach {instance master orientation} $partitions {
     puts [format "boundary %-10s %-14s %4d pins  setup %8.1f  hold %8.1f" $instance $group [llength $pins] \
       [dict get $boundary $instance $group max] [dict get $boundary $instance $group min]]
   }
+}
+if {$unmeasured} {
+  puts "FAIL: $unmeasured boundary groups or pins not measured"
+  incr failures
+}
+
+# Reads from the srams carry their derate, and writes into them only the setup and hold of their view.
+set srams [get_cells -hierarchical -filter "ref_name == $sram_master" *]
+if {[llength $srams] != 16} {
+  puts "FAIL: [llength $srams] instances of $sram_master found flat, 16 expected"
+  incr failures
+}
+foreach {direction key} {read -from write -to} {
+  foreach side {max min} {
+    set worst [worst_through $side $key $srams]
+    if {$worst eq {}} {
+      puts "FAIL: no $side path on the sram $direction side"
+      incr failures
+      set worst {inf {}}
+    }
+    dict set sram_paths $direction $side $worst
+  }
+  puts [format "sram %-5s setup %8.1f  hold %8.1f  worst at %s and %s" $direction \
+    [lindex [dict get $sram_paths $direction max] 0] [lindex [dict get $sram_paths $direction min] 0] \
+    [get_full_name [lindex [dict get $sram_paths $direction max] 1]] \
+    [get_full_name [lindex [dict get $sram_paths $direction min] 1]]]
 }
 
 puts [format "%-10s %-10s %10s %10s %10s %10s" instance level "own setup" "own hold" "flat setup" "flat hold"]
@@ -172,6 +260,15 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+
+# the worst read path of an sram at each side
+foreach side {max min} {
+  set end [lindex [dict get $sram_paths read $side] 1]
+  if {$end ne {}} {
+    puts "sram path: read [dict get {max setup min hold} $side]"
+    report_checks -from $srams -to $end -path_delay $side -digits 1
+  }
+}
 
 # the worst path through each group, over the instances of its partition
 foreach master {exu_thread exu_exec} {
@@ -194,7 +291,4 @@ foreach master {exu_thread exu_exec} {
   }
 }
 
-if {$unmeasured} {
-  puts "flat timing: FAIL, $unmeasured boundary groups or pins not measured"
-  exit 1
-}
+finish

@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import hashlib
+import os
 import re
 import sys
 
@@ -14,36 +16,86 @@ CLASSES = {
     ("exu_exec", "east_out"): "East outputs of exu_exec",
 }
 INSTANCES = {"exu_thread": ["u_thread0", "u_thread1", "u_thread2", "u_thread3"], "exu_exec": ["u_exec"]}
-CORNERS = (("slow", "SS"), ("fast", "FF"))
+OWNERS = ["exu_top", "u_exec", "u_thread0", "u_thread1", "u_thread2", "u_thread3"]
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+RUNS = [("func", "slow"), ("func", "typical"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
+
+
+def fail(message):
+    raise SystemExit(f"flat_timing_excerpt: {message}")
+
+
+def title(run):
+    return f"{run[0]}, {CORNERS[run[1]]}"
 
 
 def read(path):
-    table = {}
-    paths = []
+    log = {"path": path, "inputs": [], "derates": [], "boundary": {}, "sram": {}, "owners": {}, "paths": []}
     current = None
-    for line in open(path).read().splitlines():
-        match = re.match(r"boundary (\S+)\s+(\S+)\s+\d+ pins\s+setup\s+(\S+)\s+hold\s+(\S+)", line)
+    lines = open(path).read().splitlines()
+    for line in lines:
+        match = re.match(r"run: exu_top, (\w+) mode, (\w+) corner, (.+)$", line)
         if match:
-            table[(match[1], match[2])] = (float(match[3]), float(match[4]))
+            log["run"] = (match[1], match[2])
+            log["started"] = match[3]
+            continue
+        match = re.match(r"input: (\S+)$", line)
+        if match:
+            log["inputs"].append(match[1])
+            continue
+        match = re.match(r"sram derate: (.+)$", line)
+        if match:
+            log["derates"].append(match[1])
+            continue
+        match = re.match(r"boundary (\S+)\s+(\S+)\s+\d+ pins\s+setup\s+(\S+)\s+hold\s+(\S+)$", line)
+        if match:
+            log["boundary"][(match[1], match[2])] = (float(match[3]), float(match[4]))
+            continue
+        match = re.match(r"sram (read|write)\s+setup\s+(\S+)\s+hold\s+(\S+)", line)
+        if match:
+            log["sram"][match[1]] = (float(match[2]), float(match[3]))
+            continue
+        match = re.match(r"(exu_top|u_thread[0-3]|u_exec)\s+(exu_\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$", line)
+        if match:
+            log["owners"][match[1]] = match.groups()[1:]
             continue
         match = re.match(r"boundary path: (\S+) (\S+) (setup|hold), worst at (\S+)", line)
         if match:
             current = [match.groups(), []]
-            paths.append(current)
+            log["paths"].append(current)
         elif current is not None:
             current[1].append(line)
-    if not table or not paths:
-        raise SystemExit(f"flat_timing_excerpt: {path} has no boundary report")
-    result = []
-    for head, body in paths:
+
+    if "run" not in log:
+        fail(f"{path} has no run line")
+    if not lines or lines[-1] != "flat timing: PASS":
+        fail(f"{path} is not a passing run of flat timing")
+    if not log["derates"]:
+        fail(f"{path} applied no sram derate")
+    missing = [f"{instance} {group}" for (master, group) in CLASSES for instance in INSTANCES[master]
+               if (instance, group) not in log["boundary"]]
+    missing += [owner for owner in OWNERS if owner not in log["owners"]]
+    missing += [direction for direction in ("read", "write") if direction not in log["sram"]]
+    if missing:
+        fail(f"{path} lacks {', '.join(missing)}")
+
+    # the layouts must be those that the run read
+    finished = os.path.getmtime(path)
+    for name in log["inputs"]:
+        if os.path.getmtime(name) > finished:
+            fail(f"{name} changed after the run of {path}")
+
+    paths = []
+    for head, body in log["paths"]:
         ends = [index for index, line in enumerate(body) if "slack (" in line]
         if not ends:
-            raise SystemExit(f"flat_timing_excerpt: the path {' '.join(head)} in {path} has no slack line")
+            fail(f"the path {' '.join(head)} in {path} has no slack line")
         body = body[:ends[0] + 1]
         while body and not body[0].strip():
             body.pop(0)
-        result.append((head, body))
-    return table, result
+        paths.append((head, body))
+    log["paths"] = paths
+    return log
 
 
 # the level that a pin of a path belongs to, or none for lines that are not pins
@@ -62,7 +114,7 @@ def trim(lines):
     starts = [index for index, line in enumerate(lines) if line.startswith("-----")]
     arrivals = [index for index, line in enumerate(lines) if line.strip().endswith("data arrival time")]
     if not starts or not arrivals:
-        raise SystemExit("flat_timing_excerpt: a path report has no data section")
+        fail("a path report has no data section")
     start = starts[0] + 1
     arrival = arrivals[0]
     data = lines[start:arrival]
@@ -89,49 +141,119 @@ def trim(lines):
     return out
 
 
+def checksum(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: flat_timing_excerpt.py SLOW_LOG FAST_LOG")
-    logs = dict(zip(("slow", "fast"), sys.argv[1:]))
-    tables = {}
-    paths = {}
-    for corner, _ in CORNERS:
-        tables[corner], paths[corner] = read(logs[corner])
+    if len(sys.argv) != len(RUNS) + 1:
+        fail(f"usage: flat_timing_excerpt.py followed by the top's logs of the {len(RUNS)} runs")
+    logs = {}
+    for path in sys.argv[1:]:
+        log = read(path)
+        if log["run"] not in RUNS or log["run"] in logs:
+            fail(f"{path} is a run of {title(log['run'])}, which is unexpected or given twice")
+        logs[log["run"]] = log
+    inputs = sorted({name for log in logs.values() for name in log["inputs"]
+                     if re.search(r"/final/exu_\w+\.(v|spef)$", name)})
+    derates = sorted({line for log in logs.values() for line in log["derates"]})
 
     print("Flat timing across the partition boundaries")
     print("===========================================")
     print()
     print("Written by ``scripts/flat_timing_excerpt.py`` from the logs of ``make flat-timing``, which times the top")
-    print("with each partition's netlist and parasitics under its instances, in func mode. The table gives the")
-    print("worst slack over the instances of each boundary class of the partitions' port budgets, and the")
-    print("reports below the worst path of each class, cut to the launch, every crossing of a partition")
-    print("boundary, the capture and the slack. Lines left out are marked with an ellipsis.")
+    print("with each partition's netlist and parasitics under its instances, in func mode at SS, TT and FF and in")
+    print("shift mode at SS and FF, against the top's constraints of the mode. The register-file SRAMs keep the")
+    print("derate that exu_thread's constraints of the same mode give them. Each partition is also timed alone")
+    print("with its own constraints of the mode and corner for the comparison.")
+    print()
+    started = sorted(log["started"] for log in logs.values())
+    print(f"The runs started between {started[0]} and {started[-1]}, on these final layouts:")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    print("   * - file")
+    print("     - MD5")
+    for name in inputs:
+        print(f"   * - ``{os.path.relpath(name)}``")
+        print(f"     - ``{checksum(name)}``")
+    print()
+    print("The derate lines taken from the thread's constraints were these::")
+    print()
+    for line in derates:
+        print(f"    {line}")
+    print()
+    print("The first table gives the worst slack over the instances of each boundary class of the partitions'")
+    print("port budgets, with the instance where it occurs. The reports at the end give the worst setup and hold")
+    print("path of each class in the run where its margin is least, cut to the launch, every crossing of a")
+    print("partition boundary, the capture and the slack. Lines left out are marked with an ellipsis. The other")
+    print("runs' paths are in their logs and are not copied here.")
     print()
     print(".. list-table:: Worst slack over the instances of each class, in ps")
     print("   :header-rows: 1")
     print()
     print("   * - class")
-    for _, title in CORNERS:
-        print(f"     - setup, {title}")
-        print(f"     - hold, {title}")
+    for run in RUNS:
+        print(f"     - setup, {title(run)}")
+        print(f"     - hold, {title(run)}")
     for (master, group), name in CLASSES.items():
         print(f"   * - {name}")
-        for corner, _ in CORNERS:
-            for side, side_name in ((0, "setup"), (1, "hold")):
-                values = [(tables[corner][(instance, group)][side], instance) for instance in INSTANCES[master]]
+        for run in RUNS:
+            for side in (0, 1):
+                values = [(logs[run]["boundary"][(instance, group)][side], instance) for instance in INSTANCES[master]]
                 slack, instance = min(values)
                 print(f"     - {slack:.1f} ({instance})")
-    for corner, title in CORNERS:
-        print()
-        print(title)
-        print("-" * len(title))
-        for (master, group, side, worst), body in paths[corner]:
+    print()
+    print(".. list-table:: Worst slack at the registers of each instance, timed alone and flat, in ps")
+    print("   :header-rows: 1")
+    print()
+    for heading in ("run", "instance", "level", "setup alone", "hold alone", "setup flat", "hold flat"):
+        print(f"   {'*' if heading == 'run' else ' '} - {heading}")
+    for run in RUNS:
+        for name in OWNERS:
+            level, own_setup, own_hold, flat_setup, flat_hold = logs[run]["owners"][name]
+            print(f"   * - {title(run)}")
+            for value in (name, level, own_setup, own_hold, flat_setup, flat_hold):
+                print(f"     - {value}")
+    print()
+    print("exu_top is not timed alone here, so its columns of slack alone show a dash.")
+    print()
+    print(".. list-table:: Worst slack of the paths from and into the register-file SRAMs, flat, in ps")
+    print("   :header-rows: 1")
+    print()
+    for heading in ("run", "read setup", "read hold", "write setup", "write hold"):
+        print(f"   {'*' if heading == 'run' else ' '} - {heading}")
+    for run in RUNS:
+        print(f"   * - {title(run)}")
+        for direction in ("read", "write"):
+            for side in (0, 1):
+                print(f"     - {logs[run]['sram'][direction][side]:.1f}")
+    print()
+    print("The SRAM has a typical view only, which every corner reads, so these figures are estimates.")
+    # each class's worst path in the run where its margin is least; the other runs' paths stay in their logs
+    print()
+    print("Paths")
+    print("-----")
+    for (master, group), name in CLASSES.items():
+        for side, side_name in enumerate(("setup", "hold")):
+            run = min(RUNS, key=lambda run: min(logs[run]["boundary"][(instance, group)][side]
+                                                for instance in INSTANCES[master]))
+            found = [body for (path_master, path_group, path_side, worst), body in logs[run]["paths"]
+                     if (path_master, path_group, path_side) == (master, group, side_name)]
+            if len(found) != 1:
+                fail(f"{len(found)} {side_name} paths of {name} in the {title(run)} log")
+            worst = [worst for (path_master, path_group, path_side, worst), body in logs[run]["paths"]
+                     if (path_master, path_group, path_side) == (master, group, side_name)][0]
             print()
-            print(f"{CLASSES[(master, group)]}, {side}, worst at ``{worst}``::")
+            print(f"{name}, {side_name}, {title(run)}, worst at ``{worst}``::")
             print()
-            for line in trim(body):
+            for line in trim(found[0]):
                 print(("    " + line).rstrip())
-
 
 if __name__ == "__main__":
     main()
