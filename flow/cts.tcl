@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
 
-read_db $build_dir/place.odb
+read_db $build_dir/spares.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer

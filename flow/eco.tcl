@@ -42,6 +42,8 @@ if {[llength $limit_nets] > 0} {
   detailed_placement
   global_route -end_incremental
   unset_dont_touch $kept
+  # the spare cells' tie nets stay held, as the spare stage left them
+  set_dont_touch [get_nets -quiet spare_*_low_*]
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 
   extract_parasitics -ext_model_file $extraction_rules

@@ -189,6 +189,19 @@ if {$level eq "exu_top"} {
     [llength $pick] $pick_area $pick_side $east_x $north_y]
 }
 
+# the channels between the threads carry every boundary wire, so the placer may fill only 15% of their
+# rows. the top's logic then goes to the east column, and the channels keep port buffers and repeaters.
+if {$level eq "exu_top"} {
+  set thread_ux [expr {$middle_x + $thread_width}]
+  set channels [list \
+    [list $edge_margin [expr {$south_y + $partition_height}] $east_x $north_y] \
+    [list [expr {$west_x + $thread_width}] $south_y $middle_x [expr {$north_y + $partition_height}]] \
+    [list $thread_ux $south_y $east_x [expr {$north_y + $partition_height}]]]
+  foreach box $channels {
+    create_blockage -region $box -max_density $channel_density
+  }
+}
+
 # taps and macro keep-outs
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $sram_halo -halo_width_y $sram_halo

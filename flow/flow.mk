@@ -21,6 +21,7 @@ FORCE:
 
 stage_inputs.floorplan = flow/floorplan.tcl $(FLOW_SCRIPTS)
 stage_inputs.place = flow/place.tcl $(FLOW_SCRIPTS)
+stage_inputs.spares = flow/spares.tcl $(FLOW_SCRIPTS)
 stage_inputs.cts = flow/cts.tcl $(LAYOUT_HOOKS)
 stage_inputs.route = flow/route.tcl
 stage_inputs.eco = flow/eco.tcl $(LAYOUT_HOOKS)
@@ -68,7 +69,11 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.sum $(BUILD)/%/floorplan.inputs
 $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb $(BUILD)/%/place.inputs $(BUILD)/%/flow.sdc
 	$(call stage,$*,place,CORNER=slow)
 
-$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $(BUILD)/%/cts.inputs $(BUILD)/%/flow.sdc
+# spare cells join after the scan chains are stitched, so that place.v stays the netlist without them
+$(BUILD)/%/spares.odb: $(BUILD)/%/place.odb $(BUILD)/%/spares.inputs $(BUILD)/%/flow.sdc
+	$(call stage,$*,spares,CORNER=slow)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/spares.odb $(BUILD)/%/cts.inputs $(BUILD)/%/flow.sdc
 	$(call stage,$*,cts)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $(BUILD)/%/route.inputs $(BUILD)/%/flow.sdc
@@ -110,20 +115,30 @@ runs/%_placed.png: $(BUILD)/%/place.odb flow/picture.tcl
 
 runs/%_routed.png: $(BUILD)/%/final/done flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PART_DIR=$(BUILD) DEF=$(BUILD)/$*/final/$*.def PICTURE=$@ HIDE_POWER=1 \
+	  SMALL_PICTURE=$(BUILD)/$*/routed_small.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
+	convert $(BUILD)/$*/routed_small.png -colors 64 runs/$*_routed_small.png
 
-.PHONY: floorplan place cts route layout gds views pictures check-floorplan check-floorplan-bad
+# standard-cell density after the tree and the gcells that the first global route left over capacity
+runs/%_congestion.png: $(BUILD)/%/route.odb scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py $(BUILD)/$*/cts.def $(BUILD)/$*/route.log $(BUILD)/$*/congestion.rpt \
+	  $(BUILD)/$*/congestion.svg $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final/$(part).lef)
+	convert $(BUILD)/$*/congestion.svg $@
+
+.PHONY: floorplan place spares cts route layout gds views pictures check-floorplan check-floorplan-bad
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+spares: $(foreach level,$(LEVELS),$(BUILD)/$(level)/spares.odb)
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route.odb)
 layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/done)
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/gds.done)
 views: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.sum)
-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png) runs/exu_top_congestion.png
 
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: $(BUILD)/%/floorplan.odb
 $(foreach level,$(LEVELS),place-$(level)): place-%: $(BUILD)/%/place.odb
+$(foreach level,$(LEVELS),spares-$(level)): spares-%: $(BUILD)/%/spares.odb
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: $(BUILD)/%/cts.odb
 $(foreach level,$(LEVELS),route-$(level)): route-%: $(BUILD)/%/route.odb
 $(foreach level,$(LEVELS),gds-$(level)): gds-%: $(BUILD)/%/final/gds.done
@@ -142,6 +157,41 @@ check-floorplan-bad:
 	test $$status -ne 0 && for rule in 'sram column' 'pin sides' 'keep-outs' 'scan chain 1'; do \
 	  grep -q "^FAIL: $$rule" $(BUILD)/check_floorplan_bad.log || { echo "bad case passed $$rule"; exit 1; }; \
 	done
+
+# spare cells of each final layout, listed and counted in the regions of their grid
+define spare_list
+$(BUILD)/$(1)/final/$(1)_spares.csv: $(BUILD)/$(1)/final/done scripts/spare_list.tcl flow/settings.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PART_DIR=$(BUILD) DEF=$(BUILD)/$(1)/final/$(1).def SPARE_LIST=$$@ \
+	  $(OPENROAD) -exit -no_init scripts/spare_list.tcl > $(BUILD)/$(1)/spare_list.log 2>&1; \
+	  status=$$$$?; grep -hE '^(region|resized|FAIL|spare_list)' $(BUILD)/$(1)/spare_list.log; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_list,$(level))))
+
+.PHONY: spare-list spares-bad
+spare-list: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level)_spares.csv)
+
+# the first group that stands alone in its region is taken out of a copy of the final DEF of exu_exec,
+# with its pins on every net, and the list must fail on that region and on no other
+SPARES_BAD := $(BUILD)/spares_check
+without_group = BEGIN { $$group = shift } $$components = /^COMPONENTS / .. /^END COMPONENTS/; \
+  if ($$components && /^\s*- spare_$${group}_\S+ /) { $$removed++; next } \
+  s/ \( spare_$${group}_\S+ \S+ \)//g; push @lines, $$_; \
+  END { for (@lines) { s/^COMPONENTS (\d+) ;/"COMPONENTS " . ($$1 - $$removed) . " ;"/e; print } }
+spares-bad: $(BUILD)/exu_exec/final/exu_exec_spares.csv
+	@mkdir -p $(SPARES_BAD)
+	@line=$$(grep -m 1 -E '^region \S+: 1 complete group \(g[0-9]+\)' $(BUILD)/exu_exec/spare_list.log); \
+	region=$$(echo "$$line" | sed -E 's/^region (\S+):.*/\1/'); group=$$(echo "$$line" | sed -E 's/.*\((g[0-9]+)\)/\1/'); \
+	test -n "$$group" || { echo "spares: no region with a single group in $(BUILD)/exu_exec/spare_list.log"; exit 1; }; \
+	echo "spares-bad: group $$group taken out of region $$region"; \
+	perl -ne '$(without_group)' $$group $(BUILD)/exu_exec/final/exu_exec.def > $(SPARES_BAD)/exu_exec.def; \
+	LEVEL=exu_exec BUILD_DIR=$(SPARES_BAD) PART_DIR=$(BUILD) DEF=$(SPARES_BAD)/exu_exec.def \
+	  SPARE_LIST=$(SPARES_BAD)/exu_exec_spares.csv $(OPENROAD) -exit -no_init scripts/spare_list.tcl \
+	  > $(SPARES_BAD)/bad.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|spare_list)' $(SPARES_BAD)/bad.log; \
+	test $$status -ne 0 && grep -q "^FAIL: region $$region holds no complete group" $(SPARES_BAD)/bad.log \
+	  && ! grep -E '^FAIL: region ' $(SPARES_BAD)/bad.log | grep -vq "region $$region " \
+	  && test ! -e $(SPARES_BAD)/exu_exec_spares.csv \
+	  || { echo "spares: the list passed without group $$group or failed another region"; exit 1; }
 
 # own checks on the final layouts
 MODES := func shift
@@ -189,6 +239,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final/gds.done $(SRAM_VIE
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.whole
 
 signoff: gds views
-	@status=0; for step in $(addprefix signoff-,$(LEVELS)) ir-sum clock-report layout-figures flat-timing reset-check scan-shift; do \
+	@status=0; for step in $(addprefix signoff-,$(LEVELS)) ir-sum clock-report layout-figures flat-timing reset-check scan-shift \
+	    spare-list spares-bad handoff; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; exit $$status

@@ -95,6 +95,46 @@ if {$level eq "exu_top"} {
   puts "pdn: [llength $built] M9 straps as the bump map lists them"
 }
 
+# in the horizontal channel west of exu_exec, only every second M5 strap pair reaches the rails. each pair
+# takes an M2 to M5 via stack at every rail, and these stacks bound the channel's horizontal tracks at its
+# busiest cut, east of u_thread1 and u_thread3.
+if {$level eq "exu_top"} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set channel_ly [[[$block findInst u_thread2] getBBox] yMax]
+  set channel_uy [[[$block findInst u_thread0] getBBox] yMin]
+  set channel_ux [[[$block findInst u_exec] getBBox] xMin]
+  lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
+  set removed 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box yMin] < $channel_ly || [$box yMax] > $channel_uy || [$box xMax] > $channel_ux} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        if {[lsearch -regexp $layers {^M[345]$}] < 0} {
+          continue
+        }
+        set pair [expr {int(floor((([$box xMin] + [$box xMax]) / 2.0 / $units - $core_lx - 0.3) / 4.32 + 0.2))}]
+        if {$pair % $channel_strap_step != 0} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts "pdn: $removed M5 strap pieces and vias taken out of the channel"
+}
+
 # straps stop short of the sram column on both sides. an M5 piece along each strap line over the column
 # joins the core straps above and below it with the sram straps. the pieces are also pins, since M5 is too
 # thin to carry the srams' current along the column from its ends.

@@ -18,3 +18,9 @@ if {[info exists ::env(HIDE_POWER)]} {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
 save_image -resolution 0.1 {*}$options $::env(PICTURE)
+
+# a copy about 1000 pixels wide for the readme
+if {[info exists ::env(SMALL_PICTURE)]} {
+  lassign [ord::get_die_area] die_lx die_ly die_ux die_uy
+  save_image -resolution [expr {($die_ux - $die_lx) / 1000.0}] {*}$options $::env(SMALL_PICTURE)
+}

@@ -12,6 +12,14 @@ global_placement -skip_io -density 0.65
 scan_stitch
 global_placement -timing_driven -density 0.65
 
+# the channels' density limits steer global placement only. legalization refuses them, since fixed taps
+# stand under them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # a buffer at every switching port, so that the budgets see a known driver and load
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

@@ -70,6 +70,220 @@ set top_via_pitch 0.4
 # pick region at the top, south-west corner of the top region
 set pick_utilization 50
 
+# the top's channels: most rows kept for repeaters, and every second M5 strap pair joined to the rails.
+# joining only every fourth pair leaves rail pieces in the channel cut off from the grid.
+set channel_density 15
+set channel_strap_step 2
+
+# spare cells for metal-only changes, in groups on a grid over the standard-cell area. a group holds
+# these cells, in the order in which they stand side by side, and its tie cells.
+set spare_mix {
+  inv   INVx2_ASAP7_75t_L   2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2  NOR2x1_ASAP7_75t_L  2
+  ao21  AO21x1_ASAP7_75t_L  1
+  flop  SDFHx1_ASAP7_75t_L  1
+  oa21  OA21x2_ASAP7_75t_L  1
+  ao22  AO22x1_ASAP7_75t_L  1
+  xor2  XOR2x1_ASAP7_75t_L  1
+  buf2  BUFx2_ASAP7_75t_L   1
+  buf6  BUFx6f_ASAP7_75t_L  1
+  flop  SDFHx1_ASAP7_75t_L  1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_ties 2
+set spare_clock_port clk
+
+# a region whose free share is below this holds only die margin or channel and gets no group
+set spare_region_share 15
+
+# grid as columns and rows, the total of groups, and the control logic by register name. the regions
+# that hold most of the control logic take a second group each, up to the total.
+switch $level {
+  exu_thread {
+    set spare_grid {3 3}
+    set spare_groups 12
+    set spare_control {u_scoreboard.* u_csr.* u_control.* u_ibuf.*}
+    set spare_control_except {u_ibuf.g_entry*}
+  }
+  exu_exec {
+    set spare_grid {2 4}
+    set spare_groups 10
+    set spare_control {
+      rst_n_q* valid_q* live_epoch_q* late_valid_q* late_clmul_q* late_tid_q* late_rd_q*
+      u_request_queue.head_valid_q* u_request_queue.*_read_q* u_request_queue.*_write_q*
+      u_request_queue.body_count_q* u_request_queue.st_accept*
+      u_divider.busy_q* u_divider.count_q* u_divider.tid_q* u_divider.rd_q*
+      u_load_align.valid_q* u_load_align.error_q*
+    }
+    set spare_control_except {}
+  }
+  exu_top {
+    set spare_grid {2 5}
+    set spare_groups 11
+    set spare_control {
+      u_control_registers.* u_axi_slave.* u_pick.* u_clock_reset.*
+      u_writeback.pending_valid* u_writeback.pending_tid* u_writeback.older* u_writeback.wb_valid*
+      u_writeback.wb_hold* u_writeback.rel_valid* u_writeback.mrq_free* u_writeback.retire_count*
+      u_writeback.stop_load_error* u_writeback.evt_valid* u_writeback.ecc_*
+    }
+    set spare_control_except {}
+  }
+}
+
+# keep-outs of the spare grid in database units: macros and partitions with their halo, and blockages
+proc spare_obstacles {block} {
+  global sram_halo level
+  set halo [expr {round($sram_halo * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # at the top the four threads, the channels between them and the die margin around them are one
+  # keep-out: the channels and the margin carry the boundary wires, and the logic that a change would
+  # patch stands in the east column
+  if {$level eq "exu_top"} {
+    set core [$block getCoreArea]
+    set threads_ux [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+      expr {[string match u_thread* [$inst getName]] ? [[$inst getBBox] xMax] : [continue]}
+    }]]
+    lappend boxes [list [$core xMin] [$core yMin] [expr {$threads_ux + $halo}] [$core yMax]]
+  }
+
+  # keep-outs that touch are taken as one, so that the sram column and its strip form a single box
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box lx ly ux uy
+      set rest {}
+      foreach other $result {
+        lassign $other other_lx other_ly other_ux other_uy
+        if {$other_lx <= $ux && $other_ux >= $lx && $other_ly <= $uy && $other_uy >= $ly} {
+          set lx [expr {min($lx, $other_lx)}]
+          set ly [expr {min($ly, $other_ly)}]
+          set ux [expr {max($ux, $other_ux)}]
+          set uy [expr {max($uy, $other_uy)}]
+          set merged 1
+        } else {
+          lappend rest $other
+        }
+      }
+      set result [linsert $rest end [list $lx $ly $ux $uy]]
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+# regions of the spare grid as {name lx ly ux uy free_um2}. a keep-out along a core edge that covers
+# more than half of it is cut off first, so that the grid spans only the standard-cell area.
+proc spare_regions {block obstacles} {
+  global spare_grid
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] lx ly ux uy
+  set trimmed 1
+  while {$trimmed} {
+    set trimmed 0
+    foreach box $obstacles {
+      lassign $box box_lx box_ly box_ux box_uy
+      set span_x [expr {min($box_ux, $ux) - max($box_lx, $lx)}]
+      set span_y [expr {min($box_uy, $uy) - max($box_ly, $ly)}]
+      if {$span_x <= 0 || $span_y <= 0} {
+        continue
+      }
+      if {$box_ux >= $ux && 2 * $span_y > $uy - $ly} {
+        set ux $box_lx
+        set trimmed 1
+      } elseif {$box_lx <= $lx && 2 * $span_y > $uy - $ly} {
+        set lx $box_ux
+        set trimmed 1
+      } elseif {$box_uy >= $uy && 2 * $span_x > $ux - $lx} {
+        set uy $box_ly
+        set trimmed 1
+      } elseif {$box_ly <= $ly && 2 * $span_x > $ux - $lx} {
+        set ly $box_uy
+        set trimmed 1
+      }
+    }
+  }
+
+  lassign $spare_grid columns rows
+  set regions {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set region_lx [expr {$lx + ($ux - $lx) * $column / $columns}]
+      set region_ux [expr {$lx + ($ux - $lx) * ($column + 1) / $columns}]
+      set region_ly [expr {$ly + ($uy - $ly) * $row / $rows}]
+      set region_uy [expr {$ly + ($uy - $ly) * ($row + 1) / $rows}]
+
+      # free area on the grid of all keep-out edges inside the region
+      set xs [list $region_lx $region_ux]
+      set ys [list $region_ly $region_uy]
+      foreach box $obstacles {
+        lassign $box box_lx box_ly box_ux box_uy
+        foreach x [list $box_lx $box_ux] {
+          if {$x > $region_lx && $x < $region_ux} {
+            lappend xs $x
+          }
+        }
+        foreach y [list $box_ly $box_uy] {
+          if {$y > $region_ly && $y < $region_uy} {
+            lappend ys $y
+          }
+        }
+      }
+      set xs [lsort -integer -unique $xs]
+      set ys [lsort -integer -unique $ys]
+      set free 0.0
+      foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+        foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+          set covered 0
+          foreach box $obstacles {
+            lassign $box box_lx box_ly box_ux box_uy
+            if {$box_lx <= $x0 && $box_ux >= $x1 && $box_ly <= $y0 && $box_uy >= $y1} {
+              set covered 1
+              break
+            }
+          }
+          if {!$covered} {
+            set free [expr {$free + double($x1 - $x0) * ($y1 - $y0)}]
+          }
+        }
+      }
+      lappend regions [list x${column}y$row $region_lx $region_ly $region_ux $region_uy \
+                         [expr {$free / $units / $units}]]
+    }
+  }
+  return $regions
+}
+
+# regions that hold a group, by their free share
+proc spare_served {block regions} {
+  global spare_region_share
+  set units [$block getDbUnitsPerMicron]
+  set served {}
+  foreach region $regions {
+    lassign $region name lx ly ux uy free
+    set area [expr {double($ux - $lx) * ($uy - $ly) / $units / $units}]
+    if {100.0 * $free >= $spare_region_share * $area} {
+      lappend served $region
+    }
+  }
+  return $served
+}
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
@@ -87,10 +301,13 @@ set hold_margin 12
 set eco_slew 290
 
 # routing
-# the top keeps more of each layer, since every partition pin meets its wire in the channels
+# the top keeps more of each layer, since every partition pin meets its wire in the channels. with its
+# logic out of the channels the top fills about a quarter of its tracks, and detailed routing needs no
+# reserve on M4 and M7: M4 carries the channel's crossings between the via stacks of the M5 straps, and
+# M7 only the long runs above the partitions.
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 if {$level eq "exu_top"} {
-  set layer_adjustments {M2 0.2 M3 0.15 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
+  set layer_adjustments {M2 0.1 M3 0.1 M4 0.0 M5 0.05 M6 0.05 M7 0.0}
 }
 set fill_cells {}
 foreach flavour {L SL} {
