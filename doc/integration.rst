@@ -230,6 +230,37 @@ grid from M5 to M6, and exu_exec from M6 to M7. Each abstract blocks every layer
 its whole area, so the top routes over a thread partition on M6 and M7 only and over exu_exec on M7 only,
 and nothing is routed across exu_top.
 
+Metal-only changes
+------------------
+
+Every level carries spare cells for a later change made in the metal layers alone. They stand in
+groups of two INVx2, two NAND2x1, two NOR2x1, an AO21x1, an OA21x2, an AO22x1, an XOR2x1, a BUFx2, a
+BUFx6f and two SDFHx1, with two TIELOx1 cells that hold every input low. The groups are placed on a grid
+over each level's standard-cell area, and at the top over the east column. Their outputs are open, the
+gates are dont_touch, and the flops' clock pins are on the level's clock tree. ``<level>_spares.csv`` of
+the hand-off lists them.
+
+A change keeps the base layers of the released layout and may change the layers from V1 to the level's
+top signal layer (M5 in exu_thread, M6 in exu_exec, M7 at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - in a metal-only change
+   * - wells, fins, active, selects, gate, gate cut, dummy, SDT, LVT and SLVT marks, LIG, LISD, V0, M1
+     - kept exactly
+   * - V1, M2 and the signal layers above it
+     - may change
+   * - supply straps on M5 to M9, and M8 and M9 as a whole
+     - kept
+
+A spare is taken into use by cutting its input from the tie net on M2 or above and joining it to the
+new logic, and a spare flop's D, SE and SI are tied in the same way. Its clock needs no change. The
+change is checked by an XOR of the base layers of the changed GDS against the released GDS, which must
+be empty, and by the full sign-off of the level on the changed layout. A change that needs a cell kind
+that the groups lack, or more cells of one kind than stand near the logic, cannot be made in metal.
+
 Power
 -----
 
@@ -248,8 +279,8 @@ Power is counted at the typical corner with the activity of the testbench's work
 SRAM counts 2 mW in all, the figure of the specification. The kit's Liberty view of the SRAM states its
 own clock energy and leakage, so sign-off reads a copy that the build writes without them
 (``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the release runs
-(``runs/release_1_0.rst``) the thread partition draws 12.7 mW, of which 8.0 mW are its four SRAMs,
-exu_exec 6.7 mW, and the whole block 65.4 mW. These figures rest on the SRAM estimate.
+(``runs/release_1_1.rst``) the thread partition draws 12.7 mW, of which 8.0 mW are its four SRAMs,
+exu_exec 6.7 mW, and the whole block 66.1 mW. These figures rest on the SRAM estimate.
 
 Hand-off views
 --------------
@@ -275,18 +306,34 @@ Hand-off views
      - routed netlist with scan, fill and tap cells, in which the top instantiates the partitions as
        ``exu_thread`` and ``exu_exec``
    * - ``<level>.spef``
-     - extracted parasitics of the level's own nets
-   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - constraints of the level in each mode, which for a partition are its budget, given as the input
-       and output delays of its pins
+     - parasitics of the level's own nets as sign-off extracted them, which serve every corner
+   * - ``<level>_func_slow.sdc`` and the five other pairs of mode (``func``, ``shift``) and corner
+       (``slow``, ``typical``, ``fast``)
+     - constraints of the level in one mode at one corner, which for a partition are its budget, given as
+       the input and output delays of its pins
    * - ``<level>_pins.csv``
      - pin order, with side, layer, position and width of every pin
+   * - ``<level>_spares.csv``
+     - spare cells, with group, instance, cell, position and orientation
    * - ``exu_top_bumps.csv``
      - bump map of the top, each site with its rail, position and pad size
 
 The timing models of the top are built on those of the partitions. Paths through the register-file SRAM
 rest on its typical-only model at every corner and are estimates. The top's model relates the
 ``s_axi_*`` pins to ``clk``, so a chip analysis that takes them as single-cycle paths of ``clk`` is one
-core cycle stricter than the AXI clock needs. The constraint files set their port delays against the mean
-clock arrival at the level's registers through the ``at_mean_arrival`` procedure of the sign-off
-command, which they source. A flow without it must give the delays against the clock alone.
+core cycle stricter than the AXI clock needs.
+
+Each port delay counts from the clock pin of the register whose clock arrival is nearest the mean of the
+level's registers at that corner, given as ``-reference_pin`` on the named pin. The pin differs between
+corners, so each constraint file serves its own corner. The files use only standard SDC and read in a
+plain OpenSTA session that has the hand-off folder and the kit's Liberty files. In func mode the kit's
+libraries serve as shipped. In shift mode its sequential libraries must be read without the ``when``
+condition on the CLK to GCLK fall arc of the clock-gate cells, as sign-off reads them. With the condition
+OpenSTA passes no rising edge through a clock gate whose SE input is held at 1, as every gate is in shift
+mode, and the paths of the gated registers are then left untimed. The build writes such copies with one line of sed (see ``flow/handoff.mk``), and the
+hand-off folder does not carry them.
+
+``make handoff`` checks every file this way (``scripts/handoff_sdc_check.tcl``). The worst setup and hold
+slack of each level, mode and corner from the hand-off folder must equal those of the level's own
+constraints and of its sign-off run within 1 ps. The check is seen to fail on a copy of the thread's
+func constraints at SS with the input delay of ``grant[*]`` raised by 10 ps.

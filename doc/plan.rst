@@ -821,9 +821,9 @@ Size at RTL freeze
 ~~~~~~~~~~~~~~~~~~
 
 The cell counts below were taken from the routed levels of the release runs at ``IBUF_DEPTH`` 24
-(``runs/release_1_0.rst``). They include scan flops, clock buffers, taps, tie cells and every repair
-buffer, but no filler or decap cells. The synthesis counts are the sign-off command's. The top's earlier
-layout, before its power grid was rebuilt, held 17,631 cells.
+(``runs/release_1_1.rst``). They include scan flops, clock buffers, taps, tie cells, spare cells and every
+repair buffer, but no filler or decap cells. The synthesis counts are the sign-off command's. Release 1.0,
+without spares and with the top's logic in the channels, held 16,693, 13,718 and 17,114 cells.
 
 .. list-table:: Cells against the first estimate
    :header-rows: 1
@@ -835,32 +835,32 @@ layout, before its power grid was rebuilt, held 17,631 cells.
    * - exu_thread (each of four)
      - 19,000
      - 12,064
-     - 16,693
+     - 16,933
    * - exu_exec
      - 21,000
      - 11,335
-     - 13,718
+     - 14,022
    * - exu_top (own logic)
      - 13,000
      - 12,066
-     - 17,114
+     - 20,375
    * - total
      - 110,000
      - 71,657
-     - 97,604
+     - 102,129
 
 The thread partition is 12% below its estimate. Its register file lies in the four SRAMs, and each of the
 24 instruction-buffer entries is a row of scan flops behind one clock gate with a single write
-multiplexer, so little logic surrounds its 3,285 registers. Layout adds 38% to its synthesized count, for
+multiplexer, so little logic surrounds its 3,285 registers. Layout adds 40% to its synthesized count, for
 the clock tree, the port buffers and the hold buffers in front of the SRAM inputs, which need about 50 ps
 of hold at every corner.
 
 exu_exec is 35% below its estimate. The radix-4 Booth multiplier, the carry-less multiplier and the
-iterative divider synthesize to fewer cells than the estimate assumed for them, and layout adds 21%.
+iterative divider synthesize to fewer cells than the estimate assumed for them, and layout adds 24%.
 
-The top's own logic synthesizes close to its estimate but adds 42% in layout. Its pick, crossbar, bypass
-and writeback nets run between the partitions across the channels, tens of microns long, and they are
-buffered for slew and for setup and hold against the partitions' budgets.
+The top's own logic synthesizes close to its estimate but adds 69% in layout. Its pick, crossbar, bypass
+and writeback nets run from the east column to the partitions across the channels, tens of microns long,
+and they are buffered for slew and for setup and hold against the partitions' budgets.
 
 Power grid
 ~~~~~~~~~~
@@ -871,13 +871,13 @@ shared as 1.8% (12.6 mV) at the top and 0.7% (4.9 mV) inside each partition, bec
 Each register-file SRAM counts 2 mW in all, as the limits state. The kit's view of the SRAM gives its
 clocks 1.345 pJ an edge and 0.13 mW of leakage, about 4.4 mW at 800 MHz, and sign-off adds the 2 mW of
 the limits to what a view states. Sign-off therefore reads a copy of the view that the build writes
-without its power groups and leakage, with its timing unchanged. At that count the cluster draws 65.4 mW
+without its power groups and leakage, with its timing unchanged. At that count the cluster draws 66.1 mW
 at the typical corner in the release runs (four threads of 12.7 mW, exu_exec 6.7 mW and the top's own
-logic), or 93 mA in each rail.
+logic), or 94 mA in each rail.
 
 The top is fed from bumps on a regular array for each rail, at a 50 um pitch with 16 um pads, the VSS
 array 25 um east of the VDD array. The die holds 15 VDD and 12 VSS bumps in three rows, so each VDD bump
-delivers about 6.2 mA and each VSS bump about 7.8 mA.
+delivers about 6.3 mA and each VSS bump about 7.9 mA.
 
 M8 and M9 carry only power and are filled as densely as the deck allows, with straps of 2.0 um (the
 widest that M8.W.5 and M9.W.5 allow) at the 1.0 um spacing of M8.S.8 and M9.S.8 and the rails
@@ -896,6 +896,25 @@ strap off the ends of the threads' pins and off the 1.6 um at each thread edge w
 shapes overlap, since no via can be made there. They also put a pair of M6 straps over the north and
 south margin rows, which are fed from the same grid as the rest, and leave two pairs in the channel,
 whose horizontal tracks are the scarcest.
+
+Channels
+~~~~~~~~
+
+The channels carry every wire between the partitions and the top, so the top's own logic is kept out of
+them. Global placement may fill only 15% of each channel's area, which sends the pick, crossbar, bypass
+and writeback logic to the east column and leaves the channels to port buffers and repeaters. The limit
+is a partial placement blockage that is removed before legalization, because the taps stand under it.
+In the horizontal channel west of ``u_exec`` only every second M5 strap pair is joined to the rails. Each
+pair drops an M2 to M5 via stack at every rail, and these stacks bound the horizontal tracks at the
+channel's busiest cut, east of ``u_thread1`` and ``u_thread3``. With every fourth pair joined, rail
+pieces in the channel are cut off from the grid. The top then uses about a quarter of its routing
+tracks, and global routing keeps back 10% of M2 and M3, 5% of M5 and M6 and nothing on M4 and M7.
+
+In release 1.0 the top's logic stood in the channels, densest where the buses of all four threads
+converge below ``u_thread1``, and its first global route ended with 254 tracks of overflow, 160 of them on
+M7 (``runs/exu_top_congestion_1_0.png``). With the channels kept free it ends with none
+(``runs/exu_top_congestion.png``). The longer wires from the east column cost the top about 3,300 more
+cells, most of them buffers (``runs/release_1_1.rst``).
 
 Partition budgets
 -----------------
@@ -999,80 +1018,156 @@ Measured across the boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each budget was checked on the flat design, the top's netlist with each partition's netlist and parasitics
-under its instance, in func mode at SS and FF. The table gives, for each class of the port budgets above,
-the worst slack of the paths through the class's pins over all instances of the partition. A flat slack
-covers the whole path, so it is the margin left over both shares together. The figures come from the
-final layouts of the release (``runs/release_1_0.rst``), and the worst path of each class at each corner
-is listed in ``runs/flat_timing_boundaries.rst``.
+under its instance, in func mode at SS, TT and FF and in shift mode at SS and FF. The register-file SRAMs
+carry the derate of the thread's own constraints of the mode. The tables give, for each class of the port
+budgets above, the worst slack of the paths through the class's pins over all instances of the
+partition. A flat slack covers the whole path, so it is the margin left over both shares together. The
+figures come from the final layouts of release 1.1 (``runs/release_1_1.rst``), and the worst path of each
+class is listed in ``runs/flat_timing_boundaries.rst``.
 
-.. list-table:: Worst flat slack of each boundary class over its instances, in ps
+.. list-table:: Worst flat slack of each boundary class in func mode, in ps
    :header-rows: 1
 
    * - class
      - budget (partition, outside)
      - setup, SS
      - hold, SS
+     - setup, TT
+     - hold, TT
      - setup, FF
      - hold, FF
    * - Issue loop out
      - 27% in, 73% out
-     - 183.7
-     - 116.0
-     - 640.4
-     - 62.9
+     - 283.4
+     - 176.4
+     - 550.5
+     - 117.1
+     - 673.4
+     - 83.2
    * - Issue loop in
      - 23% in, 77% out
-     - 183.7
-     - 243.4
-     - 640.4
-     - 125.3
+     - 283.4
+     - 234.4
+     - 550.5
+     - 169.3
+     - 673.4
+     - 133.5
    * - Writeback in
      - 45% in, 55% out
-     - 287.7
-     - 174.6
-     - 695.3
-     - 66.0
+     - 238.1
+     - 166.7
+     - 522.7
+     - 123.6
+     - 678.8
+     - 84.0
    * - Registered inputs of the thread
      - 20% in, 80% out
-     - 241.1
-     - 104.1
-     - 467.0
-     - 31.8
+     - 266.3
+     - 58.1
+     - 392.5
+     - 35.0
+     - 464.5
+     - 19.6
    * - Registered outputs of the thread
      - 20% in, 80% out
-     - 249.3
-     - 54.9
-     - 420.8
-     - 33.8
+     - 172.9
+     - 119.8
+     - 312.9
+     - 85.4
+     - 389.0
+     - 64.4
    * - Registered inputs of exu_exec
      - 20% in, 80% out
-     - 215.7
-     - 102.3
-     - 582.0
-     - 41.2
+     - 297.1
+     - 80.5
+     - 539.9
+     - 59.1
+     - 576.6
+     - 43.1
    * - Registered outputs of exu_exec
      - 20% in, 80% out
-     - 198.5
-     - 76.4
-     - 514.8
-     - 39.4
+     - 125.9
+     - 86.2
+     - 436.7
+     - 59.1
+     - 504.3
+     - 44.3
    * - East inputs of exu_exec
      - 40% in, 60% out
-     - 144.4
-     - 66.2
-     - 333.2
-     - 17.3
+     - 126.0
+     - 41.8
+     - 244.6
+     - 26.8
+     - 311.4
+     - 15.9
    * - East outputs of exu_exec
      - 47.2% in, 52.8% out
-     - 438.4
-     - 120.6
-     - 538.9
-     - 68.2
+     - 414.1
+     - 148.8
+     - 495.4
+     - 97.5
+     - 536.7
+     - 70.9
 
-Every class holds at both corners. The smallest margin is the hold of the east inputs of exu_exec at FF,
-which run from a port of the top through a few buffers to a register just inside the partition. Writeback
-paths that end at the register-file SRAMs rest on its typical-only model and are estimates. Shift mode
-and the typical corner are timed by each level alone.
+.. list-table:: Worst flat slack of each boundary class in shift mode, in ps
+   :header-rows: 1
+
+   * - class
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - Issue loop out
+     - 9033.4
+     - 176.4
+     - 9423.4
+     - 83.2
+   * - Issue loop in
+     - 9033.4
+     - 234.4
+     - 9423.4
+     - 133.5
+   * - Writeback in
+     - 8988.1
+     - 166.7
+     - 9428.8
+     - 84.0
+   * - Registered inputs of the thread
+     - 5514.4
+     - 59.7
+     - 5714.5
+     - 19.6
+   * - Registered outputs of the thread
+     - 5621.2
+     - 119.8
+     - 5789.0
+     - 64.4
+   * - Registered inputs of exu_exec
+     - 5728.5
+     - 82.1
+     - 5826.6
+     - 43.1
+   * - Registered outputs of exu_exec
+     - 5656.2
+     - 86.2
+     - 5804.3
+     - 44.3
+   * - East inputs of exu_exec
+     - 5524.1
+     - 43.4
+     - 5711.4
+     - 15.9
+   * - East outputs of exu_exec
+     - 5726.0
+     - 147.2
+     - 5846.7
+     - 70.9
+
+Every class holds in both modes at every corner timed. The smallest margin is the hold of the east inputs
+of exu_exec at FF, in both modes, which run from a port of the top through a few buffers to a register
+just inside the partition. In shift mode each boundary has 40% of the 10 ns scan period on each side, so
+setup is never close, and hold stays within 2 ps of func mode, since the same clock tree serves both. Writeback
+paths that end at the register-file SRAMs rest on its typical-only model and are estimates.
 
 Vt, layers and flow
 -------------------
@@ -1083,10 +1178,97 @@ Floorplan, scan, power grid, placement, clock tree, routing and ECO stages are t
 scripts, and layouts pass between tools as DEF. The register-file macro has no GDS and stays a black box
 in DRC and LVS. The tools that run each step are listed in ``tools/README.rst``.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a later change can be made in the metal layers alone. They
+stand in groups of 14 cells and two tie cells, side by side in one row. The mix serves the logic most
+likely to be patched: the AXI registers, counters and the pick and writeback steering at the top, the
+scoreboard, CSRs and instruction-buffer control in the thread, and the pipe control in exu_exec. These
+are registers behind small gates, selects and compares. The kit's library has no 2:1 multiplexer, so a
+select is made of the AO22x1 and one of the inverters.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - INVx2_ASAP7_75t_L
+     - 2
+     - inversion, select of the AO22
+   * - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 2 each
+     - enables and decodes
+   * - AO21x1_ASAP7_75t_L, OA21x2_ASAP7_75t_L
+     - 1 each
+     - set and clear terms, gated enables
+   * - AO22x1_ASAP7_75t_L
+     - 1
+     - 2:1 select
+   * - XOR2x1_ASAP7_75t_L
+     - 1
+     - counter bit, compare, parity
+   * - BUFx2_ASAP7_75t_L, BUFx6f_ASAP7_75t_L
+     - 1 each
+     - repeater, a stronger driver for a new load
+   * - SDFHx1_ASAP7_75t_L
+     - 2
+     - a new state bit or pipeline stage
+   * - TIELOx1_ASAP7_75t_L
+     - 2
+     - hold every input of the group low
+
+The groups stand on a regular grid over each level's standard-cell area, with the SRAM column and its
+halo, the partitions and the blockages as keep-outs. A region of the grid with less than 15% of its area
+free holds no group. Each other region holds a group near its centre, and the regions that hold most of
+the level's control registers take a second group at the mean position of those registers, so spares lie
+closer together there. At the top the threads, the channels and the die margin form one keep-out, and the
+grid covers the east column, where the top's own logic is placed.
+
+.. list-table:: Spares per level
+   :header-rows: 1
+
+   * - level
+     - grid
+     - regions with a group
+     - groups
+     - spare cells with ties
+     - share of the level's cells
+   * - exu_thread
+     - 3 x 3
+     - 9
+     - 12
+     - 192
+     - 1.1%
+   * - exu_exec
+     - 2 x 4
+     - 8
+     - 10
+     - 160
+     - 1.1%
+   * - exu_top
+     - 2 x 5 over the east column
+     - 10
+     - 11
+     - 176
+     - 0.9%
+
+The spares are placed by a stage of their own after global placement and scan stitching, which finds the
+regions, keep-outs and control registers in the database. Their inputs are tied through the group's tie
+cells and their outputs are left open. The gates, tie cells and tie nets are dont_touch, so that repair,
+resizing and buffer removal leave them. The spare flops are not, because the clock tree builder stops at
+a dont_touch flop. Their clock pins are on the level's tree like any register, so a flop taken into use
+has the clock and insertion delay of its neighbours and needs no new clock wire. Their D, SE and SI are
+tied low and their outputs are open, so they are in no scan chain, and the scan chains and their
+lengths are those of the design without spares. ``scripts/spare_list.tcl`` lists the spares of each level
+with their positions and fails when a group is incomplete or a region of the grid holds no complete
+group. ``make spares-bad`` removes one group from a copy of the exu_exec layout and expects that failure.
+
 Targets
 -------
 
-Measured on the release layouts (``runs/release_1_0.rst``).
+Measured on the release layouts (``runs/release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1106,7 +1288,7 @@ Measured on the release layouts (``runs/release_1_0.rst``).
      - 6
    * - cells as placed (exu_thread, exu_exec, exu_top)
      - 38,000, 42,000 and 26,000 at most
-     - 16,693, 13,718 and 17,114
+     - 16,933, 14,022 and 20,375
    * - static IR drop
      - 0.7% in each partition, 1.8% at the top
      - 0.18% (exu_thread), 0.21% (exu_exec), 0.88% (top)

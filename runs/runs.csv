@@ -34,3 +34,13 @@ signoff,exu_top,66.3,,11.2,,0,2486.4,17114,make signoff from a clean clone of 9c
 signoff,exu_thread,15.7,,7.9,,0,2605.2,16693,make signoff from a clean clone of dede0e3 and release run: SIGNOFF PASS (release_1_0.rst)
 signoff,exu_exec,65.4,,6.9,,0,2075.6,13718,make signoff from a clean clone of dede0e3 and release run: SIGNOFF PASS (release_1_0.rst)
 signoff,exu_top,66.3,,11.2,,0,2486.4,17114,make signoff from a clean clone of dede0e3 and release run: SIGNOFF PASS; own checks pass (release_1_0.rst)
+global_route,exu_top,,,,107,,,,channels at 20% in global placement: logic leaves the channels; 2400 more repair buffers (release_1_1.rst)
+global_route,exu_top,,,,5838,,,,crossbar gates confined to a region in the channel: dropped (release_1_1.rst)
+global_route,exu_top,,,,15,,,,M7 reserve 0 and every second M5 strap pair in the channel off the rails (release_1_1.rst)
+global_route,exu_top,,,,3,,,,M2 reserve 0.15 and M4 0.05: what remains sits at the kept strap columns (release_1_1.rst)
+place,exu_top,,,,,,,,every fourth M5 strap pair off the rails: rail pieces in the channel cut off from the grid; dropped (release_1_1.rst)
+global_route,exu_top,,,,0,,,,channels at 15%; M4 reserve 0; M5 and M6 0.05; M2 and M3 0.1: no overflow (release_1_1.rst)
+eco,exu_top,65.5,0.0,18.7,0,0,,20952,the same top flow without spares to the eco stage; router's own figures (release_1_1.rst)
+signoff,exu_thread,15.7,,7.4,,0,2635.6,16933,make signoff from a clean clone of cd8dcae with 192 spare cells: SIGNOFF PASS (release_1_1.rst)
+signoff,exu_exec,66.9,,9.0,,0,2094.3,14022,make signoff from a clean clone of cd8dcae with 160 spare cells: SIGNOFF PASS (release_1_1.rst)
+signoff,exu_top,54.2,,10.7,0,0,2881.4,20375,make signoff from a clean clone of cd8dcae: SIGNOFF PASS; first global route without overflow; 176 spare cells; own checks and hand-off pass (release_1_1.rst)

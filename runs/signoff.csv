@@ -3,48 +3,48 @@ exu_exec,bench_load_request_latency_max,6
 exu_exec,bench_operand_latency_max,5
 exu_exec,bench_operand_latency_min,5
 exu_exec,bench_sustained_ipc,2
-exu_exec,cell_area_um2,2075.64
+exu_exec,cell_area_um2,2094.26
 exu_exec,core_area_um2,3230.77
 exu_exec,die_area_um2,3357.56
 exu_exec,excepted_endpoints,0
 exu_exec,exceptions,2
-exu_exec,hold_slack_ns,0.00691
+exu_exec,hold_slack_ns,0.009038
 exu_exec,period_ns,1.25
-exu_exec,power_mw,6.69777
-exu_exec,setup_slack_ns,0.06545
+exu_exec,power_mw,6.72801
+exu_exec,setup_slack_ns,0.066906
 exu_exec,synth_cells,11335
 exu_exec,timed_endpoints,9984
-exu_exec,wire_length_um,69530.3
+exu_exec,wire_length_um,69808.6
 exu_thread,bench_load_request_latency_max,6
 exu_thread,bench_operand_latency_max,5
 exu_thread,bench_operand_latency_min,5
 exu_thread,bench_sustained_ipc,2
-exu_thread,cell_area_um2,2605.2
+exu_thread,cell_area_um2,2635.64
 exu_thread,core_area_um2,4779.56
 exu_thread,die_area_um2,4930.08
 exu_thread,excepted_endpoints,0
 exu_thread,exceptions,2
-exu_thread,hold_slack_ns,0.007922
+exu_thread,hold_slack_ns,0.007448
 exu_thread,period_ns,1.25
-exu_thread,power_mw,12.6819
-exu_thread,setup_slack_ns,0.01572
+exu_thread,power_mw,12.7155
+exu_thread,setup_slack_ns,0.015684
 exu_thread,synth_cells,12064
 exu_thread,timed_endpoints,14296
-exu_thread,wire_length_um,107628
+exu_thread,wire_length_um,107753
 exu_top,bench_load_request_latency_max,6
 exu_top,bench_operand_latency_max,5
 exu_top,bench_operand_latency_min,5
 exu_top,bench_sustained_ipc,2
-exu_top,cell_area_um2,2486.4
+exu_top,cell_area_um2,2881.37
 exu_top,core_area_um2,38543.6
 exu_top,die_area_um2,38977.7
 exu_top,excepted_endpoints,0
 exu_top,exceptions,2
-exu_top,hold_slack_ns,0.01115
+exu_top,hold_slack_ns,0.010698
 exu_top,operand_latency_spread,0
 exu_top,period_ns,1.25
-exu_top,power_mw,65.4199
-exu_top,setup_slack_ns,0.06627
+exu_top,power_mw,66.1141
+exu_top,setup_slack_ns,0.05417
 exu_top,synth_cells,12066
 exu_top,timed_endpoints,13978
-exu_top,wire_length_um,424085
+exu_top,wire_length_um,509506
