@@ -113,11 +113,13 @@ runs/%_placed.png: $(BUILD)/%/place.odb flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PART_DIR=$(BUILD) DEF=$(BUILD)/$*/place.def PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
+# the readme shows the top in a 64-colour copy about 1000 pixels wide. the partitions' full pictures are
+# smaller than that already.
 runs/%_routed.png: $(BUILD)/%/final/done flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PART_DIR=$(BUILD) DEF=$(BUILD)/$*/final/$*.def PICTURE=$@ HIDE_POWER=1 \
-	  SMALL_PICTURE=$(BUILD)/$*/routed_small.png \
+	  $(if $(filter exu_top,$*),SMALL_PICTURE=$(BUILD)/$*/routed_small.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
-	convert $(BUILD)/$*/routed_small.png -colors 64 runs/$*_routed_small.png
+	$(if $(filter exu_top,$*),convert $(BUILD)/$*/routed_small.png -colors 64 runs/$*_routed_small.png)
 
 # standard-cell density after the tree and the gcells that the first global route left over capacity
 runs/%_congestion.png: $(BUILD)/%/route.odb scripts/congestion_picture.py
