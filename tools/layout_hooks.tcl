@@ -5,3 +5,5 @@ set clock_tree_options [list -max_skew $clock_skew -max_slew $clock_slew]
 proc check_routed_drc {report} {
   detailed_route -check_only -output_drc $report
 }
+
+source [file join [file dirname [info script]] route_overflow.tcl]
