@@ -23,3 +23,29 @@ eco-source: $(ECO_SRC)/applied
 
 function-$(ECO_LEVEL): $(ECO_SRC)/applied $(SRAM_VIEW) $(BUMP_MAP)
 	signoff run signoff/$(ECO_LEVEL).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(ECO_LEVEL).function
+
+# the change on the released top's final database, with no cell added, removed or moved
+ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
+stage_inputs.metal_eco = flow/metal_eco.tcl $(FLOW_SCRIPTS) $(LAYOUT_HOOKS)
+
+$(ECO_BUILD)/base.sum: $(BUILD)/exu_top/final/done
+	@mkdir -p $(@D)
+	$(call content,$(BUILD)/exu_top/final/exu_top.def $(BUILD)/exu_top/final/exu_top.spef,$@)
+
+$(ECO_BUILD)/final/done: $(ECO_BUILD)/base.sum $(ECO_BUILD)/metal_eco.inputs $(BUILD)/exu_top/flow.sdc
+	@mkdir -p $(@D)
+	LEVEL=exu_top BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(BUILD)/exu_top PART_DIR=$(BUILD) SDC=$(BUILD)/exu_top/flow.sdc \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/metal_eco.tcl \
+	  > $(ECO_BUILD)/metal_eco.log 2>&1 || (tail -n 30 $(ECO_BUILD)/metal_eco.log; exit 1)
+	grep '^eco:' $(ECO_BUILD)/metal_eco.log
+	touch $@
+
+$(ECO_BUILD)/final/gds.done: $(ECO_BUILD)/final/done $(ECO_BUILD)/gds.inputs $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final/gds.done)
+	LEVEL=exu_top BUILD_DIR=$(ECO_BUILD) PART_DIR=$(BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PYTHON_EXE) flow/gds.py > $(ECO_BUILD)/gds.log 2>&1 || (tail -n 20 $(ECO_BUILD)/gds.log; exit 1)
+	touch $@
+
+.PHONY: eco-layout eco-gds
+eco-layout: $(ECO_BUILD)/final/done
+eco-gds: $(ECO_BUILD)/final/gds.done
+
