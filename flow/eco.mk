@@ -49,3 +49,25 @@ $(ECO_BUILD)/final/gds.done: $(ECO_BUILD)/final/done $(ECO_BUILD)/gds.inputs $(f
 eco-layout: $(ECO_BUILD)/final/done
 eco-gds: $(ECO_BUILD)/final/gds.done
 
+# own checks and hand-off of the changed top
+
+# the spares that the change used are those that its record names
+$(eval $(call spare_list,exu_top,$(ECO_LEVEL),$(ECO_BUILD)/eco_cells.txt))
+spare-list: $(ECO_BUILD)/final/exu_top_spares.csv
+
+.PHONY: signoff-$(ECO_LEVEL) ir-sum-eco clock-report-eco layout-figures-eco flat-timing-eco
+signoff-$(ECO_LEVEL): $(ECO_BUILD)/final/gds.done $(ECO_BUILD)/synth.v $(ECO_SRC)/applied $(SRAM_VIEW) $(BUMP_MAP)
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(ECO_LEVEL).whole
+
+ir-sum-eco: $(foreach run,$(ECO_LEVEL) $(PARTITIONS),$(call signoff_run,$(run))/report.json)
+	python3 scripts/ir_sum.py $^
+
+clock-report-eco: $(ECO_BUILD)/final/done
+	@status=0; $(call clock_report,exu_top,$(ECO_LEVEL)); exit $$status
+
+layout-figures-eco: $(ECO_BUILD)/final/done
+	@status=0; $(call layout_figures,exu_top,$(ECO_LEVEL)); exit $$status
+
+# the changed top with the partitions of its base
+flat-timing-eco: $(ECO_BUILD)/final/done $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final/done)
+	@$(call flat_timing,$(ECO_BUILD),$(ECO_BUILD))

@@ -160,12 +160,13 @@ check-floorplan-bad:
 	  grep -q "^FAIL: $$rule" $(BUILD)/check_floorplan_bad.log || { echo "bad case passed $$rule"; exit 1; }; \
 	done
 
-# spare cells of each final layout, listed and counted in the regions of their grid
+# spare cells of each final layout, listed and counted in the regions of their grid. the level's folder
+# and the record of the spares that a change used may be given after the level.
 define spare_list
-$(BUILD)/$(1)/final/$(1)_spares.csv: $(BUILD)/$(1)/final/done scripts/spare_list.tcl flow/settings.tcl
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PART_DIR=$(BUILD) DEF=$(BUILD)/$(1)/final/$(1).def SPARE_LIST=$$@ \
-	  $(OPENROAD) -exit -no_init scripts/spare_list.tcl > $(BUILD)/$(1)/spare_list.log 2>&1; \
-	  status=$$$$?; grep -hE '^(region|resized|FAIL|spare_list)' $(BUILD)/$(1)/spare_list.log; exit $$$$status
+$(BUILD)/$(or $(2),$(1))/final/$(1)_spares.csv: $(BUILD)/$(or $(2),$(1))/final/done scripts/spare_list.tcl flow/settings.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(or $(2),$(1)) PART_DIR=$(BUILD) DEF=$(BUILD)/$(or $(2),$(1))/final/$(1).def SPARE_LIST=$$@ \
+	  $(if $(3),USED_SPARES=$(3)) $(OPENROAD) -exit -no_init scripts/spare_list.tcl > $(BUILD)/$(or $(2),$(1))/spare_list.log 2>&1; \
+	  status=$$$$?; grep -hE '^(region|cells|resized|FAIL|spare_list)' $(BUILD)/$(or $(2),$(1))/spare_list.log; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call spare_list,$(level))))
 
@@ -200,31 +201,38 @@ MODES := func shift
 SIGNOFF_THREADS ?= 4
 
 .PHONY: clock-report layout-figures flat-timing ir-sum signoff $(addprefix signoff-,$(LEVELS))
+
+# each takes the level and its folder under the build folder, which the shell may name
+clock_report = for mode in $(MODES); do for corner in $(CORNERS); do \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) PART_DIR=$(BUILD) MODE=$$mode CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(BUILD)/$(2)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -hE '^(clock|FAIL)' $(BUILD)/$(2)/clock_$${mode}_$$corner.log; \
+	done; done
+layout_figures = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) PART_DIR=$(BUILD) DEF=$(BUILD)/$(2)/final/$(1).def \
+	    $(OPENROAD) -exit -no_init scripts/layout_figures.tcl > $(BUILD)/$(2)/layout_figures.log 2>&1 || status=1; \
+	  grep -hE '^(figure|pass|FAIL|layout_figures)' $(BUILD)/$(2)/layout_figures.log
+
 clock-report: layout
-	@status=0; for level in $(LEVELS); do for mode in $(MODES); do for corner in $(CORNERS); do \
-	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level PART_DIR=$(BUILD) MODE=$$mode CORNER=$$corner \
-	    $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(BUILD)/$$level/clock_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -hE '^(clock|FAIL)' $(BUILD)/$$level/clock_$${mode}_$$corner.log; \
-	done; done; done; exit $$status
+	@status=0; for level in $(LEVELS); do $(call clock_report,$$level,$$level); done; exit $$status
 
 layout-figures: layout
-	@status=0; for level in $(LEVELS); do \
-	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level PART_DIR=$(BUILD) DEF=$(BUILD)/$$level/final/$$level.def \
-	    $(OPENROAD) -exit -no_init scripts/layout_figures.tcl > $(BUILD)/$$level/layout_figures.log 2>&1 || status=1; \
-	  grep -hE '^(figure|pass|FAIL|layout_figures)' $(BUILD)/$$level/layout_figures.log; \
-	done; exit $$status
+	@status=0; for level in $(LEVELS); do $(call layout_figures,$$level,$$level); done; exit $$status
 
-# the top's netlist with each partition's netlist and parasitics under its instances, after each partition alone
+# the top's netlist with each partition's netlist and parasitics under its instances, after each partition alone.
+# FLAT_TOP is the top's folder, FLAT_LOGS the folder of the logs.
 STA ?= sta
+FLAT_TOP ?= $(BUILD)/exu_top
 FLAT_LOGS ?= $(BUILD)/exu_top
 FLAT_RUNS := func_slow func_typical func_fast shift_slow shift_fast
-flat-timing: layout
-	@mkdir -p $(FLAT_LOGS); status=0; for run in $(FLAT_RUNS); do for scope in exu_thread exu_exec exu_top; do \
-	  log=$(FLAT_LOGS)/flat_timing_$${run}_$$scope.log; \
-	  PART_DIR=$(BUILD) FLAT_LOGS=$(FLAT_LOGS) MODE=$${run%_*} CORNER=$${run#*_} SCOPE=$$scope \
+flat_timing = mkdir -p $(2); status=0; for run in $(FLAT_RUNS); do for scope in exu_thread exu_exec exu_top; do \
+	  log=$(2)/flat_timing_$${run}_$$scope.log; \
+	  PART_DIR=$(BUILD) TOP_DIR=$(1) FLAT_LOGS=$(2) MODE=$${run%_*} CORNER=$${run\#*_} SCOPE=$$scope \
 	    $(STA) -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 && tail -n 1 $$log | grep -qx 'flat timing: PASS' || \
 	    { status=1; grep -h '^FAIL' $$log; echo "flat timing $$run $$scope: FAIL, see $$log"; }; \
-	done; sed -n '/^flat timing/,/^u_thread3/p' $(FLAT_LOGS)/flat_timing_$${run}_exu_top.log; done; exit $$status
+	done; sed -n '/^flat timing/,/^u_thread3/p' $(2)/flat_timing_$${run}_exu_top.log; done; exit $$status
+
+flat-timing: layout
+	@$(call flat_timing,$(FLAT_TOP),$(FLAT_LOGS))
 
 # the boundary classes of the last flat timing run, as a record under runs/
 .PHONY: flat-timing-excerpt
@@ -240,8 +248,10 @@ ir-sum:
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final/gds.done $(SRAM_VIEW) $(BUMP_MAP)
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.whole
 
+# the changed top of release 1.2 is signed off after the three levels of its base
 signoff: gds views
-	@status=0; for step in $(addprefix signoff-,$(LEVELS)) ir-sum clock-report layout-figures flat-timing reset-check scan-shift \
-	    spare-list spares-bad handoff; do \
+	@status=0; for step in $(addprefix signoff-,$(LEVELS)) signoff-exu_top_eco ir-sum ir-sum-eco clock-report clock-report-eco \
+	    layout-figures layout-figures-eco flat-timing flat-timing-eco reset-check scan-shift spare-list spares-bad \
+	    gds-xor gds-xor-bad route-overflow handoff; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; exit $$status

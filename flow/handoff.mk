@@ -1,10 +1,19 @@
-# hand-off views of every level, one folder each
+# hand-off views of every level, one folder each. the top is handed off as changed in metal for release 1.2,
+# beside the partitions of release 1.1.
 HANDOFF := $(BUILD)/handoff
+handoff_source = $(if $(filter exu_top,$(1)),exu_top_eco,$(1))
 handoff_views = $(1).gds $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(1).v $(1)_pins.csv $(1)_spares.csv
 handoff_sdcs = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)_$(mode)_$(corner).sdc))
 
-# the top's abstract and timing views come from the same script as the partitions'
-$(eval $(call partition_views,exu_top))
+# the changed top's abstract and timing views come from the same script as the partitions', with the
+# constraints of the base top's views
+$(BUILD)/exu_top_eco/final/exu_top_%.lib: $(BUILD)/exu_top_eco/final/done $(BUILD)/exu_top/views.sdc $(BUILD)/exu_top_eco/views.inputs
+	LEVEL=exu_top BUILD_DIR=$(BUILD)/exu_top_eco PART_DIR=$(BUILD) SDC=$(BUILD)/exu_top/views.sdc CORNER=$* \
+	  $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/views.tcl > $(BUILD)/exu_top_eco/views_$*.log 2>&1 \
+	  || (tail -n 30 $(BUILD)/exu_top_eco/views_$*.log; exit 1)
+
+$(BUILD)/exu_top_eco/views.sum: $(foreach corner,$(CORNERS),$(BUILD)/exu_top_eco/final/exu_top_$(corner).lib)
+	$(call content,$^ $(BUILD)/exu_top_eco/final/exu_top.lef,$@)
 
 # the hand-off carries the parasitics that sign-off extracted and timed, which differ from the router's own
 # extraction by several ps of slack. asap7 has one set of rc rules, so one file serves every corner.
@@ -31,50 +40,58 @@ $(GATE_LIB_DIR)/%.lib: $(NLDM_DIR)/%.lib
 stage_inputs.handoff_sdc = scripts/handoff_sdc.tcl
 stage_inputs.handoff_check = scripts/handoff_sdc_check.tcl
 
+# a level and the name of its layout folder, which is also the name of its sign-off configuration
 define handoff_level
-$(BUILD)/$(1)/final/$(1)_pins.csv: $(BUILD)/$(1)/final/done scripts/pin_order.tcl
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PART_DIR=$(BUILD) DEF=$(BUILD)/$(1)/final/$(1).def PIN_ORDER=$$@ \
-	  $(OPENROAD) -exit -no_init scripts/pin_order.tcl > $(BUILD)/$(1)/pin_order.log 2>&1 \
-	  || (grep -E '^(FAIL|pin_order)' $(BUILD)/$(1)/pin_order.log; tail -n 5 $(BUILD)/$(1)/pin_order.log; exit 1)
+$(BUILD)/$(2)/final/$(1)_pins.csv: $(BUILD)/$(2)/final/done scripts/pin_order.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) PART_DIR=$(BUILD) DEF=$(BUILD)/$(2)/final/$(1).def PIN_ORDER=$$@ \
+	  $(OPENROAD) -exit -no_init scripts/pin_order.tcl > $(BUILD)/$(2)/pin_order.log 2>&1 \
+	  || (grep -E '^(FAIL|pin_order)' $(BUILD)/$(2)/pin_order.log; tail -n 5 $(BUILD)/$(2)/pin_order.log; exit 1)
 
 # a sign-off run made on another layout is refused
-$(BUILD)/$(1)/signoff_spef.sum: $(call signoff_run,$(1))/report.json $(BUILD)/$(1)/final/$(1).def
-	grep -q "\"build/$(1)/final/$(1).def\": \"$$$$(sha256sum < $(BUILD)/$(1)/final/$(1).def | cut -c1-64)\"" $$< \
-	  || { echo "FAIL: $$< was made on another layout than $(BUILD)/$(1)/final/$(1).def"; exit 1; }
-	$$(call content,$(call signoff_spef,$(1)),$$@)
+$(BUILD)/$(2)/signoff_spef.sum: $(call signoff_run,$(2))/report.json $(BUILD)/$(2)/final/$(1).def
+	grep -q "\"build/$(2)/final/$(1).def\": \"$$$$(sha256sum < $(BUILD)/$(2)/final/$(1).def | cut -c1-64)\"" $$< \
+	  || { echo "FAIL: $$< was made on another layout than $(BUILD)/$(2)/final/$(1).def"; exit 1; }
+	$$(call content,$(call signoff_spef,$(2)),$$@)
 
-$(BUILD)/$(1)/handoff_sdc.sum: $(BUILD)/$(1)/final/done $(BUILD)/$(1)/signoff_spef.sum constraints/$(1)_func.sdc \
+$(BUILD)/$(2)/handoff_sdc.sum: $(BUILD)/$(2)/final/done $(BUILD)/$(2)/signoff_spef.sum constraints/$(1)_func.sdc \
     constraints/$(1)_shift.sdc $(SRAM_VIEW) $(GATE_LIBS) $(if $(filter exu_top,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.sum))
-	$$(call content,$(BUILD)/$(1)/final/$(1).v $$(filter-out %/done,$$^),$$@)
+	$$(call content,$(BUILD)/$(2)/final/$(1).v $$(filter-out %/done,$$^),$$@)
 
 # the reference pins are chosen at each corner alone, so each mode has one file per corner. openroad runs
 # the script because the router's version of the procedure ranks the registers otherwise and picks other pins
 # than sign-off.
-$(BUILD)/$(1)/final/$(1)_%.sdc: $(BUILD)/$(1)/handoff_sdc.sum $(BUILD)/$(1)/handoff_sdc.inputs
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PART_DIR=$(BUILD) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	  SPEF=$(call signoff_spef,$(1)) SRAM_VIEW=$(SRAM_VIEW) GATE_LIB_DIR=$(GATE_LIB_DIR) OUT=$$@ \
-	  $(OPENROAD) -exit -no_init scripts/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_sdc_$$*.log 2>&1 \
-	  || (grep -E '^FAIL' $(BUILD)/$(1)/handoff_sdc_$$*.log; tail -n 5 $(BUILD)/$(1)/handoff_sdc_$$*.log; exit 1)
+$(BUILD)/$(2)/final/$(1)_%.sdc: $(BUILD)/$(2)/handoff_sdc.sum $(BUILD)/$(2)/handoff_sdc.inputs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) PART_DIR=$(BUILD) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  SPEF=$(call signoff_spef,$(2)) SRAM_VIEW=$(SRAM_VIEW) GATE_LIB_DIR=$(GATE_LIB_DIR) OUT=$$@ \
+	  $(OPENROAD) -exit -no_init scripts/handoff_sdc.tcl > $(BUILD)/$(2)/handoff_sdc_$$*.log 2>&1 \
+	  || (grep -E '^FAIL' $(BUILD)/$(2)/handoff_sdc_$$*.log; tail -n 5 $(BUILD)/$(2)/handoff_sdc_$$*.log; exit 1)
 
-$(HANDOFF)/$(1).done: $(BUILD)/$(1)/final/gds.done $(BUILD)/$(1)/views.sum $(BUILD)/$(1)/final/$(1)_pins.csv \
-    $(BUILD)/$(1)/final/$(1)_spares.csv \
-    $(BUILD)/$(1)/signoff_spef.sum $(addprefix $(BUILD)/$(1)/final/,$(call handoff_sdcs,$(1)))
+$(HANDOFF)/$(1).done: $(BUILD)/$(2)/final/gds.done $(BUILD)/$(2)/views.sum $(BUILD)/$(2)/final/$(1)_pins.csv \
+    $(BUILD)/$(2)/final/$(1)_spares.csv \
+    $(BUILD)/$(2)/signoff_spef.sum $(addprefix $(BUILD)/$(2)/final/,$(call handoff_sdcs,$(1)))
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	cp $(addprefix $(BUILD)/$(1)/final/,$(call handoff_views,$(1)) $(call handoff_sdcs,$(1))) $(HANDOFF)/$(1)/
-	cp $(call signoff_spef,$(1)) $(HANDOFF)/$(1)/$(1).spef
+	cp $(addprefix $(BUILD)/$(2)/final/,$(call handoff_views,$(1)) $(call handoff_sdcs,$(1))) $(HANDOFF)/$(1)/
+	cp $(call signoff_spef,$(2)) $(HANDOFF)/$(1)/$(1).spef
 	$(if $(filter exu_top,$(1)),cp $(BUILD)/exu_top/bumps.csv $(HANDOFF)/$(1)/exu_top_bumps.csv)
+	$(if $(filter exu_top,$(1)),cp $(CHANGED_LAYERS) $(HANDOFF)/$(1)/)
 	touch $$@
 endef
 
-# the bump map goes with the top's views
-$(HANDOFF)/exu_top.done: $(BUMP_MAP)
-$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+# the top also carries the bump map and the layers that the change touched. the xor that lists them is a
+# phony target, so it is called again only when either layout changes, and the hand-off follows the list's content.
+CHANGED_LAYERS := $(BUILD)/exu_top_eco/final/exu_top_changed_layers.csv
+$(BUILD)/exu_top_eco/changed_layers.sum: $(BUILD)/exu_top/final/gds.done $(BUILD)/exu_top_eco/final/gds.done scripts/gds_xor.py
+	$(MAKE) --no-print-directory gds-xor
+	$(call content,$(CHANGED_LAYERS),$@)
+
+$(HANDOFF)/exu_top.done: $(BUMP_MAP) $(BUILD)/exu_top_eco/changed_layers.sum
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level),$(call handoff_source,$(level)))))
 
 # the hand-off constraints in plain sta against the level's sign-off run and its own constraints
 CHECK_DIR := $(BUILD)/handoff_check
 check_inputs = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).v $(level).spef $(call handoff_sdcs,$(level))) \
-  constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(call signoff_run,$(level))/report.json) \
+  constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(call signoff_run,$(call handoff_source,$(level)))/report.json) \
   $(foreach part,$(PARTITIONS),$(addprefix $(HANDOFF)/$(part)/,$(part).lef $(foreach corner,$(CORNERS),$(part)_$(corner).lib))) \
   $(GATE_LIBS)
 handoff_check = HANDOFF=$(HANDOFF) SIGNOFF_DIR=$(SIGNOFF_RUNS) GATE_LIB_DIR=$(GATE_LIB_DIR) STA=$(STA) OPENROAD=$(OPENROAD) \
@@ -84,9 +101,14 @@ $(CHECK_DIR)/inputs.sum: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).done) $(G
 	@mkdir -p $(@D)
 	$(call content,$(check_inputs),$@)
 
+# the check finds each level's run as <level>.whole, so the runs are linked under those names
+CHECK_RUNS := $(CHECK_DIR)/signoff
 $(CHECK_DIR)/pass: $(CHECK_DIR)/inputs.sum $(CHECK_DIR)/handoff_check.inputs
 	rm -f $@
-	$(call handoff_check,LOG_DIR=$(CHECK_DIR)/sessions) > $(CHECK_DIR)/check.log 2>&1; \
+	rm -rf $(CHECK_RUNS)
+	mkdir -p $(CHECK_RUNS)
+	$(foreach level,$(LEVELS),ln -s $(abspath $(call signoff_run,$(call handoff_source,$(level)))) $(CHECK_RUNS)/$(level).whole;)
+	$(call handoff_check,SIGNOFF_DIR=$(CHECK_RUNS) LOG_DIR=$(CHECK_DIR)/sessions) > $(CHECK_DIR)/check.log 2>&1; \
 	  status=$$?; cat $(CHECK_DIR)/check.log; exit $$status
 	touch $@
 

@@ -129,6 +129,18 @@ lappend counters [list ecc_uncorrectable ecc $ecc_uncorrectable $ecc_uncorrectab
 set reset_register [instance {u_clock_reset.core_rst_n$_DFF_P_}]
 set reset_inverted [pin_net $reset_register QN]
 
+# slack at the D pins of the counters' low bits
+proc report_low_bits {} {
+  global counters
+  foreach counter $counters {
+    lassign $counter name group registers increments
+    foreach register [lrange $registers 0 [expr {[llength $increments] - 1}]] {
+      report_checks -to [get_pins [$register getName]/D] -path_delay min_max -format end
+    }
+  }
+}
+report_low_bits
+
 # the gate in front of each low bit's D takes the inverted clear or reset of its group. that term is the one
 # source that these gates share, and it must come from a cell that ORs the clear with the inverted reset.
 set clear_terms [dict create]
@@ -442,11 +454,5 @@ report_design_area
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-foreach counter $counters {
-  lassign $counter name group registers increments
-  foreach register [lrange $registers 0 [expr {[llength $increments] - 1}]] {
-    set pin [get_pins [$register getName]/D]
-    report_checks -to $pin -path_delay min_max -format end
-  }
-}
+report_low_bits
 report_check_types -max_slew -max_capacitance -max_fanout -violators

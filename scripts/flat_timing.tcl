@@ -1,5 +1,7 @@
+# the top may come from another folder than the partitions, as a metal-only change of it does
+set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "$::env(PART_DIR)/exu_top"}]
 set ::env(LEVEL) exu_top
-set ::env(BUILD_DIR) $::env(PART_DIR)/exu_top
+set ::env(BUILD_DIR) $top_dir
 source [file dirname [info script]]/../flow/settings.tcl
 
 set mode $::env(MODE)
@@ -34,8 +36,10 @@ foreach vt {LVT SLVT} {
 }
 read_liberty [require $lib_dir/$sram_master.lib]
 
+set final_dirs [dict create exu_thread $::env(PART_DIR)/exu_thread/final exu_exec $::env(PART_DIR)/exu_exec/final \
+  exu_top $top_dir/final]
 foreach part [expr {$scope eq "exu_top" ? {exu_thread exu_exec exu_top} : [list $scope]}] {
-  read_verilog [require $::env(PART_DIR)/$part/final/$part.v]
+  read_verilog [require [dict get $final_dirs $part]/$part.v]
 }
 set ::clock_tree_built 1
 
@@ -66,7 +70,7 @@ if {$scope ne "exu_top"} {
   link_design $scope
   read_sdc [require constraints/${scope}_$mode.sdc]
   set_propagated_clock [all_clocks]
-  read_spef [require $::env(PART_DIR)/$scope/final/$scope.spef]
+  read_spef [require [dict get $final_dirs $scope]/$scope.spef]
   set file [open $result w]
   puts $file "[worst max] [worst min]"
   close $file
@@ -101,9 +105,9 @@ if {!$derates} {
 }
 
 set_propagated_clock [all_clocks]
-read_spef [require $::env(PART_DIR)/exu_top/final/exu_top.spef]
+read_spef [require [dict get $final_dirs exu_top]/exu_top.spef]
 foreach {instance master orientation} $partitions {
-  read_spef -path $instance [require $::env(PART_DIR)/$master/final/$master.spef]
+  read_spef -path $instance [require [dict get $final_dirs $master]/$master.spef]
 }
 set own [dict create exu_top {- -}]
 foreach part {exu_thread exu_exec} {

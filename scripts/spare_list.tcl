@@ -64,6 +64,34 @@ proc on_clock_tree {net} {
   return 0
 }
 
+proc driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc loads {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+    return [$net getName]
+  }
+  return {}
+}
+
 proc tied {net} {
   if {$net eq "NULL"} {
     return 0
@@ -76,11 +104,29 @@ proc tied {net} {
   return 0
 }
 
+# spares that a metal-only change took into use, by the change's own record
+set recorded [dict create]
+if {[info exists ::env(USED_SPARES)]} {
+  if {![file readable $::env(USED_SPARES)]} {
+    fault "the record of used spares $::env(USED_SPARES) is missing"
+  } else {
+    set file [open $::env(USED_SPARES)]
+    foreach line [split [read $file] \n] {
+      if {[llength $line]} {
+        dict set recorded [lindex $line 0] 1
+      }
+    }
+    close $file
+  }
+}
+
 # every spare of the layout, listed and judged
 set rows {}
 set found [dict create]
 set complete [dict create]
 set resized {}
+set usage [dict create]
+set in_use [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} {
@@ -92,9 +138,39 @@ foreach inst [$block getInsts] {
     fault "$name is no member of a spare group"
     continue
   }
-  lappend rows [list $group $name $master [um $x] [um $y] [$inst getOrient]]
   dict set found $group $member $inst
   set good 1
+
+  # a spare whose output has a load is in use. a used one must be in the change's record, so that a scan
+  # chain stitched through a spare flop still fails.
+  set used no
+  if {![string match tielo_* $member]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set net [loads $iterm]
+      if {$net ne {}} {
+        set used yes
+        if {![dict exists $recorded $name]} {
+          fault "$name/[[$iterm getMTerm] getName] drives $net"
+          set good 0
+        }
+      }
+    }
+  }
+  if {!$used && [dict exists $recorded $name]} {
+    fault "$name is recorded as used but drives nothing"
+    set good 0
+  }
+  dict unset recorded $name
+  lappend rows [list $group $name $master [um $x] [um $y] [$inst getOrient] $used]
+  if {![string match tielo_* $member]} {
+    dict set usage $inst $used
+  }
+  if {$used} {
+    dict set in_use $group 1
+  }
 
   set want [dict get $expected $member]
   if {$master ne $want} {
@@ -121,35 +197,37 @@ foreach inst [$block getInsts] {
         fault "$name/$pin is not on the tree of $spare_clock_port"
         set good 0
       }
-    } elseif {![tied [$iterm getNet]]} {
+    } elseif {!$used && ![tied [$iterm getNet]]} {
       fault "$name/$pin is not tied"
       set good 0
+    } elseif {$used && ![driven [$iterm getNet]]} {
+      fault "$name/$pin is open"
+      set good 0
     }
-  }
-
-  # a spare flop drives nothing, so no scan chain runs through it
-  set output [$inst findITerm QN]
-  if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
-    fault "$name/QN drives [[$output getNet] getName]"
-    set good 0
   }
   if {$good} {
     dict lappend complete $group $inst
   }
 }
 
+dict for {name flag} $recorded {
+  fault "$name is recorded as used but is no spare of the layout"
+}
+
 set file [open $::env(SPARE_LIST).new w]
-puts $file "group,instance,master,x_um,y_um,orientation"
+puts $file "group,instance,master,x_um,y_um,orientation,used"
 foreach row [lsort -index 1 [lsort -index 0 $rows]] {
   puts $file [join $row ,]
 }
 close $file
 
-# a group counts where the middle of its cells lies, and only with every member sound
+# a group counts where the middle of its cells lies, and only with every member sound. a group that a
+# change took into use still serves its region, as its free cells are left for the next change.
 set obstacles [spare_obstacles $block]
 set regions [spare_regions $block $obstacles]
 set served [lmap region [spare_served $block $regions] {lindex $region 0}]
 set holding [dict create]
+set engaged [dict create]
 set groups 0
 for {set number 0} {$number < max($spare_groups, [dict size $found])} {incr number} {
   set group [format g%02d $number]
@@ -185,26 +263,67 @@ for {set number 0} {$number < max($spare_groups, [dict size $found])} {incr numb
       set home $region_name
     }
   }
-  dict lappend holding $home $group
+  if {[dict exists $in_use $group]} {
+    dict lappend engaged $home $group
+  } else {
+    dict lappend holding $home $group
+  }
   incr groups
+}
+
+proc region_of {regions inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  foreach region $regions {
+    lassign $region region_name lx ly ux uy
+    if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
+      return $region_name
+    }
+  }
+  return outside
+}
+
+# free and used cells of each region, the tie cells left out
+set cells [dict create]
+set used_cells 0
+dict for {inst used} $usage {
+  dict incr cells "[region_of $regions $inst] $used"
+  if {$used} {
+    incr used_cells
+  }
+}
+
+proc plural {count word} {
+  return "$count $word[expr {$count == 1 ? "" : "s"}]"
 }
 
 foreach region $regions {
   set region_name [lindex $region 0]
   set held [expr {[dict exists $holding $region_name] ? [dict get $holding $region_name] : {}}]
-  if {$region_name in $served && $held eq {}} {
+  set taken [expr {[dict exists $engaged $region_name] ? [dict get $engaged $region_name] : {}}]
+  if {$region_name in $served && $held eq {} && $taken eq {}} {
     fault "region $region_name holds no complete group"
-  } elseif {$held ne {}} {
-    puts "region $region_name: [llength $held] complete [expr {[llength $held] == 1 ? "group" : "groups"}] ([join $held { }])"
+  } elseif {$held ne {} || $taken ne {}} {
+    set text [expr {$held eq {} ? "no complete group" : "[plural [llength $held] "complete group"] ([join $held { }])"}]
+    if {$taken ne {}} {
+      append text ", [plural [llength $taken] group] in use ([join $taken { }])"
+    }
+    puts "region $region_name: $text"
   } else {
     puts "region $region_name: no group, [format %.0f [lindex $region 5]] um2 free"
+  }
+  set free [expr {[dict exists $cells "$region_name no"] ? [dict get $cells "$region_name no"] : 0}]
+  set used [expr {[dict exists $cells "$region_name yes"] ? [dict get $cells "$region_name yes"] : 0}]
+  if {$free || $used} {
+    puts "cells $region_name: $free free, $used used"
   }
 }
 if {[dict exists $holding outside]} {
   fault "groups [join [dict get $holding outside] { }] lie outside the grid"
 }
 if {$groups != $spare_groups} {
-  fault "$groups complete groups, the settings give $spare_groups"
+  fault "$groups complete or used groups, the settings give $spare_groups"
 }
 foreach entry $resized {
   puts "resized: $entry"
@@ -215,4 +334,5 @@ if {$failed} {
   exit 1
 }
 file rename -force $::env(SPARE_LIST).new $::env(SPARE_LIST)
-puts "spare_list $level: pass, $groups groups in [llength $served] regions, [llength $rows] cells in $::env(SPARE_LIST)"
+puts "spare_list $level: pass, $groups groups in [llength $served] regions ([dict size $in_use] in use),\
+  [llength $rows] cells ($used_cells used) in $::env(SPARE_LIST)"
