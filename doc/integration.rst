@@ -261,6 +261,55 @@ change is checked by an XOR of the base layers of the changed GDS against the re
 be empty, and by the full sign-off of the level on the changed layout. A change that needs a cell kind
 that the groups lack, or more cells of one kind than stand near the logic, cannot be made in metal.
 
+Release 1.2: counter clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the first such change. In the 1.1 base a clear of RETIRED0 to RETIRED3 or of the ECC
+counters loses the increment of its own cycle, and after the change each cleared counter takes that
+increment instead. Only the top changes. The 13 low bits that an increment can reach (two for each
+retired counter, three for ECC_CORRECTED and two for ECC_UNCORRECTABLE) get a new D, the old D ORed with
+the clear and the increment bit, while reset still forces 0.
+
+The change is made by ``flow/metal_eco.tcl`` on the final database of the 1.1 top. It finds the counters
+and the increment registers by name, and traces the clear terms and D nets from them. Two NOR2 cells
+form the clear out of reset for the retired and the ECC group, and three inverters give the inverted
+clears and the true reset. Each bit then takes a pair of cells from one group: an inverter (INV, or a
+NAND2 with joined inputs) for the increment into an AO21 or AO22, or a NOR2 of the inverted clear and
+increment into an XOR2 or OA21. The old D and the new term never hold together, so the XOR2 serves as an
+OR. The change uses 31 spare cells of groups g08, g09, g06 and g10, which stand 10 to 50 um from the
+counters, and needs no timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 change
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - spare cells used
+     - 31 of 132 free gates (4 of 11 groups)
+   * - nets routed again
+     - 68, with no other net moved
+   * - overflow of the incremental global route
+     - 0 tracks
+   * - layers changed (GDS XOR)
+     - V1, M2, V2, M3, V3, M4, V4, M5
+   * - base layers changed
+     - none
+
+Nets that lost a pin, such as the old D nets and the tie nets, are routed again on M2 to M4, and nets
+that only gained a pin keep their wires and are extended from them. Two such extensions reach M5, so a
+revision needs the masks of V1 to M5. New VIA12 cuts land on the cells' M1 pins without changing the M1
+mask. The changed top passes the full sign-off against the patched sources, including equivalence of
+its netlist with them and the frozen check against the 1.1 database, and ``make gds-xor`` shows its
+base layers equal to the 1.1 GDS. The hand-off marks the used spares in ``exu_top_spares.csv`` and lists
+the changed layers in ``exu_top_changed_layers.csv``.
+
+The two groups within 20 um of the counters held the shared gates and six of the 13 bits, so the rest
+came from groups 25 to 50 um away, which the change's 480 ps of setup slack on these paths allowed. A
+next base would keep such a change local with a third group beside the AXI registers, or with more
+AO21 and AO22 cells in each group, since every bit needs one of them or an XOR2 or OA21.
+
 Power
 -----
 
@@ -286,7 +335,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every level from a clean checkout and copies its views into
-``build/handoff/<level>/``, one folder each for ``exu_thread``, ``exu_exec`` and ``exu_top``.
+``build/handoff/<level>/``, one folder each for ``exu_thread``, ``exu_exec`` and ``exu_top``. The
+partitions are those of release 1.1, and ``exu_top`` is the top of release 1.2, with the counter clear
+change made in metal on the 1.1 top.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +365,11 @@ Hand-off views
    * - ``<level>_pins.csv``
      - pin order, with side, layer, position and width of every pin
    * - ``<level>_spares.csv``
-     - spare cells, with group, instance, cell, position and orientation
+     - spare cells, with group, instance, cell, position, orientation and whether a change has used the
+       cell
+   * - ``exu_top_changed_layers.csv``
+     - layers of the top's GDS that differ from the 1.1 top, each with its GDS layer and datatype and the
+       polygons and area of the difference, which are the masks that the metal-only revision needs
    * - ``exu_top_bumps.csv``
      - bump map of the top, each site with its rail, position and pad size
 
