@@ -306,7 +306,9 @@ base layers equal to the 1.1 GDS. The hand-off marks the used spares in ``exu_to
 the changed layers in ``exu_top_changed_layers.csv``.
 
 The two groups within 20 um of the counters held the shared gates and six of the 13 bits, so the rest
-came from groups 25 to 50 um away, which the change's 480 ps of setup slack on these paths allowed. A
+came from groups 25 to 50 um away. The low bits kept at least 484 ps of setup and 41.6 ps of hold in
+the change stage's own timing of the release 1.2 run (``runs/release_1_2.rst``), so the distance cost
+nothing that mattered. A
 next base would keep such a change local with a third group beside the AXI registers, or with more
 AO21 and AO22 cells in each group, since every bit needs one of them or an XOR2 or OA21.
 

@@ -44,3 +44,10 @@ eco,exu_top,65.5,0.0,18.7,0,0,,20952,the same top flow without spares to the eco
 signoff,exu_thread,15.7,,7.4,,0,2635.6,16933,make signoff from a clean clone of cd8dcae with 192 spare cells: SIGNOFF PASS (release_1_1.rst)
 signoff,exu_exec,66.9,,9.0,,0,2094.3,14022,make signoff from a clean clone of cd8dcae with 160 spare cells: SIGNOFF PASS (release_1_1.rst)
 signoff,exu_top,54.2,,10.7,0,0,2881.4,20375,make signoff from a clean clone of cd8dcae: SIGNOFF PASS; first global route without overflow; 176 spare cells; own checks and hand-off pass (release_1_1.rst)
+global_route,exu_top,,,,0,,,,route stage after its hold repair; counted by make route-overflow on global_route.odb (release_1_2.rst)
+global_route,exu_thread,,,,7,,,,route stage after its hold repair; M2 4 and M4 3; counted by make route-overflow-exu_thread (release_1_2.rst)
+eco,exu_top_eco,,,,0,0,,20375,counter clear change in metal on 31 spare cells; 68 nets rerouted; incremental global route without overflow (release_1_2.rst)
+signoff,exu_thread,15.7,,7.4,,0,2635.6,16933,make signoff from a clean clone of 0445d87: SIGNOFF PASS; layout as release 1.1 (release_1_2.rst)
+signoff,exu_exec,66.9,,9.0,,0,2094.3,14022,make signoff from a clean clone of 0445d87: SIGNOFF PASS; layout as release 1.1 (release_1_2.rst)
+signoff,exu_top,54.2,,10.7,0,0,2881.4,20375,make signoff from a clean clone of 0445d87: SIGNOFF PASS; the 1.1 top (release_1_2.rst)
+signoff,exu_top_eco,54.2,,10.7,0,0,2881.4,20375,make signoff from a clean clone of 0445d87: SIGNOFF PASS; frozen 0 cells added removed resized or moved; XOR V1 to M5 only (release_1_2.rst)

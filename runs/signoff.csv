@@ -48,3 +48,20 @@ exu_top,setup_slack_ns,0.05417
 exu_top,synth_cells,12066
 exu_top,timed_endpoints,13978
 exu_top,wire_length_um,509506
+exu_top_eco,bench_load_request_latency_max,6
+exu_top_eco,bench_operand_latency_max,5
+exu_top_eco,bench_operand_latency_min,5
+exu_top_eco,bench_sustained_ipc,2
+exu_top_eco,cell_area_um2,2881.37
+exu_top_eco,core_area_um2,38543.6
+exu_top_eco,die_area_um2,38977.7
+exu_top_eco,excepted_endpoints,0
+exu_top_eco,exceptions,2
+exu_top_eco,hold_slack_ns,0.010698
+exu_top_eco,operand_latency_spread,0
+exu_top_eco,period_ns,1.25
+exu_top_eco,power_mw,66.1212
+exu_top_eco,setup_slack_ns,0.054172
+exu_top_eco,synth_cells,12033
+exu_top_eco,timed_endpoints,13978
+exu_top_eco,wire_length_um,510859
