@@ -556,8 +556,8 @@ Requests that meet
      - both pass through one queue in pick order and reach the cache in program order, and the load sees
        the store if the store was picked first
    * - an AXI clear and a counter increment in one cycle
-     - in release 1.2, the metal-only change of the top, each cleared counter takes the increment of that
-       cycle instead of 0. In the release 1.1 base the clear wins and the increment of that cycle is lost
+     - each cleared counter takes the increment of that cycle instead of 0. Releases 1.0 and 1.1 lost the
+       increment of that cycle, since their clear loaded 0
    * - an AXI write of INJECT_CTRL and the self-clear of arm in one cycle
      - the AXI write wins, and the injected write of that cycle uses the old arming and mask
    * - an AXI write of an injection mask and an injected write in one cycle

@@ -377,23 +377,20 @@ An op retires when it reaches EX with the live epoch, is not killed and raises n
 Loads retire in EX, before their response.
 
 The writeback steering registers the counts of each cycle in WB, and the AXI counters add them at the end
-of cycle 7. Release 1.2, the metal-only change of the top, alters only what a clear does in a cycle in
-which its counter also counts. A counter takes the following value at the end of each cycle.
+of cycle 7. A counter takes the following value at the end of each cycle. Releases 1.0 and 1.1 loaded 0 on
+a clear and lost the increment of that cycle; release 1.2 made the rule below as a metal-only change of the
+top, and from release 1.3 it is in the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - release 1.1 base
-     - release 1.2
+     - value
    * - ``rst_n`` applied
      - 0
-     - 0
    * - CONTROL clears the counter
-     - 0
      - the increment of this cycle
    * - neither
-     - the old value plus the increment of this cycle
      - the old value plus the increment of this cycle
 
 CSRs and traps
