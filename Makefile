@@ -11,9 +11,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
--include flow/eco.mk
 -include flow/gds_xor.mk
--include tests/eco.mk
 -include tests/tests.mk
 
 # synthesis
@@ -52,7 +50,7 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/place.odb
 # continuous integration
 ci:
 	@passed=0; failed=0; \
-	for step in $(addprefix function-,$(LEVELS)) function-exu_top_eco eco-bench-bad synth place-exu_thread counts-placed-exu_thread equiv-placed-exu_thread \
+	for step in $(addprefix function-,$(LEVELS)) synth place-exu_thread counts-placed-exu_thread equiv-placed-exu_thread \
 			$(addprefix early-,$(LEVELS)) check-floorplan-exu_thread check-floorplan-bad check-pin-order-bad reset-check reset-check-bad; do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \

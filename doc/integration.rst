@@ -270,7 +270,7 @@ increment instead. Only the top changes. The 13 low bits that an increment can r
 retired counter, three for ECC_CORRECTED and two for ECC_UNCORRECTABLE) get a new D, the old D ORed with
 the clear and the increment bit, while reset still forces 0.
 
-The change is made by ``flow/metal_eco.tcl`` on the final database of the 1.1 top. It finds the counters
+The change was made by ``flow/metal_eco.tcl`` of commit 0445d87 on the final database of the 1.1 top. It finds the counters
 and the increment registers by name, and traces the clear terms and D nets from them. Two NOR2 cells
 form the clear out of reset for the retired and the ECC group, and three inverters give the inverted
 clears and the true reset. Each bit then takes a pair of cells from one group: an inverter (INV, or a

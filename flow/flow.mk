@@ -248,10 +248,8 @@ ir-sum:
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final/gds.done $(SRAM_VIEW) $(BUMP_MAP)
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.whole
 
-# the changed top of release 1.2 is signed off after the three levels of its base
 signoff: gds views
-	@status=0; for step in $(addprefix signoff-,$(LEVELS)) signoff-exu_top_eco ir-sum ir-sum-eco clock-report clock-report-eco \
-	    layout-figures layout-figures-eco flat-timing flat-timing-eco reset-check scan-shift spare-list spares-bad \
-	    gds-xor gds-xor-bad route-overflow handoff; do \
+	@status=0; for step in $(addprefix signoff-,$(LEVELS)) ir-sum clock-report layout-figures flat-timing reset-check \
+	    scan-shift spare-list spares-bad gds-xor-bad route-overflow handoff; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; exit $$status

@@ -1,6 +1,7 @@
-# xor of the metal-only change against the released base layout of the top
+# xor of a metal-only change of the top against its base layout. the changed gds is given on the command
+# line, as XOR_CHANGED, with the list of changed layers written beside it.
 XOR_BASE := $(BUILD)/exu_top/final/exu_top.gds
-XOR_CHANGED := $(BUILD)/exu_top_eco/final/exu_top.gds
+XOR_CHANGED ?=
 XOR_THREADS := 4
 
 # the kit's lef/def layer map names the def's regions and placement blockages without a number, so the
@@ -9,8 +10,9 @@ xor = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PYTHON_EXE) scripts/gds_xor.py
   --layer 31/0=REGIONS_PLACEMENT_BLK
 
 .PHONY: gds-xor gds-xor-bad
-gds-xor: $(BUILD)/exu_top/final/gds.done $(BUILD)/exu_top_eco/final/gds.done
-	$(xor) $(XOR_BASE) $(XOR_CHANGED) $(BUILD)/exu_top_eco/final/exu_top_changed_layers.csv
+gds-xor: $(BUILD)/exu_top/final/gds.done
+	test -n "$(XOR_CHANGED)" || { echo "FAIL: give the changed gds as XOR_CHANGED"; exit 1; }
+	$(xor) $(XOR_BASE) $(XOR_CHANGED) $(basename $(XOR_CHANGED))_changed_layers.csv
 
 # a copy of the base with one spare cell moved by one placement site along its row must fail on base layers
 XOR_BAD := $(BUILD)/gds_xor_bad

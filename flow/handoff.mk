@@ -1,19 +1,11 @@
-# hand-off views of every level, one folder each. the top is handed off as changed in metal for release 1.2,
-# beside the partitions of release 1.1.
+# hand-off views of every level, one folder each
 HANDOFF := $(BUILD)/handoff
-handoff_source = $(if $(filter exu_top,$(1)),exu_top_eco,$(1))
+handoff_source = $(1)
 handoff_views = $(1).gds $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(1).v $(1)_pins.csv $(1)_spares.csv
 handoff_sdcs = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)_$(mode)_$(corner).sdc))
 
-# the changed top's abstract and timing views come from the same script as the partitions', with the
-# constraints of the base top's views
-$(BUILD)/exu_top_eco/final/exu_top_%.lib: $(BUILD)/exu_top_eco/final/done $(BUILD)/exu_top/views.sdc $(BUILD)/exu_top_eco/views.inputs
-	LEVEL=exu_top BUILD_DIR=$(BUILD)/exu_top_eco PART_DIR=$(BUILD) SDC=$(BUILD)/exu_top/views.sdc CORNER=$* \
-	  $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS) -exit flow/views.tcl > $(BUILD)/exu_top_eco/views_$*.log 2>&1 \
-	  || (tail -n 30 $(BUILD)/exu_top_eco/views_$*.log; exit 1)
-
-$(BUILD)/exu_top_eco/views.sum: $(foreach corner,$(CORNERS),$(BUILD)/exu_top_eco/final/exu_top_$(corner).lib)
-	$(call content,$^ $(BUILD)/exu_top_eco/final/exu_top.lef,$@)
+# the top's abstract and timing views come from the same script as the partitions'
+$(eval $(call partition_views,exu_top))
 
 # the hand-off carries the parasitics that sign-off extracted and timed, which differ from the router's own
 # extraction by several ps of slack. asap7 has one set of rc rules, so one file serves every corner.
@@ -74,18 +66,11 @@ $(HANDOFF)/$(1).done: $(BUILD)/$(2)/final/gds.done $(BUILD)/$(2)/views.sum $(BUI
 	cp $(addprefix $(BUILD)/$(2)/final/,$(call handoff_views,$(1)) $(call handoff_sdcs,$(1))) $(HANDOFF)/$(1)/
 	cp $(call signoff_spef,$(2)) $(HANDOFF)/$(1)/$(1).spef
 	$(if $(filter exu_top,$(1)),cp $(BUILD)/exu_top/bumps.csv $(HANDOFF)/$(1)/exu_top_bumps.csv)
-	$(if $(filter exu_top,$(1)),cp $(CHANGED_LAYERS) $(HANDOFF)/$(1)/)
 	touch $$@
 endef
 
-# the top also carries the bump map and the layers that the change touched. the xor that lists them is a
-# phony target, so it is called again only when either layout changes, and the hand-off follows the list's content.
-CHANGED_LAYERS := $(BUILD)/exu_top_eco/final/exu_top_changed_layers.csv
-$(BUILD)/exu_top_eco/changed_layers.sum: $(BUILD)/exu_top/final/gds.done $(BUILD)/exu_top_eco/final/gds.done scripts/gds_xor.py
-	$(MAKE) --no-print-directory gds-xor
-	$(call content,$(CHANGED_LAYERS),$@)
-
-$(HANDOFF)/exu_top.done: $(BUMP_MAP) $(BUILD)/exu_top_eco/changed_layers.sum
+# the top also carries the bump map
+$(HANDOFF)/exu_top.done: $(BUMP_MAP)
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level),$(call handoff_source,$(level)))))
 
 # the hand-off constraints in plain sta against the level's sign-off run and its own constraints
