@@ -77,15 +77,4 @@ SIMULATE = poppy sim --threads $(THREADS) --top
 SIMULATE_CELLS = poppy sim --threads $(THREADS) -nospecify --top
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
-# synthesis of the top's patched sources, which the metal-only change is proved against
-$(BUILD)/exu_top_eco/synth.inputs: FORCE $(BUILD)/eco/src/applied
-	@mkdir -p $(@D)
-	@$(call content,tools/synthesis.tcl constraints/exu_top_func.sdc designs/exu_top_eco.json $(call design_files,exu_top_eco),$@)
-
-$(BUILD)/exu_top_eco/synth.v: $(BUILD)/exu_top_eco/synth.inputs
-	@mkdir -p $(BUILD)/exu_top_eco/synth
-	gatesyn tools/synthesis.tcl exu_top $@ $(BUILD)/exu_top_eco/synth $(THREADS) $(call design_files,exu_top_eco) \
-		> $(BUILD)/exu_top_eco/synth/log.txt 2>&1 || { tail -n 30 $(BUILD)/exu_top_eco/synth/log.txt; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(BUILD)/exu_top_eco/synth/log.txt
-
 include tools/overflow.mk
