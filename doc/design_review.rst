@@ -4,7 +4,8 @@ lambrusco-exu design review
 The plan was reviewed before design work by working concrete cases through it: area and pins against the
 floorplan, budgets across boundaries and corners, the clock and power plans and the design's own hazards.
 Only faults shown with a failing case are listed. Rows R1 to R13 come from that review, and rows S1 to S3
-from a later reading of the plan that held for it. Rows M1 to M4 give the sign-off command's mutants that
+from a later reading of the plan that held for it. Rows G1 to G5 come from the same kind of review of the
+clock gating added in release 1.3, given only the requirements and the changed plan. Rows M1 to M4 give the sign-off command's mutants that
 survive the top's testbench, with the reason why no port of the cluster shows them. Each fix is in the specification. Where a run of the
 testbench is named, it is one of its twelve runs.
 
@@ -144,6 +145,47 @@ testbench is named, it is one of its twelve runs.
      - The errored load writes nothing, releases its busy bit and its queue reservation, and stops its
        thread with stop cause LOAD_ERROR in STATUS. Ops that read its destination are never picked.
      - load_error run: ``lw x5, 0(x6)`` answered with an error, followed by ``addi x6, x6, 4`` and stores
+   * - G1
+     - minor
+     - The gated bank of ECC counters and injection mask has no enable term for an applied injection. Had
+       the injection been used up by clearing the mask, the mask would have stayed and flipped a second
+       write.
+     - The injection's arm bit stays ungated and is cleared by the applied injection, as before, and the
+       plan says so. The mask is not changed by an injection.
+     - ecc run: an injection hits exactly one write
+   * - G2
+     - minor
+     - With the operand registers gated by ``data_valid``, a halt that cleared ``access_valid`` or
+       ``data_valid`` would leave an op picked in the cycle of a load error, or the cycle before, with stale
+       operands while it still retires.
+     - ``access_valid`` and ``data_valid`` follow the grant and are cleared only by ``rst_n``, and the plan
+       says so.
+     - load_error run, in which the ops picked up to the error retire with their values. A grant in exactly
+       the cycle of the error is not forced, and the testbench is locked for release 1.3
+   * - G3
+     - minor
+     - The claim that every gated bank is idle in most cycles is wrong for slot a of the operand path and
+       for the bypass history, which load in about half the cycles at two ops a cycle, and the rule that
+       excluded the write registers contradicts it.
+     - The plan gives the load shares of the release 1.3 run record and the reason each busy bank is gated
+       or not.
+     - the register load-share table of the release 1.3 run record
+   * - G4
+     - minor
+     - The gates sit above port registers of every level, and the boundary margins were measured on
+       release 1.1, with exu_exec's east inputs at 15.9 ps of hold at FF.
+     - Flat timing and sign-off are run again on the release 1.3 layouts, with the gates' enables timed at
+       every corner.
+     - flat timing (func at SS, TT and FF, shift at SS and FF) and sign-off of each level on the release 1.3
+       layouts
+   * - G5
+     - minor
+     - The plan named ``high1_q`` and ``high2_q`` in both multipliers' banks, counted 24 gated
+       instruction-buffer entries where the heads have none, and left the width of ``data_valid`` open.
+     - The banks carry their unit's prefix, the ring has 22 gates and ``data_valid`` has a bit for each
+       slot.
+     - pairs and random runs (MULH, CLMUL and CLMULH back to back in pipe 0); the clock-gate count of each
+       level's netlist in the run record
    * - M1
      - none
      - Sign-off mutants of exu_thread that write 0 instead of 1 into the count of a short writer's

@@ -100,7 +100,7 @@ Units
      - AXI clock divider, reset pipelines, ``axi_phase``
 
 Every SRAM and clock gate is behind a wrapper (``exu_rf_sram``, ``exu_clock_gate``). The clock gate is
-ICGx1_ASAP7_75t_L with its SE pin on ``scan_en``.
+ICGx1_ASAP7_75t_L with its SE pin on ``scan_en``. The section on clock gating lists the gated banks.
 
 Pipeline
 --------
@@ -576,6 +576,138 @@ cycle that ends with an AXI rising edge. The two domains are related and fully t
 them has an exception or a synchronizer. Core-domain registers take a strobe from the AXI domain only in
 a cycle in which ``div_en`` is high, and a strobe therefore acts once.
 
+Clock gating
+------------
+
+Release 1.3 adds clock gates to the register banks that the workload leaves idle in most cycles. Each gate
+is an ``exu_clock_gate`` with its SE pin on ``scan_en``, as the instruction-buffer and divider gates are,
+and each enable is a condition that the logic already forms, taken from registers or from a port that a
+register drives in the level that sends it. The one new register is ``data_valid`` in the thread's operand
+read, two bits with reset that carry ``access_valid`` to the data stage. The load shares come from the workload's run of the
+testbench and are given in the release 1.3 run record.
+
+.. list-table:: Gated banks
+   :header-rows: 1
+
+   * - level
+     - bank
+     - registers
+     - gates
+     - enable
+   * - exu_exec
+     - multiplier EX1 rows (``u_multiplier.stage1_q``, ``u_multiplier.high1_q``)
+     - 513
+     - 1
+     - ``valid_q[0]`` and ``op_q[0]`` of class MUL
+   * - exu_exec
+     - multiplier EX2 rows (``u_multiplier.stage2_q``, ``u_multiplier.high2_q``)
+     - 129
+     - 1
+     - ``late_valid_q[0]`` and not ``late_clmul_q[0]``
+   * - exu_exec
+     - carry-less EX1 groups (``u_clmul.group_q``, ``u_clmul.reverse1_q``, ``u_clmul.high1_q``)
+     - 130
+     - 1
+     - ``valid_q[0]`` and ``op_q[0]`` of class CLMUL
+   * - exu_exec
+     - carry-less EX2 pairs (``u_clmul.pair_q``, ``u_clmul.reverse2_q``, ``u_clmul.high2_q``)
+     - 66
+     - 1
+     - ``late_valid_q[0]`` and ``late_clmul_q[0]``
+   * - exu_exec
+     - request queue body, one gate an entry
+     - 7 x 79
+     - 7
+     - ``valid_q[1]``, ``op_q[1]`` of class LOAD or STORE, and the entry's write pointer bit
+   * - exu_exec
+     - sent-load records (``loads``)
+     - 96
+     - 1
+     - ``head_valid_q`` and not ``head_q.write``
+   * - exu_top
+     - bypass history, ages 1 to 3, one gate an age and thread
+     - 12 x 37
+     - 12
+     - the history valid bit of the age below
+   * - exu_top
+     - writeback pending buffer and age matrix
+     - 432
+     - 1
+     - ``load_result.valid`` or ``div_result.valid``
+   * - exu_top
+     - writeback event registers (``evt_kind``, ``evt_cause``, ``evt_data``, ``evt_pc``)
+     - 284
+     - 1
+     - ``evt_valid`` of either pipe's result
+   * - exu_top
+     - redirect targets held by the merge, one gate a thread
+     - 4 x 32
+     - 4
+     - the thread's ``redirect_request``
+   * - exu_top
+     - ECC counters and injection mask (``inject_arm`` stays ungated)
+     - 103
+     - 1
+     - core reset, a CONTROL clear of the ECC counters, a write of either mask register, or a nonzero
+       ECC count of the cycle
+   * - exu_thread
+     - operand-read data stage, slot a, with the epoch and CSR read value
+     - 114
+     - 1
+     - either ``access_valid`` bit
+   * - exu_thread
+     - operand-read data stage, slot b
+     - 79
+     - 1
+     - ``access_valid[1]``
+   * - exu_thread
+     - operand registers ``iss``, one gate a slot
+     - 2 x 149
+     - 2
+     - the slot's ``data_valid`` bit, ``access_valid`` one cycle later
+   * - exu_thread
+     - event registers (``event_kind``, ``event_cause``, ``event_data``, ``event_pc``)
+     - 69
+     - 1
+     - the ``evt_valid`` port
+   * - exu_thread
+     - machine-mode CSRs (``mie``, ``mpie``, ``mtvec``, ``mscratch``, ``mepc``, ``mcause``, ``mtval``)
+     - 158
+     - 1
+     - thread reset or ``event_valid``
+
+This adds 12 gates to exu_exec, 19 to the top and 6 to each thread, and puts about 1,490, 1,390 and 720
+registers behind them. Where the register already had its own load condition (request queue body,
+load records, pending buffer, events at the top, redirect targets, CSRs and control registers), the
+enable is that condition or a wider one and the register keeps its condition, so the gate can't change
+what it holds. The other gated banks used to load a value in every cycle and now hold the old one
+while the enable is low. Every such value is read only behind a valid bit that is low in those cycles,
+so only an output's value in cycles where its valid is low can differ from release 1.2.
+
+``access_valid`` follows ``grant`` and ``data_valid`` follows ``access_valid``, and only ``rst_n`` clears
+them. A halt or flush never clears them, because an op picked up to the cycle of a load error still
+retires and needs its operand registers. The injection's arm bit keeps its own clock, so a flip is
+applied to exactly one write whatever the mask's gate does.
+
+The gates follow the existing rules. ``scan_en`` opens every gate, so shift mode clocks every register.
+In capture the enables act as in function. The only gated registers with a reset are the CSRs and the
+control registers, whose enables include their reset, so that the synchronous reset is clocked in.
+Every enable comes from registers that reset to zero, so all new gates are closed and known once reset
+has acted, and the gated data registers hold unknown values that no output reads until the first load.
+
+Each enable is timed as the ICG's enable at SS. The gate stands above its registers in the clock tree,
+so its clock arrives earlier than theirs and an enable path loses the insertion below the gate. For that
+reason no enable is taken from a late signal. The thread's ``access_op`` is not gated because its
+enable would be ``grant``, which already holds the thread's worst setup path, and the request queue
+uses the op's class instead of ``unit_start``, which passes the pipe's cancel logic.
+
+Banks that load in nearly every workload cycle are not gated: the exu_exec input and result registers,
+the top's pipe slot registers and retired counters, since two ops issue in most cycles. The top's write
+registers and slot a of each thread's operand path load in about half the cycles each. The operand path
+is gated because its enables come from registers one stage ahead, and the write registers are not,
+because their enable would be the writeback's steering logic. The issue loop's registers (instruction-buffer heads, scoreboard, pick) keep their clocks, since
+a gate there would sit on the loop's critical paths.
+
 Resets
 ------
 
@@ -867,8 +999,8 @@ without spares and with the top's logic in the channels, held 16,693, 13,718 and
      - 102,129
 
 The thread partition is 12% below its estimate. Its register file lies in the four SRAMs, and each of the
-24 instruction-buffer entries is a row of scan flops behind one clock gate with a single write
-multiplexer, so little logic surrounds its 3,285 registers. Layout adds 40% to its synthesized count, for
+22 ring entries of the instruction buffer is a row of scan flops behind one clock gate with a single
+write multiplexer (the two heads have no gate), so little logic surrounds its 3,285 registers. Layout adds 40% to its synthesized count, for
 the clock tree, the port buffers and the hold buffers in front of the SRAM inputs, which need about 50 ps
 of hold at every corner.
 
