@@ -78,3 +78,4 @@ SIMULATE_CELLS = poppy sim --threads $(THREADS) -nospecify --top
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 include tools/overflow.mk
+include tools/activity.mk
