@@ -625,7 +625,7 @@ testbench and are given in the release 1.3 run record.
      - 1
      - ``head_valid_q`` and not ``head_q.write``
    * - exu_top
-     - bypass history, ages 1 to 3, one gate an age and thread
+     - bypass history, ages 2 to 4, one gate an age and thread
      - 12 x 37
      - 12
      - the history valid bit of the age below
@@ -648,8 +648,8 @@ testbench and are given in the release 1.3 run record.
      - ECC counters and injection mask (``inject_arm`` stays ungated)
      - 103
      - 1
-     - core reset, a CONTROL clear of the ECC counters, a write of either mask register, or a nonzero
-       ECC count of the cycle
+     - core reset, an AXI register write in the core cycle in which it acts, or a nonzero ECC count of
+       the cycle
    * - exu_thread
      - operand-read data stage, slot a, with the epoch and CSR read value
      - 114

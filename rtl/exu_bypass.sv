@@ -2,6 +2,7 @@ module exu_bypass
   import exu_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  core_rst_n,
 
   input  logic [1:0]            slot_valid,
@@ -33,10 +34,27 @@ module exu_bypass
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      history_rd[t] <= {history_rd[t][2:0], fixed_rd[t]};
-      history_data[t] <= {history_data[t][2:0], fixed_data[t]};
+  // ages 2 to 4 load only behind a valid entry
+  for (genvar t = 0; t < 4; t++) begin : g_thread
+    always_ff @(posedge clk) begin
+      history_rd[t][0] <= fixed_rd[t];
+      history_data[t][0] <= fixed_data[t];
+    end
+
+    for (genvar age = 1; age < 4; age++) begin : g_age
+      logic history_clock;
+
+      exu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (history_valid[t][age-1]),
+        .scan_en (scan_en),
+        .gclk    (history_clock)
+      );
+
+      always_ff @(posedge history_clock) begin
+        history_rd[t][age] <= history_rd[t][age-1];
+        history_data[t][age] <= history_data[t][age-1];
+      end
     end
   end
 

@@ -2,6 +2,9 @@ module exu_clmul
   import exu_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        groups_enable,
+  input  logic        pairs_enable,
   input  logic [3:0]  func,
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
@@ -20,6 +23,22 @@ module exu_clmul
   logic        high2_q;
   logic [31:0] low;
   logic [31:0] low_reversed;
+  logic        groups_clock;
+  logic        pairs_clock;
+
+  exu_clock_gate u_groups_gate (
+    .clk     (clk),
+    .enable  (groups_enable),
+    .scan_en (scan_en),
+    .gclk    (groups_clock)
+  );
+
+  exu_clock_gate u_pairs_gate (
+    .clk     (clk),
+    .enable  (pairs_enable),
+    .scan_en (scan_en),
+    .gclk    (pairs_clock)
+  );
 
   // only the low half of the product is formed, and the high forms use
   // clmulr(a, b) = rev(clmul(rev(a), rev(b))) to halve the and plane
@@ -49,14 +68,14 @@ module exu_clmul
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge groups_clock) begin
     group_q <= group;
     reverse1_q <= reverse;
     high1_q <= func == CLMUL_CLMULH;
   end
 
   // ex2: pairs of groups
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pairs_clock) begin
     pair_q[0] <= group_q[0] ^ group_q[1];
     pair_q[1] <= group_q[2] ^ group_q[3];
     reverse2_q <= reverse1_q;

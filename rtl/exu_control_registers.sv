@@ -1,5 +1,6 @@
 module exu_control_registers (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            core_rst_n,
   input  logic            axi_phase,
 
@@ -51,6 +52,7 @@ module exu_control_registers (
   logic             write_inject_ctrl;
   logic             write_mask_lo;
   logic             write_mask_hi;
+  logic             rare_clock;
 
   // an axi write lasts two core cycles and acts in the second only
   assign write_enable = write_request && axi_phase;
@@ -76,8 +78,17 @@ module exu_control_registers (
     end
   end
 
+  // the ecc counters and the injection mask change only at reset, at an axi write or with an ecc count.
+  // the gate also opens during reset, which is synchronous.
+  exu_clock_gate u_rare_gate (
+    .clk     (clk),
+    .enable  (!core_rst_n || write_enable || ecc_corrected_count != 3'd0 || ecc_uncorrectable_count != 2'd0),
+    .scan_en (scan_en),
+    .gclk    (rare_clock)
+  );
+
   // ecc counters. a clear keeps the errors of its own cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rare_clock) begin
     if (!core_rst_n) begin
       ecc_corrected <= 32'd0;
       ecc_uncorrectable <= 32'd0;
@@ -103,7 +114,7 @@ module exu_control_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rare_clock) begin
     if (!core_rst_n) begin
       inject_mask <= 39'd0;
     end else begin

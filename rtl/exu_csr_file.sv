@@ -3,6 +3,8 @@ module exu_csr_file
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            event_valid,
   input  logic [1:0]      thread_index,
   input  logic            read_valid,
   input  logic [3:0]      read_class,
@@ -30,6 +32,7 @@ module exu_csr_file
   logic [31:0]     mcause;
   logic [31:0]     mtval;
   logic [XLEN-1:0] mstatus;
+  logic            update_clock;
 
   logic [7:0]      address_match;
   logic [5:0]      target;
@@ -82,8 +85,15 @@ module exu_csr_file
     end
   end
 
-  // trap, mret and csr write
-  always_ff @(posedge clk) begin
+  // trap, mret and csr write. the gate also opens during reset, which is synchronous.
+  exu_clock_gate u_update_gate (
+    .clk     (clk),
+    .enable  (!rst_n || event_valid),
+    .scan_en (scan_en),
+    .gclk    (update_clock)
+  );
+
+  always_ff @(posedge update_clock) begin
     if (!rst_n) begin
       mie <= 1'b0;
       mpie <= 1'b0;

@@ -157,8 +157,12 @@ module exu_exec
   assign multiply_start = unit_start[0] && op_q[0].op_class != CLASS_DIV;
   assign divide_start = unit_start[0] && op_q[0].op_class == CLASS_DIV;
 
+  // the first stages load only for an op of their class in ex1, the second only for a started one
   exu_multiplier u_multiplier (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .rows_enable  (valid_q[0] && op_q[0].op_class == CLASS_MUL),
+    .sums_enable  (late_valid_q[0] && !late_clmul_q[0]),
     .func         (op_q[0].func),
     .multiplicand (op_q[0].src1),
     .multiplier   (op_q[0].src2),
@@ -166,7 +170,10 @@ module exu_exec
   );
 
   exu_clmul u_clmul (
-    .clk       (clk),
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .groups_enable (valid_q[0] && op_q[0].op_class == CLASS_CLMUL),
+    .pairs_enable  (late_valid_q[0] && late_clmul_q[0]),
     .func      (op_q[0].func),
     .operand_a (op_q[0].src1),
     .operand_b (op_q[0].src2),
@@ -218,6 +225,8 @@ module exu_exec
   exu_request_queue u_request_queue (
     .clk              (clk),
     .rst_n            (rst_n_q),
+    .scan_en          (scan_en),
+    .memory_op        (valid_q[1] && (op_q[1].op_class == CLASS_LOAD || op_q[1].op_class == CLASS_STORE)),
     .push             (unit_start[1]),
     .push_write       (op_q[1].op_class == CLASS_STORE),
     .push_address     (request_address[1]),

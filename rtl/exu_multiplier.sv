@@ -2,6 +2,9 @@ module exu_multiplier
   import exu_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        rows_enable,
+  input  logic        sums_enable,
   input  logic [3:0]  func,
   input  logic [31:0] multiplicand,
   input  logic [31:0] multiplier,
@@ -29,6 +32,22 @@ module exu_multiplier
   logic [63:0]      stage2_q [2];
   logic             high2_q;
   logic [63:0]      total;
+  logic             rows_clock;
+  logic             sums_clock;
+
+  exu_clock_gate u_rows_gate (
+    .clk     (clk),
+    .enable  (rows_enable),
+    .scan_en (scan_en),
+    .gclk    (rows_clock)
+  );
+
+  exu_clock_gate u_sums_gate (
+    .clk     (clk),
+    .enable  (sums_enable),
+    .scan_en (scan_en),
+    .gclk    (sums_clock)
+  );
 
   function automatic logic [127:0] compress(input logic [63:0] x, input logic [63:0] y, input logic [63:0] z);
     logic [63:0] sum;
@@ -79,7 +98,7 @@ module exu_multiplier
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rows_clock) begin
     stage1_q <= level2;
     high1_q <= func != MUL_MUL;
   end
@@ -97,7 +116,7 @@ module exu_multiplier
     {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sums_clock) begin
     stage2_q <= level6;
     high2_q <= high1_q;
   end

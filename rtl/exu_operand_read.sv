@@ -3,6 +3,7 @@ module exu_operand_read
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [1:0]            grant,
   // verilator lint_off UNUSEDSIGNAL
   input  fe_op_t [1:0]          head_op,
@@ -22,6 +23,9 @@ module exu_operand_read
 );
 
   logic [1:0]               access_valid;
+  logic [1:0]               data_valid;
+  logic [1:0]               data_clock;
+  logic [1:0]               operand_clock;
   fe_op_t [1:0]             access_op;
   logic                     access_epoch;
   fe_op_t [1:0]             data_op;
@@ -34,11 +38,14 @@ module exu_operand_read
   logic [3:0]               fatal;
 
   // issue registers
+  // only rst_n clears these, since an op picked up to a halt still retires with its operands
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= '0;
+      data_valid <= '0;
     end else begin
       access_valid <= grant;
+      data_valid <= access_valid;
     end
   end
 
@@ -62,12 +69,31 @@ module exu_operand_read
   assign csr_read_source = access_op[0].rs1;
   assign csr_read_address = access_op[0].imm[11:0];
 
-  always_ff @(posedge clk) begin
-    data_op <= access_op;
+  // data stage, slot a with the epoch and the csr read
+  exu_clock_gate u_data_gate_a (
+    .clk     (clk),
+    .enable  (|access_valid),
+    .scan_en (scan_en),
+    .gclk    (data_clock[0])
+  );
+
+  exu_clock_gate u_data_gate_b (
+    .clk     (clk),
+    .enable  (access_valid[1]),
+    .scan_en (scan_en),
+    .gclk    (data_clock[1])
+  );
+
+  always_ff @(posedge data_clock[0]) begin
+    data_op[0] <= access_op[0];
     data_epoch <= access_epoch;
     data_csr_value <= csr_read_data;
     data_csr_illegal <= csr_read_illegal;
     data_csr_source <= (access_op[0].op_class == CLASS_CSR) || (access_op[0].op_class == CLASS_SYSTEM);
+  end
+
+  always_ff @(posedge data_clock[1]) begin
+    data_op[1] <= access_op[1];
   end
 
   // check and correct
@@ -90,7 +116,14 @@ module exu_operand_read
     assign source2_zero = data_op[slot].rs2 == 5'd0;
     assign csr_source = (slot == 0) && data_csr_source;
 
-    always_ff @(posedge clk) begin
+    exu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (data_valid[slot]),
+      .scan_en (scan_en),
+      .gclk    (operand_clock[slot])
+    );
+
+    always_ff @(posedge operand_clock[slot]) begin
       iss[slot].op_class <= data_op[slot].op_class;
       iss[slot].func <= data_op[slot].func;
       iss[slot].imm_sel <= data_op[slot].imm_sel;

@@ -1,5 +1,6 @@
 module exu_redirect_merge (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             core_rst_n,
 
   input  logic [3:0]       redirect_request,
@@ -43,8 +44,17 @@ module exu_redirect_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
+  for (genvar t = 0; t < 4; t++) begin : g_target
+    logic target_clock;
+
+    exu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (redirect_request[t]),
+      .scan_en (scan_en),
+      .gclk    (target_clock)
+    );
+
+    always_ff @(posedge target_clock) begin
       if (redirect_request[t]) begin
         pending_target[t] <= redirect_target[t];
       end

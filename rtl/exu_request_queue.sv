@@ -3,6 +3,8 @@ module exu_request_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        memory_op,
 
   input  logic        push,
   input  logic        push_write,
@@ -67,6 +69,8 @@ module exu_request_queue
   load_t                     loads [MRQ_DEPTH];
   logic [LOAD_POINTER_W-1:0] load_read_q;
   logic [LOAD_POINTER_W-1:0] load_write_q;
+  logic [BODY_DEPTH-1:0]     body_clock;
+  logic                      loads_clock;
 
   function automatic logic [LOAD_POINTER_W-1:0] load_next(input logic [LOAD_POINTER_W-1:0] pointer);
     return (pointer == LOAD_POINTER_W'(MRQ_DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -123,10 +127,19 @@ module exu_request_queue
   // every push writes the slot at the write pointer, also when the request goes
   // straight to the head, to keep the ready out of the write enables. the slot is
   // free because the reservations cap the requests and loads held here.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BODY_DEPTH; i++) begin
-      if (push && body_write_q[i]) begin
-        body[i] <= incoming;
+  // each slot's gate opens for any memory op in ex at its write pointer, a superset of push that leaves
+  // out the pipe's cancel logic
+  for (genvar slot = 0; slot < BODY_DEPTH; slot++) begin : g_body
+    exu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (memory_op && body_write_q[slot]),
+      .scan_en (scan_en),
+      .gclk    (body_clock[slot])
+    );
+
+    always_ff @(posedge body_clock[slot]) begin
+      if (push && body_write_q[slot]) begin
+        body[slot] <= incoming;
       end
     end
   end
@@ -152,7 +165,14 @@ module exu_request_queue
   end
 
   // sent loads, in request order
-  always_ff @(posedge clk) begin
+  exu_clock_gate u_loads_gate (
+    .clk     (clk),
+    .enable  (head_valid_q && !head_q.write),
+    .scan_en (scan_en),
+    .gclk    (loads_clock)
+  );
+
+  always_ff @(posedge loads_clock) begin
     if (head_valid_q && !head_q.write) begin
       loads[load_write_q] <= '{tid: head_q.tid, rd: head_q.rd, func: head_q.func, offset: head_q.address[1:0]};
     end

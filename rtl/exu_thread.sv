@@ -89,6 +89,7 @@ module exu_thread
   logic [3:0]            event_cause;
   logic [31:0]           event_data;
   logic [31:2]           event_pc;
+  logic                  event_clock;
 
   // chains are stitched after placement
   assign scan_out = '0;
@@ -102,7 +103,14 @@ module exu_thread
     end
   end
 
-  always_ff @(posedge clk) begin
+  exu_clock_gate u_event_gate (
+    .clk     (clk),
+    .enable  (evt_valid),
+    .scan_en (scan_en),
+    .gclk    (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
     event_kind <= evt_kind;
     event_cause <= evt_cause;
     event_data <= evt_data;
@@ -198,6 +206,7 @@ module exu_thread
   exu_operand_read u_operand (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .grant            (grant),
     .head_op          (head_op),
     .issue_epoch      (issue_epoch),
@@ -217,6 +226,8 @@ module exu_thread
   exu_csr_file u_csr (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
+    .event_valid  (event_valid),
     .thread_index (thread_index),
     .read_valid   (csr_read_valid),
     .read_class   (csr_read_class),

@@ -369,6 +369,7 @@ module exu_top
 
   exu_bypass u_bypass (
     .clk          (clk),
+    .scan_en      (scan_en),
     .core_rst_n   (core_rst_n),
     .slot_valid   (slot_valid),
     .slot_tid     (slot_tid),
@@ -385,6 +386,7 @@ module exu_top
   // results
   exu_writeback u_writeback (
     .clk                     (clk),
+    .scan_en                 (scan_en),
     .core_rst_n              (core_rst_n),
     .ex_result               (ex_result),
     .mul_result              (mul_result),
@@ -421,6 +423,7 @@ module exu_top
 
   exu_redirect_merge u_redirect_merge (
     .clk               (clk),
+    .scan_en           (scan_en),
     .core_rst_n        (core_rst_n),
     .redirect_request  (redirect_request),
     .redirect_target   (redirect_target),
@@ -464,6 +467,7 @@ module exu_top
 
   exu_control_registers u_control_registers (
     .clk                     (clk),
+    .scan_en                 (scan_en),
     .core_rst_n              (core_rst_n),
     .axi_phase               (axi_phase),
     .write_request           (write_request),

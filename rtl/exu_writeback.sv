@@ -2,6 +2,7 @@ module exu_writeback
   import exu_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  core_rst_n,
 
   input  ex_result_t [1:0]      ex_result,
@@ -68,6 +69,8 @@ module exu_writeback
   logic                    div_to_buffer;
   logic [DIV_ENTRY-1:0]    load_slot;
   logic [2:0]              loads_done;
+  logic                    pending_clock;
+  logic                    event_clock;
 
   // fixed-latency write per thread, at most one by reservation
   always_comb begin
@@ -175,7 +178,15 @@ module exu_writeback
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the buffer's data and age matrix change only when a load or divide result arrives
+  exu_clock_gate u_pending_gate (
+    .clk     (clk),
+    .enable  (load_result.valid || div_result.valid),
+    .scan_en (scan_en),
+    .gclk    (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
     for (int i = 0; i < DIV_ENTRY; i++) begin
       if (load_to_buffer && load_slot[i]) begin
         pending_tid[i] <= load_result.tid;
@@ -194,7 +205,7 @@ module exu_writeback
 
   // age matrix, a new entry is younger than every other one and a load is older than a divide that
   // arrives with it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pending_clock) begin
     for (int i = 0; i < DIV_ENTRY; i++) begin
       if (load_to_buffer && load_slot[i]) begin
         for (int j = 0; j < ENTRIES; j++) begin
@@ -297,7 +308,14 @@ module exu_writeback
   end
 
   // one event per thread and cycle at most, pipe 0 is taken if both carry one
-  always_ff @(posedge clk) begin
+  exu_clock_gate u_event_gate (
+    .clk     (clk),
+    .enable  (ex_result[0].evt_valid || ex_result[1].evt_valid),
+    .scan_en (scan_en),
+    .gclk    (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
     for (int t = 0; t < 4; t++) begin
       for (int p = 1; p >= 0; p--) begin
         if (ex_result[p].evt_valid && (ex_result[p].tid == 2'(t))) begin
