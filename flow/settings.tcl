@@ -76,15 +76,16 @@ set channel_density 15
 set channel_strap_step 2
 
 # spare cells for metal-only changes, in groups on a grid over the standard-cell area. a group holds
-# these cells, in the order in which they stand side by side, and its tie cells.
+# these cells, in the order in which they stand side by side, and its tie cells. two ao21 and two ao22
+# a group, since each bit of a changed counter took one of those or an xor2 or oa21 in release 1.2.
 set spare_mix {
   inv   INVx2_ASAP7_75t_L   2
   nand2 NAND2x1_ASAP7_75t_L 2
   nor2  NOR2x1_ASAP7_75t_L  2
-  ao21  AO21x1_ASAP7_75t_L  1
+  ao21  AO21x1_ASAP7_75t_L  2
   flop  SDFHx1_ASAP7_75t_L  1
   oa21  OA21x2_ASAP7_75t_L  1
-  ao22  AO22x1_ASAP7_75t_L  1
+  ao22  AO22x1_ASAP7_75t_L  2
   xor2  XOR2x1_ASAP7_75t_L  1
   buf2  BUFx2_ASAP7_75t_L   1
   buf6  BUFx6f_ASAP7_75t_L  1
@@ -309,6 +310,14 @@ set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 if {$level eq "exu_top"} {
   set layer_adjustments {M2 0.1 M3 0.1 M4 0.0 M5 0.05 M6 0.05 M7 0.0}
 }
+
+# in the thread every M5 strap pair drops an M2 to M5 via stack at each rail, and the straps and stacks
+# already take tracks out of M4 and M5 in every strap column. the full reserve on top of them left the
+# route stage 7 tracks over, nearly all in strap columns, so less is kept back on those two layers.
+if {$level eq "exu_thread"} {
+  set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.1}
+}
+
 set fill_cells {}
 foreach flavour {L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
