@@ -294,8 +294,12 @@ set clock_slew 45
 set clock_layer M5
 set clock_tree_options {}
 
-# timing repair
+# timing repair. exu_exec aims further, since the port budgets of its output paths count from a tree that
+# its clock gates make later and more spread.
 set setup_margin 20
+if {$level eq "exu_exec"} {
+  set setup_margin 80
+}
 set hold_margin 12
 
 # eco slew aim, below the cells' 320 ps because the sign-off extraction reads long nets a few percent slower
@@ -312,10 +316,10 @@ if {$level eq "exu_top"} {
 }
 
 # in the thread every M5 strap pair drops an M2 to M5 via stack at each rail, and the straps and stacks
-# already take tracks out of M4 and M5 in every strap column. the full reserve on top of them left the
-# route stage 7 tracks over, nearly all in strap columns, so less is kept back on those two layers.
+# already take tracks out of M2 to M5 in every strap column. the full reserve on top of them left the
+# route stage 7 tracks over, nearly all in strap columns, so less is kept back there.
 if {$level eq "exu_thread"} {
-  set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.1}
+  set layer_adjustments {M2 0.4 M3 0.4 M4 0.15 M5 0.1}
 }
 
 set fill_cells {}
