@@ -25,6 +25,26 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
+# a clock net is ungated when it reaches the clock port through buffers and inverters of the tree alone
+proc ungated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # leaf nets of the register tree
 proc leaf_nets {} {
   set leaves {}
@@ -41,7 +61,7 @@ proc leaf_nets {} {
         incr sinks
       }
     }
-    if {$driver ne "NULL" && $sinks > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver ne "NULL" && $sinks > 0 && [string match BUF* [[$driver getMaster] getName]] && [ungated $net]} {
       lappend leaves $net $driver
     }
   }
@@ -49,7 +69,8 @@ proc leaf_nets {} {
 }
 
 # each sram gets a strong buffer of its own beside the nearest leaf buffer, on the same parent net,
-# since its two clock pins load a leaf net far more than registers do.
+# since its two clock pins load a leaf net far more than registers do. leaves behind a clock gate are
+# passed over, or the sram would be clocked only while that gate is open.
 set leaves [leaf_nets]
 set index 0
 foreach {rclk wclk} $sram_clocks {

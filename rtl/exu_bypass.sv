@@ -34,15 +34,23 @@ module exu_bypass
     end
   end
 
-  // ages 2 to 4 load only behind a valid entry
+  // ages 2 to 4 load only behind a valid entry. each entry is a variable of its own, since its clock is.
   for (genvar t = 0; t < 4; t++) begin : g_thread
+    logic [4:0]  rd_q;
+    logic [31:0] data_q;
+
     always_ff @(posedge clk) begin
-      history_rd[t][0] <= fixed_rd[t];
-      history_data[t][0] <= fixed_data[t];
+      rd_q <= fixed_rd[t];
+      data_q <= fixed_data[t];
     end
 
+    assign history_rd[t][0] = rd_q;
+    assign history_data[t][0] = data_q;
+
     for (genvar age = 1; age < 4; age++) begin : g_age
-      logic history_clock;
+      logic        history_clock;
+      logic [4:0]  rd_q;
+      logic [31:0] data_q;
 
       exu_clock_gate u_gate (
         .clk     (clk),
@@ -52,9 +60,12 @@ module exu_bypass
       );
 
       always_ff @(posedge history_clock) begin
-        history_rd[t][age] <= history_rd[t][age-1];
-        history_data[t][age] <= history_data[t][age-1];
+        rd_q <= history_rd[t][age-1];
+        data_q <= history_data[t][age-1];
       end
+
+      assign history_rd[t][age] = rd_q;
+      assign history_data[t][age] = data_q;
     end
   end
 

@@ -29,6 +29,8 @@ module exu_operand_read
   fe_op_t [1:0]             access_op;
   logic                     access_epoch;
   fe_op_t [1:0]             data_op;
+  fe_op_t                   data_op_a;
+  fe_op_t                   data_op_b;
   logic                     data_epoch;
   logic [XLEN-1:0]          data_csr_value;
   logic                     data_csr_illegal;
@@ -85,7 +87,7 @@ module exu_operand_read
   );
 
   always_ff @(posedge data_clock[0]) begin
-    data_op[0] <= access_op[0];
+    data_op_a <= access_op[0];
     data_epoch <= access_epoch;
     data_csr_value <= csr_read_data;
     data_csr_illegal <= csr_read_illegal;
@@ -93,8 +95,10 @@ module exu_operand_read
   end
 
   always_ff @(posedge data_clock[1]) begin
-    data_op[1] <= access_op[1];
+    data_op_b <= access_op[1];
   end
+
+  assign data_op = {data_op_b, data_op_a};
 
   // check and correct
   for (genvar copy = 0; copy < 4; copy++) begin : g_check
@@ -123,27 +127,31 @@ module exu_operand_read
       .gclk    (operand_clock[slot])
     );
 
+    issue_t operand_q;
+
     always_ff @(posedge operand_clock[slot]) begin
-      iss[slot].op_class <= data_op[slot].op_class;
-      iss[slot].func <= data_op[slot].func;
-      iss[slot].imm_sel <= data_op[slot].imm_sel;
-      iss[slot].uses_rs2 <= data_op[slot].uses_rs2;
-      iss[slot].uses_rs1 <= data_op[slot].uses_rs1;
-      iss[slot].writes_rd <= data_op[slot].writes_rd;
-      iss[slot].rs2 <= data_op[slot].rs2;
-      iss[slot].rs1 <= data_op[slot].rs1;
-      iss[slot].rd <= data_op[slot].rd;
-      iss[slot].imm <= data_op[slot].imm;
-      iss[slot].pc <= data_op[slot].pc;
-      iss[slot].epoch <= data_epoch;
-      iss[slot].csr_illegal <= (slot == 0) && data_csr_illegal;
-      iss[slot].ecc_corr1 <= !source1_zero && corrected[2 * slot];
-      iss[slot].ecc_fatal1 <= !source1_zero && fatal[2 * slot];
-      iss[slot].ecc_corr2 <= !source2_zero && corrected[2 * slot + 1];
-      iss[slot].ecc_fatal2 <= !source2_zero && fatal[2 * slot + 1];
-      iss[slot].src1 <= (csr_source && !data_op[slot].uses_rs1) ? {27'b0, data_op[slot].rs1} : (source1_zero ? '0 : checked[2 * slot]);
-      iss[slot].src2 <= csr_source ? data_csr_value : (source2_zero ? '0 : checked[2 * slot + 1]);
+      operand_q.op_class <= data_op[slot].op_class;
+      operand_q.func <= data_op[slot].func;
+      operand_q.imm_sel <= data_op[slot].imm_sel;
+      operand_q.uses_rs2 <= data_op[slot].uses_rs2;
+      operand_q.uses_rs1 <= data_op[slot].uses_rs1;
+      operand_q.writes_rd <= data_op[slot].writes_rd;
+      operand_q.rs2 <= data_op[slot].rs2;
+      operand_q.rs1 <= data_op[slot].rs1;
+      operand_q.rd <= data_op[slot].rd;
+      operand_q.imm <= data_op[slot].imm;
+      operand_q.pc <= data_op[slot].pc;
+      operand_q.epoch <= data_epoch;
+      operand_q.csr_illegal <= (slot == 0) && data_csr_illegal;
+      operand_q.ecc_corr1 <= !source1_zero && corrected[2 * slot];
+      operand_q.ecc_fatal1 <= !source1_zero && fatal[2 * slot];
+      operand_q.ecc_corr2 <= !source2_zero && corrected[2 * slot + 1];
+      operand_q.ecc_fatal2 <= !source2_zero && fatal[2 * slot + 1];
+      operand_q.src1 <= (csr_source && !data_op[slot].uses_rs1) ? {27'b0, data_op[slot].rs1} : (source1_zero ? '0 : checked[2 * slot]);
+      operand_q.src2 <= csr_source ? data_csr_value : (source2_zero ? '0 : checked[2 * slot + 1]);
     end
+
+    assign iss[slot] = operand_q;
   end
 
 endmodule

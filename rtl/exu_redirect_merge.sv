@@ -54,11 +54,15 @@ module exu_redirect_merge (
       .gclk    (target_clock)
     );
 
+    logic [31:0] target_q;
+
     always_ff @(posedge target_clock) begin
       if (redirect_request[t]) begin
-        pending_target[t] <= redirect_target[t];
+        target_q <= redirect_target[t];
       end
     end
+
+    assign pending_target[t] = target_q;
   end
 
   // registered west-edge outputs

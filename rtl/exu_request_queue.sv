@@ -137,11 +137,15 @@ module exu_request_queue
       .gclk    (body_clock[slot])
     );
 
+    request_t entry_q;
+
     always_ff @(posedge body_clock[slot]) begin
       if (push && body_write_q[slot]) begin
-        body[slot] <= incoming;
+        entry_q <= incoming;
       end
     end
+
+    assign body[slot] = entry_q;
   end
 
   always_ff @(posedge clk) begin
