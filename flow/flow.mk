@@ -42,7 +42,11 @@ $(BUILD)/%/flow.sdc: constraints/%_func.sdc
 	@mkdir -p $(@D)
 	sed -e '/set_case_analysis .*scan_en/d' $< > $@.new
 	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@.new
+	$(if $(filter exu_top,$*),cat flow/top_input_credit.sdc >> $@.new)
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# the top's flow constraints also credit its input ports with the clock path that sign-off shares
+$(BUILD)/exu_top/flow.sdc: flow/top_input_credit.sdc
 
 # the sram's view for sign-off keeps the kit's timing and states no power, since the limits count each
 # sram's whole power on their own

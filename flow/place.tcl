@@ -5,6 +5,9 @@ source [file dirname [info script]]/scan.tcl
 read_db $build_dir/floorplan.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
+if {$signal_wire_layers ne ""} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
 set_dont_use $dont_use
 
 # first pass for the chain order, then the timed placement

@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+if {$signal_wire_layers ne ""} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
 set_dont_use $dont_use
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -25,7 +28,7 @@ report_tns -digits 1
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$route_hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 

@@ -294,6 +294,15 @@ set clock_slew 45
 set clock_layer M5
 set clock_tree_options {}
 
+# signal wires of the top for estimates and repair before extraction. its nets over 60 um run two thirds
+# and more of their length on M6 and M7 and extract at 18 to 22 ohm per um, against 32 in the kit's average,
+# which had repair buffer them as much slower wires. the values of M6 and M7 gave the fewest buffers and
+# the best slack on global routes.
+set signal_wire_layers {}
+if {$level eq "exu_top"} {
+  set signal_wire_layers {M6 M7}
+}
+
 # timing repair. exu_exec aims further, since the port budgets of its output paths count from a tree that
 # its clock gates make later and more spread.
 set setup_margin 20
@@ -301,9 +310,14 @@ if {$level eq "exu_exec"} {
   set setup_margin 80
 }
 set hold_margin 12
+set route_hold_options {}
 
 # eco slew aim, below the cells' 320 ps because the sign-off extraction reads long nets a few percent slower
 set eco_slew 290
+
+# hold that the eco stage restores on extracted wires. the route stage's margin is spent by detailed
+# routing, and the gated trees left 3.8 to 8.5 ps, below the sign-off margins of release 1.2.
+set eco_hold_margin 14
 
 # routing
 # the top keeps more of each layer, since every partition pin meets its wire in the channels. with its

@@ -4,6 +4,9 @@ source [file dirname [info script]]/libraries.tcl
 read_db $build_dir/place.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
+if {$signal_wire_layers ne ""} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
