@@ -42,3 +42,13 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words that every master may access alike, so protection and the byte offset are ignored"
+
+# release 1.3: the cluster's power at most 10% of its logic power below release 1.2's 66.1 mW, with the
+# same 2 mW for each sram, and the top's own cell area
+[[goal]]
+figure = "power_mw"
+max = 62.7
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2600
