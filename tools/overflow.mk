@@ -3,7 +3,7 @@
 # route stage. the routed database can't stand in, because the router holds no global route for a
 # drawn net, and its guides are those of the route stage's database.
 .PHONY: route-overflow
-route-overflow: route-overflow-exu_top
+route-overflow: route-overflow-exu_top route-overflow-exu_thread
 
 route-overflow-%:
 	@OVERFLOW_DATABASE=$(BUILD)/$*/global_route.odb OVERFLOW_LABEL="route stage" OVERFLOW_FOLDER=$(BUILD)/$* \
