@@ -234,7 +234,7 @@ Metal-only changes
 ------------------
 
 Every level carries spare cells for a later change made in the metal layers alone. They stand in
-groups of two INVx2, two NAND2x1, two NOR2x1, an AO21x1, an OA21x2, an AO22x1, an XOR2x1, a BUFx2, a
+groups of two INVx2, two NAND2x1, two NOR2x1, two AO21x1, an OA21x2, two AO22x1, an XOR2x1, a BUFx2, a
 BUFx6f and two SDFHx1, with two TIELOx1 cells that hold every input low. The groups are placed on a grid
 over each level's standard-cell area, and at the top over the east column. Their outputs are open, the
 gates are dont_touch, and the flops' clock pins are on the level's clock tree. ``<level>_spares.csv`` of
@@ -308,9 +308,9 @@ the changed layers in ``exu_top_changed_layers.csv``.
 The two groups within 20 um of the counters held the shared gates and six of the 13 bits, so the rest
 came from groups 25 to 50 um away. The low bits kept at least 484 ps of setup and 41.6 ps of hold in
 the change stage's own timing of the release 1.2 run (``runs/release_1_2.rst``), so the distance cost
-nothing that mattered. A
-next base would keep such a change local with a third group beside the AXI registers, or with more
-AO21 and AO22 cells in each group, since every bit needs one of them or an XOR2 or OA21.
+nothing that mattered. Every bit needed an AO21, AO22, XOR2 or OA21, so from release 1.3 each group
+holds two AO21 and two AO22 cells, and a change of that size can stay within the nearest groups. The
+change itself now stands in the RTL.
 
 Power
 -----

@@ -17,23 +17,31 @@ report_tns -digits 1
 report_checks -path_delay min -group_path_count 10 -format end
 
 # nets over the slew aim or the load limit on extracted wires. only these are buffered, since a repair
-# of the whole design would also buffer every long net that crosses a partition.
+# of the whole design would also buffer every long net that crosses a partition. a rerouted net can
+# come out over the aim again, so the round is repeated, up to three times.
 set_max_transition $eco_slew [current_design]
-report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_limits.rpt
-set file [open $build_dir/eco_limits.rpt]
-set limit_nets {}
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line found pin_name]} {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-    if {$net ne "" && [lsearch -exact $limit_nets [get_full_name $net]] < 0} {
-      lappend limit_nets [get_full_name $net]
+proc limit_nets {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set nets {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line found pin_name]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net ne "" && [lsearch -exact $nets [get_full_name $net]] < 0} {
+        lappend nets [get_full_name $net]
+      }
     }
   }
+  close $file
+  return $nets
 }
-close $file
-puts "eco: [llength $limit_nets] nets over the slew aim of $eco_slew ps or the load limit"
 
-if {[llength $limit_nets] > 0} {
+for {set round 0} {$round < 3} {incr round} {
+  set limit_nets [limit_nets $build_dir/eco_limits.rpt]
+  puts "eco: [llength $limit_nets] nets over the slew aim of $eco_slew ps or the load limit"
+  if {[llength $limit_nets] == 0} {
+    break
+  }
   set kept [get_nets *]
   set_dont_touch $kept
   unset_dont_touch [get_nets $limit_nets]
@@ -51,7 +59,6 @@ if {[llength $limit_nets] > 0} {
   read_spef $build_dir/eco_limits.spef
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  report_check_types -max_slew -max_capacitance -violators
 }
 
 # last misses on extracted wires, mended on the routed database
@@ -61,7 +68,7 @@ puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup $hold]
 if {$setup < 0 || $hold < $eco_hold_margin} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin {*}$route_hold_options
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$route_hold_options
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1

@@ -45,7 +45,14 @@ $(BUILD)/%/flow.sdc: constraints/%_func.sdc
 	$(if $(filter exu_top,$*),cat flow/top_input_credit.sdc >> $@.new)
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# the top's flow constraints also credit its input ports with the clock path that sign-off shares
+# the eco stage times the top's inputs without that credit, as sign-off does, so that it restores their
+# hold on extracted wires
+$(BUILD)/%/eco.sdc: constraints/%_func.sdc
+	@mkdir -p $(@D)
+	sed -e '/set_case_analysis .*scan_en/d' $< > $@.new
+	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 $(BUILD)/exu_top/flow.sdc: flow/top_input_credit.sdc
 
 # the sram's view for sign-off keeps the kit's timing and states no power, since the limits count each
@@ -83,8 +90,8 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/spares.odb $(BUILD)/%/cts.inputs $(BUILD)/%/flow.
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $(BUILD)/%/route.inputs $(BUILD)/%/flow.sdc
 	$(call stage,$*,route)
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(BUILD)/%/eco.inputs $(BUILD)/%/flow.sdc
-	$(call stage,$*,eco)
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(BUILD)/%/eco.inputs $(BUILD)/%/eco.sdc
+	$(call stage,$*,eco,SDC=$(BUILD)/$*/eco.sdc)
 
 $(BUILD)/%/final/done: $(BUILD)/%/eco.odb $(BUILD)/%/finish.inputs
 	@mkdir -p $(@D)

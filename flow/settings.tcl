@@ -319,6 +319,13 @@ set eco_slew 290
 # routing, and the gated trees left 3.8 to 8.5 ps, below the sign-off margins of release 1.2.
 set eco_hold_margin 14
 
+# setup that the eco stage's hold repair keeps. s_axi_aresetn's path holds the top's setup margin and
+# reads about 35 ps worse here than at sign-off, so the top keeps 30 ps, which no hold buffer fits into.
+set eco_setup_margin $setup_margin
+if {$level eq "exu_top"} {
+  set eco_setup_margin 30
+}
+
 # routing
 # the top keeps more of each layer, since every partition pin meets its wire in the channels. with its
 # logic out of the channels the top fills about a quarter of its tracks, and detailed routing needs no
