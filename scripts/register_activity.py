@@ -94,11 +94,19 @@ def main():
             sys.exit(f"{args.vcd}: {len(unmatched)} banks of {args.banks} have no match in the waveform:\n  "
                      + "\n  ".join(unmatched))
 
+        # clock gates: each scope with an enable and a gated clock, sampled as it stands before each edge
+        gates = sorted(scope for (scope, name) in variables if name == "gclk" and (scope, "enable") in variables
+                       and scope.startswith(args.bench + ".dut"))
+        gate_code = {scope: variables[(scope, "enable")][0][0] for scope in gates}
+        gate_open = defaultdict(int)
+        enable_before = {}
+
         watched = defaultdict(list)
         for number, (_, _, codes) in enumerate(copies):
             for code in codes:
                 watched[code].append(number)
 
+        gate_enables = set(gate_code.values())
         value = {}
         settled = {}
         touched = set()
@@ -120,6 +128,9 @@ def main():
                 edges += 1
                 for number in changed:
                     loads[number] += 1
+                for scope, code in gate_code.items():
+                    if enable_before.get(code) == "1":
+                        gate_open[scope] += 1
 
         for line in file:
             head = line[0] if line else ""
@@ -128,6 +139,8 @@ def main():
                     close_step()
                 rising = False
                 reset_before = value.get(reset, "x")
+                for code in gate_code.values():
+                    enable_before[code] = value.get(code, "x")
                 continue
             if head in "01xzXZ":
                 level, code = head, line[1:].strip()
@@ -140,7 +153,7 @@ def main():
                 if clock_value == "0" and level == "1":
                     rising = True
                 clock_value = level
-            if code in watched or code == reset:
+            if code in watched or code == reset or code in gate_enables:
                 value[code] = level
                 if code in watched:
                     touched.add(code)
@@ -186,6 +199,18 @@ def main():
              f"{mean:.1f}"] for row, mean in idle]
     print(table(f"banks loading at fewer than {args.idle:.0f}% of the edges",
                 ["level", "bank", "registers", "power mW", "clock", "load share %"], rows))
+    if gates:
+        print(f"A gate is open at an edge when its enable, as it stood before the edge, is high. Every gate of the "
+              f"design is listed, each copy of a thread's on its own.\n")
+        print(gate_table(args.bench, gates, gate_open, edges))
+
+
+def gate_table(bench, gates, gate_open, edges):
+    rows = []
+    for scope in gates:
+        path = scope[len(bench) + 5:] if scope.startswith(bench + ".dut.") else scope
+        rows.append([f"``{path}``", f"{100.0 * gate_open[scope] / edges:.1f}"])
+    return table("clock gates, share of edges with the enable high", ["gate", "open %"], rows)
 
 
 def table(title, header, rows):
