@@ -237,7 +237,7 @@ FLAT_LOGS ?= $(BUILD)/exu_top
 FLAT_RUNS := func_slow func_typical func_fast shift_slow shift_fast
 flat_timing = mkdir -p $(2); status=0; for run in $(FLAT_RUNS); do for scope in exu_thread exu_exec exu_top; do \
 	  log=$(2)/flat_timing_$${run}_$$scope.log; \
-	  PART_DIR=$(BUILD) TOP_DIR=$(1) FLAT_LOGS=$(2) MODE=$${run%_*} CORNER=$${run\#*_} SCOPE=$$scope \
+	  PART_DIR=$(BUILD) TOP_DIR=$(1) FLAT_LOGS=$(2) MODE=$${run%_*} CORNER=$${run\#*_} SCOPE=$$scope GATE_LIB_DIR=$(GATE_LIB_DIR) \
 	    $(STA) -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 && tail -n 1 $$log | grep -qx 'flat timing: PASS' || \
 	    { status=1; grep -h '^FAIL' $$log; echo "flat timing $$run $$scope: FAIL, see $$log"; }; \
 	done; sed -n '/^flat timing/,/^u_thread3/p' $(2)/flat_timing_$${run}_exu_top.log; done; exit $$status

@@ -29,6 +29,9 @@ $(GATE_LIB_DIR)/%.lib: $(NLDM_DIR)/%.lib
 	! cmp -s $< $@.new || { echo "FAIL: no clock gate condition found in $<"; exit 1; }
 	mv $@.new $@
 
+# flat timing reads the same copies
+flat-timing: $(GATE_LIBS)
+
 stage_inputs.handoff_sdc = scripts/handoff_sdc.tcl
 stage_inputs.handoff_check = scripts/handoff_sdc_check.tcl
 

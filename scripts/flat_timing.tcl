@@ -26,12 +26,18 @@ proc require {path} {
   return $path
 }
 
+# sta passes no rising edge through a clock gate whose SE is held at 1, so in shift mode the gated
+# registers would go untimed. the sequential libraries are read from the copies without that arc
+# condition where the build gives them, as the hand-off check reads them.
 set code [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $platform_dir/lib/NLDM
+set seq_dir [expr {[info exists ::env(GATE_LIB_DIR)] ? $::env(GATE_LIB_DIR) : $lib_dir}]
 foreach vt {LVT SLVT} {
-  foreach library [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${code}_nldm_2*.lib.gz \
-                         $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_2*.lib] {
+  foreach library [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${code}_nldm_2*.lib.gz] {
     read_liberty $library
+  }
+  foreach library [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_2*.lib] {
+    read_liberty [require $seq_dir/[file tail $library]]
   }
 }
 read_liberty [require $lib_dir/$sram_master.lib]
