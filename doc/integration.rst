@@ -329,9 +329,10 @@ chip's own grid and bumps comes on top of it.
 Power is counted at the typical corner with the activity of the testbench's workload. Each register-file
 SRAM counts 2 mW in all, the figure of the specification. The kit's Liberty view of the SRAM states its
 own clock energy and leakage, so sign-off reads a copy that the build writes without them
-(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the release runs
-(``runs/release_1_1.rst``) the thread partition draws 12.7 mW, of which 8.0 mW are its four SRAMs,
-exu_exec 6.7 mW, and the whole block 66.1 mW. These figures rest on the SRAM estimate.
+(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the release 1.3 runs
+(``runs/release_1_3.rst``) the thread partition draws 11.9 mW, of which 8.0 mW are its four SRAMs,
+exu_exec 4.4 mW, and the whole block 59.2 mW, about 85 mA in each rail. Release 1.2, without the clock
+gates of the idle register banks, drew 66.1 mW. These figures rest on the SRAM estimate.
 
 Hand-off views
 --------------

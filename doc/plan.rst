@@ -1020,13 +1020,13 @@ shared as 1.8% (12.6 mV) at the top and 0.7% (4.9 mV) inside each partition, bec
 Each register-file SRAM counts 2 mW in all, as the limits state. The kit's view of the SRAM gives its
 clocks 1.345 pJ an edge and 0.13 mW of leakage, about 4.4 mW at 800 MHz, and sign-off adds the 2 mW of
 the limits to what a view states. Sign-off therefore reads a copy of the view that the build writes
-without its power groups and leakage, with its timing unchanged. At that count the cluster draws 66.1 mW
-at the typical corner in the release runs (four threads of 12.7 mW, exu_exec 6.7 mW and the top's own
-logic), or 94 mA in each rail.
+without its power groups and leakage, with its timing unchanged. At that count the cluster draws 59.2 mW
+at the typical corner in the release 1.3 runs (four threads of 11.9 mW, exu_exec 4.4 mW and 7.0 mW of
+the top's own logic), or 85 mA in each rail. Release 1.2, without the clock gates, drew 66.1 mW.
 
 The top is fed from bumps on a regular array for each rail, at a 50 um pitch with 16 um pads, the VSS
 array 25 um east of the VDD array. The die holds 15 VDD and 12 VSS bumps in three rows, so each VDD bump
-delivers about 6.3 mA and each VSS bump about 7.9 mA.
+delivers about 5.6 mA and each VSS bump about 7.1 mA.
 
 M8 and M9 carry only power and are filled as densely as the deck allows, with straps of 2.0 um (the
 widest that M8.W.5 and M9.W.5 allow) at the 1.0 um spacing of M8.S.8 and M9.S.8 and the rails

@@ -51,3 +51,18 @@ signoff,exu_thread,15.7,,7.4,,0,2635.6,16933,make signoff from a clean clone of 
 signoff,exu_exec,66.9,,9.0,,0,2094.3,14022,make signoff from a clean clone of 0445d87: SIGNOFF PASS; layout as release 1.1 (release_1_2.rst)
 signoff,exu_top,54.2,,10.7,0,0,2881.4,20375,make signoff from a clean clone of 0445d87: SIGNOFF PASS; the 1.1 top (release_1_2.rst)
 signoff,exu_top_eco,54.2,,10.7,0,0,2881.4,20375,make signoff from a clean clone of 0445d87: SIGNOFF PASS; frozen 0 cells added removed resized or moved; XOR V1 to M5 only (release_1_2.rst)
+finish,exu_thread,1.3,0.0,22.5,1,,3065.0,,clock gates in the RTL at normal effort: the gated tree spread the issue loop's clocks; router's finish figures (release_1_3.rst)
+finish,exu_thread,21.5,0.0,25.4,8,,3080.0,,the same at high effort: +20 ps on the grant paths (release_1_3.rst)
+global_route,exu_thread,14.5,,,0,,,,high effort with M2 0.4 M4 0.15 M5 0.1: route-stage overflow 0 by make route-overflow-exu_thread (release_1_3.rst)
+finish,exu_exec,47.2,0.0,27.9,,,2168.0,,clock gates at normal effort and setup margin 20: output paths count from a later tree (release_1_3.rst)
+finish,exu_exec,75.1,0.0,28.6,,,2199.0,,high effort and setup margin 80 (release_1_3.rst)
+gatesim,exu_thread,,,,,,,,final netlist failed the workload and was not equivalent: an sram clock hung on a leaf behind the slot-b data gate; leaves are taken from ungated nets now (release_1_3.rst)
+finish,exu_top,9.4,0.0,32.7,,,2948.6,20409,gated RTL with the 1.2 top flow at high effort: 2068 hold buffers (release_1_3.rst)
+finish,exu_top,53.0,0.0,18.2,,,2842.0,19149,input credit in the flow constraints and route-stage hold repair of missed ends only (release_1_3.rst)
+finish,exu_top,55.8,0.0,20.9,0,,2708.7,17522,and M6 M7 wire values for estimates: long-net repeaters 1685 to 522 (release_1_3.rst)
+finish,exu_top,75.1,0.0,24.0,5,,2696.4,18747,and area_per_period 0.6: overflow 5 and 336 route-stage hold buffers; not taken (release_1_3.rst)
+finish,exu_top,53.1,0.0,15.9,,,2761.0,19030,spend_slack with missed-only hold at the tree stage instead: not taken (release_1_3.rst)
+signoff,exu_thread,25.5,,11.9,0,0,2664.6,17187,make signoff from a clean clone of ff7919c: SIGNOFF PASS; clock gates; 11.94 mW (release_1_3.rst)
+signoff,exu_exec,77.2,,10.0,,0,2191.6,14736,make signoff from a clean clone of ff7919c: SIGNOFF PASS; clock gates; 4.43 mW (release_1_3.rst)
+signoff,exu_top,77.8,,6.3,0,0,2776.6,18151,make signoff of the same build at 109877b: SIGNOFF OPEN on the cell_area_um2 goal; cluster 59.2 mW; hold in shift mode (release_1_3.rst)
+flat,exu_top,5717.4,,-11.9,,,,,flat timing shift mode FF: hold on the top s_axi_aresetn path with the input reference at the flat mean arrival; failed (release_1_3.rst)
