@@ -49,9 +49,9 @@ clock, which sign-off of the top reads at +6.3 ps::
     218.7  218.7   clock network delay (propagated)
            -11.9   slack (VIOLATED)
 
-The flat run takes the top's input reference at the mean arrival of all registers of the flat design,
-49 ps before this capturing register's clock, where sign-off takes the top's own registers. It was not
-mended: the path would need about 20 ps more at SS, against the top's setup of +77.8 ps and the goal of
+The flat run's reference for the top's inputs arrives 49 ps before this capturing register's clock.
+Sign-off of the top alone takes the mean arrival of the top's own registers; that the flat run takes
+the mean over all registers of the flat design is the likely cause, not confirmed. It was not mended: the path would need about 20 ps more at SS, against the top's setup of +77.8 ps and the goal of
 +66 ps. The func hold at FF, +1.3 ps, is on exu_exec's east inputs, whose margin review row G4 named.
 
 Power
