@@ -49,9 +49,11 @@ clock, which sign-off of the top reads at +6.3 ps::
     218.7  218.7   clock network delay (propagated)
            -11.9   slack (VIOLATED)
 
-The flat run's reference for the top's inputs arrives 49 ps before this capturing register's clock.
-Sign-off of the top alone takes the mean arrival of the top's own registers; that the flat run takes
-the mean over all registers of the flat design is the likely cause, not confirmed. It was not mended: the path would need about 20 ps more at SS, against the top's setup of +77.8 ps and the goal of
+The difference lies in the reference of the input budget. Sign-off of the top alone refers the input to
+``u_bypass.g_thread[2].g_age[2].rd_q[4]``, clocked at 188.7 ps at FF, the mean arrival of the top's own
+registers. The flat run refers it to a register clocked at 169.6 ps, the mean over the flat design with
+the partitions' registers, and the 19 ps between the two account for the two figures. The flat check
+was not changed to the top's own reference, and the path was not mended: the path would need about 20 ps more at SS, against the top's setup of +77.8 ps and the goal of
 +66 ps. The func hold at FF, +1.3 ps, is on exu_exec's east inputs, whose margin review row G4 named.
 
 Power
