@@ -29,8 +29,8 @@ $(GATE_LIB_DIR)/%.lib: $(NLDM_DIR)/%.lib
 	! cmp -s $< $@.new || { echo "FAIL: no clock gate condition found in $<"; exit 1; }
 	mv $@.new $@
 
-# flat timing reads the same copies
-flat-timing: $(GATE_LIBS)
+# flat timing reads the same copies, and the top's constraints as the hand-off resolves them
+flat-timing: $(GATE_LIBS) $(foreach run,$(FLAT_RUNS),$(FLAT_TOP)/final/exu_top_$(run).sdc)
 
 stage_inputs.handoff_sdc = scripts/handoff_sdc.tcl
 stage_inputs.handoff_check = scripts/handoff_sdc_check.tcl

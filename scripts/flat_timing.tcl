@@ -85,9 +85,11 @@ if {$scope ne "exu_top"} {
   finish
 }
 
-# the flat top, every partition's parasitics under its instance
+# the flat top, every partition's parasitics under its instance. the top's port budgets count from the
+# mean arrival of its own registers, as its sign-off resolves them at this corner. the flat design's mean
+# would take the partitions' registers in, so the top's constraints are read as the hand-off resolves them.
 link_design exu_top
-read_sdc [require constraints/exu_top_$mode.sdc]
+read_sdc [require $top_dir/final/exu_top_${mode}_$corner.sdc]
 
 # The register-file macro gets the thread's 10% derate in place of the top's 5%, because it has a typical
 # view only. The lines are read from the thread's constraints of this mode, so the two cannot drift apart.
