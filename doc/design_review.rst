@@ -177,8 +177,8 @@ testbench is named, it is one of its twelve runs.
      - Flat timing and sign-off are run again on the release 1.3 layouts, with the gates' enables timed at
        every corner.
      - flat timing (func at SS, TT and FF, shift at SS and FF) and sign-off of each level on the release 1.3
-       layouts. Sign-off passes; the flat timing reads +1.3 ps on exu_exec's east inputs at FF and fails
-       in shift mode at FF on the top's own ``s_axi_aresetn`` path (-11.9 ps), an open item
+       layouts. Sign-off passes, and the flat timing reads +21.0 ps on exu_exec's east inputs at FF and
+       +7.0 ps at its worst (shift mode, FF)
    * - G5
      - minor
      - The plan named ``high1_q`` and ``high2_q`` in both multipliers' banks, counted 24 gated

@@ -27,20 +27,9 @@ mode at first::
 sta passes no edge through a clock gate whose SE is held at 1, and the operand registers that take the
 SRAMs' read data are now gated, so they went untimed. Commit 6344f70 has the flat timing read the
 sequential libraries without that arc condition, as the hand-off check does, and ``make flat-timing``
-ran again on the same build. It passes four of its five runs and fails the last:
-
-=============  =====================  ============
-run            setup / hold, ps       release 1.2
-=============  =====================  ============
-func SS        +77.4 / +15.8          +55.0 / +29.2
-func TT        +122.6 / +6.7          +104.7 / +18.1
-func FF        +143.5 / +1.3          +128.1 / +10.7
-shift SS       +5581.1 / +31.8        +5514.4 / +29.2
-shift FF       +5717.4 / -11.9        +5711.4 / +11.1
-=============  =====================  ============
-
-The failing path is the top's own, ``s_axi_aresetn`` into ``u_clock_reset.axi_rst_q1`` on the scan
-clock, which sign-off of the top reads at +6.3 ps::
+ran again on the same build. It then passed four of its five runs and failed in shift mode at FF, with
+-11.9 ps of hold on the top's own path from ``s_axi_aresetn`` into ``u_clock_reset.axi_rst_q1``, which
+sign-off of the top reads at +6.3 ps::
 
     169.6  169.6   clock network delay (propagated)
       0.0  169.6 v input external delay
@@ -49,12 +38,24 @@ clock, which sign-off of the top reads at +6.3 ps::
     218.7  218.7   clock network delay (propagated)
            -11.9   slack (VIOLATED)
 
-The difference lies in the reference of the input budget. Sign-off of the top alone refers the input to
-``u_bypass.g_thread[2].g_age[2].rd_q[4]``, clocked at 188.7 ps at FF, the mean arrival of the top's own
-registers. The flat run refers it to a register clocked at 169.6 ps, the mean over the flat design with
-the partitions' registers, and the 19 ps between the two account for the two figures. The flat check
-was not changed to the top's own reference, and the path was not mended: the path would need about 20 ps more at SS, against the top's setup of +77.8 ps and the goal of
-+66 ps. The func hold at FF, +1.3 ps, is on exu_exec's east inputs, whose margin review row G4 named.
+Sign-off refers the top's input budgets to ``u_bypass.g_thread[2].g_age[2].rd_q[4]``, clocked at
+188.7 ps at FF, the mean arrival of the top's own registers. The flat run had the top's constraints
+compute that mean over the whole flat design, partitions' registers included, and took a register
+clocked at 169.6 ps, which accounts for the difference. Commit afe7e4b has the flat run read the top's
+constraints as the hand-off resolves them, with sign-off's reference pins, and the five runs pass:
+
+=============  =====================  =====================  ============
+run            setup / hold, ps       own mean (failed)      release 1.2
+=============  =====================  =====================  ============
+func SS        +77.0 / +31.8          +77.4 / +15.8          +55.0 / +29.2
+func TT        +122.2 / +20.9         +122.6 / +6.7          +104.7 / +18.1
+func FF        +143.2 / +14.0         +143.5 / +1.3          +128.1 / +10.7
+shift SS       +5581.7 / +31.8        +5581.1 / +31.8        +5514.4 / +29.2
+shift FF       +5712.7 / +7.0         +5717.4 / -11.9        +5711.4 / +11.1
+=============  =====================  =====================  ============
+
+``runs/flat_timing_boundaries.rst`` holds the boundary classes of the passing runs. exu_exec's east
+inputs, whose margin review row G4 named, read +21.0 ps of hold at FF.
 
 Power
 -----
@@ -318,10 +319,10 @@ thread and 0 at the top.
 Not checked, or failed
 ----------------------
 
-* ``runs/flat_timing_boundaries.rst`` still holds the boundary classes of release 1.1, since its
-  generator takes only passing runs.
 * The top's own cell area goal fails (2,776.6 um² against 2,600) and stays open.
-* The flat timing fails in shift mode at FF (-11.9 ps of hold on the top's ``s_axi_aresetn`` path).
+* The flat timing passed only after two fixes of the check itself (its libraries and the reference of
+  the top's ports), both made after the release run and run on its build. Its shift-mode hold at FF is
+  +7.0 ps, against +11.1 ps in release 1.2.
 * The top's shift-mode hold (+6.3 ps) is below its release 1.2 figure (+10.7 ps).
 * The testbench was locked for this release, so the load-error case with a grant in the error's own
   cycle (row G2) is not forced.

@@ -65,4 +65,5 @@ finish,exu_top,53.1,0.0,15.9,,,2761.0,19030,spend_slack with missed-only hold at
 signoff,exu_thread,25.5,,11.9,0,0,2664.6,17187,make signoff from a clean clone of ff7919c: SIGNOFF PASS; clock gates; 11.94 mW (release_1_3.rst)
 signoff,exu_exec,77.2,,10.0,,0,2191.6,14736,make signoff from a clean clone of ff7919c: SIGNOFF PASS; clock gates; 4.43 mW (release_1_3.rst)
 signoff,exu_top,77.8,,6.3,0,0,2776.6,18151,make signoff of the same build at 109877b: SIGNOFF OPEN on the cell_area_um2 goal; cluster 59.2 mW; hold in shift mode (release_1_3.rst)
-flat,exu_top,5717.4,,-11.9,,,,,flat timing shift mode FF: hold on the top s_axi_aresetn path with the input reference at the flat mean arrival; failed (release_1_3.rst)
+flat,exu_top,5717.4,,-11.9,,,,,flat timing shift mode FF: the top input budget referred to the flat mean arrival; failed (release_1_3.rst)
+flat,exu_top,77.0,,7.0,,,,,flat timing with the top constraints as the hand-off resolves them: all five runs pass (release_1_3.rst)
