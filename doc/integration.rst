@@ -46,8 +46,9 @@ top's tree up to that pin.
 Resets
 ------
 
-Both resets are synchronous and active low, and each is registered three times on ``clk`` before it
-acts. ``rst_n`` resets the core logic, and the front end and the data cache must take it as well, clear
+Both resets are synchronous and active low. ``rst_n`` is registered three times on ``clk`` before it
+acts. ``s_axi_aresetn`` is taken in at an AXI edge and registered once more on ``clk``, which gives the
+AXI logic the same edges as three registers on ``clk`` would. ``rst_n`` resets the core logic, and the front end and the data cache must take it as well, clear
 their credits and drop outstanding responses. ``s_axi_aresetn`` resets the AXI protocol logic alone and,
 like the other ``s_axi_*`` inputs, changes only after an AXI rising edge.
 
@@ -117,7 +118,8 @@ Budgets are delays outside the block against the clock edge, in func mode.
      - 4 ns
 
 Inputs are taken as driven by BUFx4_ASAP7_75t_L and outputs as loaded with 10 fF. ``s_axi_aresetn`` is
-sampled on ``clk`` at the edge 1.25 ns after the AXI edge that launched it.
+taken in at the next AXI edge, 2.5 ns after the AXI edge that launched it, like the other ``s_axi_*``
+inputs.
 
 Pin sides
 ---------

@@ -650,5 +650,6 @@ Minimum lengths and the effect of each reset are given in the specification. The
 
 ``s_axi_aresetn`` must change only after an AXI rising edge, like the other ``s_axi_*`` inputs. When both
 resets are sampled low from core edge e on, the divider is forced and ``axi_phase`` is high in every
-cycle from edge e + 7 at the latest. It falls at the second edge after either reset is first sampled
-high.
+cycle from edge e + 7 at the latest. It falls at the second edge after the first edge that samples
+``rst_n`` high, or at the first edge after the first edge that samples ``s_axi_aresetn`` high (while the
+divider is forced every core edge is an AXI edge), whichever comes first.

@@ -714,17 +714,47 @@ Resets
 Both resets are synchronous and active low. Each passes through a pipeline of core_clk registers. The
 top registers ``rst_n`` twice and sends the result to every partition, and every partition registers it
 once more. The top's own core logic takes its reset from a third register as well. Every core-domain
-register of the cluster sees ``rst_n`` exactly three edges later than the port. ``s_axi_aresetn`` is
-registered twice on core_clk, and the AXI logic takes its reset from a third core_clk register. Every
-reset path into the AXI domain therefore starts at a core register and is timed as core to AXI.
+register of the cluster sees ``rst_n`` exactly three edges later than the port.
 
-``div_en`` has no reset. While both resets are asserted, as seen by the second register of each pipeline,
-the divider is forced and ``div_en`` is held high, so the AXI logic is clocked on every core edge and is in
-reset in every forced cycle. Forcing starts only after the reset of the AXI logic has been asserted for
+``s_axi_aresetn`` is an AXI input like the other ``s_axi_*`` ports, and from release 1.4 it is taken in by
+a register on axi_clk, ``axi_rst_q1``, so that its path from the port has the AXI period less the port's
+1,000 ps budget, 1,500 ps. The AXI logic takes its reset from a core_clk register loaded from it,
+``axi_logic_rst_n``. Every reset path into the AXI domain therefore still starts at a core register and is
+timed as core to AXI, and no path has an exception. Up to release 1.3 the port was registered twice on
+core_clk, and the first register had only the 250 ps from the end of the port's budget to the next core
+edge. That path was the top's worst setup path in every release, and at the fast corner in shift mode its
+worst hold, where padding cost the setup that the window lacked.
+
+The port changes only after an AXI rising edge, so at an AXI edge ``axi_rst_q1`` takes the value that the
+first core register of release 1.3 took at the core edge before it, and holds what that release's second
+register held. ``axi_logic_rst_n`` then changes at the core edge after the AXI edge, as it did. Outside a
+forced divider every register behind the port, and so every port of the cluster, sees the same edges as in
+release 1.3. The AXI slave's ready outputs take ``axi_rst_q1`` as well as their registered enable, so that
+they fall right after the first AXI edge that takes the port low, as before, when the earlier core register
+already held it.
+
+``div_en`` has no reset. While both resets are asserted, as seen by the second register of the ``rst_n``
+pipeline and by ``axi_rst_q1``, the divider is forced and ``div_en`` is held high, so the AXI logic is
+clocked on every core edge and is in reset in every forced cycle. Forcing starts only after the reset of the AXI logic has been asserted for
 four core cycles, which contain two free AXI edges. The first of them sets every AXI register to its reset
 value and the second changes nothing, so no AXI-to-AXI path is still settling at the first forced edge,
 which comes one core period after a free one. When the force ends ``div_en`` goes to 0. The first free AXI
 edge then falls two core edges after the last forced one, and the AXI logic leaves reset on a free edge.
+While the divider is forced, every core edge is an AXI edge and ``axi_rst_q1`` takes the port at each of
+them, so a release of ``s_axi_aresetn`` ends the force one core edge sooner than in release 1.3: ``div_en``,
+and ``axi_phase`` with it, falls at the first edge after the edge that takes the port high, and
+``axi_logic_rst_n`` rises at that same edge. The last forced AXI edge still samples it low, and the AXI logic
+leaves reset on the first free edge, two core edges later, as before.
+
+At power-up ``div_en`` is 0 or 1. If it is 0 it is 1 after the next edge, so an AXI edge comes within two
+core edges and ``axi_rst_q1`` takes the port's low value by the second edge of the reset. Then
+``axi_logic_rst_n`` is low after the third edge, the four settling registers after the seventh, and the
+force sets ``div_en`` at the eighth, provided the second ``rst_n`` register and ``axi_rst_q1`` are still low
+before it. A joint reset of 7 core cycles is therefore enough from either start state, and the joint
+reset of 8 cycles of the specification has one cycle in hand. In the four-state check the clock gate's
+output goes from 0 to unknown at the first core edge, which the simulator counts as a rising edge, so the
+check takes the AXI register's first sample one edge sooner than the worst case above; the count above
+covers that edge.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -751,12 +781,14 @@ of consecutive edges that sample it low. The core logic is then reset at edges e
   edge e + 3. The front end and the data cache reset on ``rst_n`` directly and are out of reset from edge
   e + L on. ``fe_credit_valid`` and ``dc_req_valid`` must therefore be low in the cycle that ends at edge
   e + L, which needs L to be at least 4.
-* The AXI protocol logic sees ``s_axi_aresetn`` three core edges late, like the core logic. A master that
+* The AXI protocol logic sees ``s_axi_aresetn`` three core edges late, like the core logic, counting from
+  the core edge between the AXI edge that launched the change and the AXI edge that takes it. A master that
   abandons a transfer at its reset must not get a response after the reset ends, so the AXI logic must be
   in reset at an AXI edge before the port reset ends. With L core cycles of ``s_axi_aresetn`` the AXI logic
   is in reset at edges e + 3 to e + L + 2, which holds an AXI edge before e + L only for L of at least 4.
-* Forcing the divider needs both resets asserted together for at least 8 core cycles (two pipeline
-  registers, the AXI logic's reset register and four cycles of settling).
+* Forcing the divider needs both resets asserted together for at least 7 core cycles (up to two edges
+  until the first AXI edge takes the port, the AXI logic's reset register and four cycles of settling),
+  and the specification asks for 8.
 * The register-file clear starts after the reset and adds nothing to the length.
 
 .. list-table:: Minimum reset lengths
