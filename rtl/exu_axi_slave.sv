@@ -1,6 +1,7 @@
 module exu_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_logic_rst_n,
+  input  logic        axi_port_rst_n,
   input  logic        reset_idle,
   input  logic        core_run,
 
@@ -45,14 +46,16 @@ module exu_axi_slave (
   logic write_perform;
 
   // ready_enable samples every stage of both reset pipelines at each axi edge. the early stages fall at least
-  // one core cycle before the logic behind the port is reset, so the ready outputs are low throughout either reset.
+  // one core cycle before the logic behind the port is reset, so the ready outputs are low throughout either
+  // reset. axi_port_rst_n is the port's reset as taken at the last axi edge, so the ready outputs fall right
+  // after the first axi edge that takes the port low.
   always_ff @(posedge axi_clk) begin
     ready_enable <= reset_idle;
   end
 
-  assign s_axi_awready = ready_enable && !address_full && !s_axi_bvalid;
-  assign s_axi_wready = ready_enable && !data_full && !s_axi_bvalid;
-  assign s_axi_arready = ready_enable && !read_full && !s_axi_rvalid;
+  assign s_axi_awready = ready_enable && axi_port_rst_n && !address_full && !s_axi_bvalid;
+  assign s_axi_wready = ready_enable && axi_port_rst_n && !data_full && !s_axi_bvalid;
+  assign s_axi_arready = ready_enable && axi_port_rst_n && !read_full && !s_axi_rvalid;
 
   assign address_accept = s_axi_awvalid && s_axi_awready;
   assign data_accept = s_axi_wvalid && s_axi_wready;

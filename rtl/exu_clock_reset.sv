@@ -9,13 +9,13 @@ module exu_clock_reset (
   output logic core_rst_n,
   output logic core_run,
   output logic axi_logic_rst_n,
+  output logic axi_port_rst_n,
   output logic reset_idle
 );
 
   logic rst_q1;
   logic rst_q2;
   logic axi_rst_q1;
-  logic axi_rst_q2;
   logic [3:0] axi_reset_age;
   logic force_divider;
   logic div_en;
@@ -27,12 +27,16 @@ module exu_clock_reset (
     core_rst_n <= rst_q2;
   end
 
-  // the axi logic takes its reset from a core register, so every reset path into the axi domain is timed
-  // as core to axi
-  always_ff @(posedge clk) begin
+  // the port is an axi input and is taken in at an axi edge, so that it has the whole axi period. the axi
+  // logic takes its reset from a core register one core edge later, so every reset path into the axi domain
+  // is timed as core to axi. outside a forced divider this gives the same edges as sampling the port at the
+  // core edge between two axi edges and registering it twice, since the port changes only after an axi edge
+  always_ff @(posedge axi_clk) begin
     axi_rst_q1 <= s_axi_aresetn;
-    axi_rst_q2 <= axi_rst_q1;
-    axi_logic_rst_n <= axi_rst_q2;
+  end
+
+  always_ff @(posedge clk) begin
+    axi_logic_rst_n <= axi_rst_q1;
   end
 
   // forcing starts only after the axi logic has been held in reset across two free axi edges, so that
@@ -43,7 +47,7 @@ module exu_clock_reset (
   end
 
   // axi clock divider
-  assign force_divider = !rst_q2 && !axi_rst_q2 && !axi_logic_rst_n && !(|axi_reset_age);
+  assign force_divider = !rst_q2 && !axi_rst_q1 && !axi_logic_rst_n && !(|axi_reset_age);
 
   // div_en has no reset of its own and is held high while both resets are asserted, so that the axi domain
   // is clocked on every core edge and takes its reset
@@ -63,6 +67,7 @@ module exu_clock_reset (
   // reset distribution
   assign partition_rst_n = rst_q2;
   assign core_run = rst_q1 && rst_q2 && core_rst_n;
-  assign reset_idle = core_run && axi_rst_q1 && axi_rst_q2 && axi_logic_rst_n;
+  assign axi_port_rst_n = axi_rst_q1;
+  assign reset_idle = core_run && axi_rst_q1 && axi_logic_rst_n;
 
 endmodule

@@ -58,6 +58,7 @@ module exu_top
   logic                  core_rst_n;
   logic                  core_run;
   logic                  axi_logic_rst_n;
+  logic                  axi_port_rst_n;
   logic                  reset_idle;
 
   logic [3:0]            thread_fe_valid;
@@ -136,6 +137,7 @@ module exu_top
     .core_rst_n      (core_rst_n),
     .core_run        (core_run),
     .axi_logic_rst_n (axi_logic_rst_n),
+    .axi_port_rst_n  (axi_port_rst_n),
     .reset_idle      (reset_idle)
   );
 
@@ -436,6 +438,7 @@ module exu_top
   exu_axi_slave u_axi_slave (
     .axi_clk             (axi_clk),
     .axi_logic_rst_n     (axi_logic_rst_n),
+    .axi_port_rst_n      (axi_port_rst_n),
     .reset_idle          (reset_idle),
     .core_run            (core_run),
     .s_axi_awvalid       (s_axi_awvalid),
