@@ -3,8 +3,31 @@ source [file dirname [info script]]/libraries.tcl
 
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+
+# sign-off times the shift mode as well, where every port refers to scan_clk and every clock gate is open.
+# its fast corner joins the repair as a scene of its own, so that hold is restored in both modes, while
+# setup is kept in the functional mode at both corners. the shift mode's setup has nanoseconds in hand.
+if {[info exists ::env(SHIFT_SDC)]} {
+  read_sdc -mode func $::env(SDC)
+  set_propagated_clock [all_clocks]
+  # the fast corner's files: the cells' FF views, the partitions' fast views and the sram's one view
+  set fast_files {}
+  foreach library [get_libs *] {
+    set file [get_property $library filename]
+    if {[regexp {_FF_nldm_|_fast\.lib$} [file tail $file]] || [file tail $file] eq "$sram_master.lib"} {
+      lappend fast_files $file
+    }
+  }
+  set_mode shift
+  define_scene shift_fast -mode shift -liberty [lsort -unique $fast_files]
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+} else {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
@@ -15,6 +38,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay min -group_path_count 10 -format end
+proc report_scenes {} {
+  foreach scene [get_scenes] {
+    puts [format "eco: scene %s setup %.1f ps, hold %.1f ps" [get_full_name $scene] \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+}
+report_scenes
 
 # nets over the slew aim or the load limit on extracted wires. only these are buffered, since a repair
 # of the whole design would also buffer every long net that crosses a partition. a rerouted net can
@@ -64,6 +94,10 @@ for {set round 0} {$round < 3} {incr round} {
 # last misses on extracted wires, mended on the routed database
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+foreach scene [get_scenes] {
+  set setup [expr {min($setup, [sta::worst_slack_scene $scene max] * 1e12)}]
+  set hold [expr {min($hold, [sta::worst_slack_scene $scene min] * 1e12)}]
+}
 puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup $hold]
 if {$setup < 0 || $hold < $eco_hold_margin} {
   global_route -start_incremental
@@ -80,6 +114,7 @@ if {$setup < 0 || $hold < $eco_hold_margin} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
+  report_scenes
 }
 
 # router markers left from the route are taken up again around their places

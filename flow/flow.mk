@@ -55,6 +55,12 @@ $(BUILD)/%/eco.sdc: constraints/%_func.sdc
 
 $(BUILD)/exu_top/flow.sdc: flow/top_input_credit.sdc
 
+# and the shift mode's constraints as sign-off reads them, for the eco stage's scene at the fast corner
+$(BUILD)/%/eco_shift.sdc: constraints/%_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # the sram's view for sign-off keeps the kit's timing and states no power, since the limits count each
 # sram's whole power on their own
 SRAM_VIEW := $(BUILD)/sram/fakeregfile_32x46.lib
@@ -90,8 +96,8 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/spares.odb $(BUILD)/%/cts.inputs $(BUILD)/%/flow.
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $(BUILD)/%/route.inputs $(BUILD)/%/flow.sdc
 	$(call stage,$*,route)
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(BUILD)/%/eco.inputs $(BUILD)/%/eco.sdc
-	$(call stage,$*,eco,SDC=$(BUILD)/$*/eco.sdc)
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(BUILD)/%/eco.inputs $(BUILD)/%/eco.sdc $(BUILD)/%/eco_shift.sdc
+	$(call stage,$*,eco,SDC=$(BUILD)/$*/eco.sdc SHIFT_SDC=$(BUILD)/$*/eco_shift.sdc)
 
 $(BUILD)/%/final/done: $(BUILD)/%/eco.odb $(BUILD)/%/finish.inputs
 	@mkdir -p $(@D)
