@@ -711,15 +711,16 @@ a gate there would sit on the loop's critical paths.
 Resets
 ------
 
-Both resets are synchronous and active low. Each passes through a pipeline of core_clk registers. The
+Both resets are synchronous and active low. ``rst_n`` passes through a pipeline of core_clk registers. The
 top registers ``rst_n`` twice and sends the result to every partition, and every partition registers it
 once more. The top's own core logic takes its reset from a third register as well. Every core-domain
 register of the cluster sees ``rst_n`` exactly three edges later than the port.
 
 ``s_axi_aresetn`` is an AXI input like the other ``s_axi_*`` ports, and from release 1.4 it is taken in by
 a register on axi_clk, ``axi_rst_q1``, so that its path from the port has the AXI period less the port's
-1,000 ps budget, 1,500 ps. The AXI logic takes its reset from a core_clk register loaded from it,
-``axi_logic_rst_n``. Every reset path into the AXI domain therefore still starts at a core register and is
+1,000 ps budget, 1,500 ps. The AXI logic takes its reset from a core_clk register loaded from it at
+every core edge, ``axi_logic_rst_n``, which is a level and not a strobe, so the rule for strobes from the
+AXI domain does not apply to it. Every reset path into the AXI domain therefore still starts at a core register and is
 timed as core to AXI, and no path has an exception. Up to release 1.3 the port was registered twice on
 core_clk, and the first register had only the 250 ps from the end of the port's budget to the next core
 edge. That path was the top's worst setup path in every release, and at the fast corner in shift mode its
@@ -803,14 +804,21 @@ of consecutive edges that sample it low. The core logic is then reset at edges e
        after the front end and the cache leave reset
    * - ``s_axi_aresetn``
      - 4 core cycles (two AXI cycles)
-     - the three-register pipeline ahead of the AXI logic, so that a transfer abandoned at the reset gets no
-       response after it
+     - the capture on axi_clk and the reset register ahead of the AXI logic, so that a transfer abandoned
+       at the reset gets no response after it
    * - both together at power-up
      - 8 core cycles of overlap
      - forcing the divider, which defines ``div_en``
 
 At power-up ``div_en`` is unknown, and the first reset must be both resets together for at least 8 core
-cycles. Later resets, alone or together, need only their own minimum lengths. The
+cycles. Later resets, alone or together, need only their own minimum lengths. In a joint reset
+``s_axi_aresetn`` is released at least three core cycles after ``rst_n``. The force ends at the second
+edge after ``rst_n`` is sampled high, and the first free AXI edge follows two edges later, so the release
+then reaches ``axi_rst_q1`` with its AXI cycle. Released inside a forced divider, it would have only the
+250 ps from the end of its budget to the next core edge, which no timing check covers. The
+four-state reset check runs on the RTL with the clock gate's own model, in which the gated clock's first
+change from 0 to unknown counts as a rising edge. The argument for power-up above holds from either
+start state of ``div_en`` without it. The
 first credits of each thread appear at least 32 and at most 40 cycles after the first edge that samples
 ``rst_n`` high.
 
@@ -994,9 +1002,39 @@ the top region and exu_exec, takes what the two thread columns leave. The outlin
      - 240.732 x 160.110
      - 38,977 (core 38,543)
 
-The die is 1.500 times wider than tall. Its width is 4 + 68.9 + 10 + 68.9 + 10 + 75.1 + 4 um, where the
-east column of 75.1 um holds the top region above exu_exec, and its height is 4 + 71.55 + 10 + 71.55 + 4
-um. The channels are 10 um wide against the limit of 12 um.
+The die is 1.500 times wider than tall. Up to release 1.3 its width was 4 + 68.9 + 10 + 68.9 + 10 + 76.0 +
+4 um, where the east column of 76.0 um holds the top region above exu_exec, and its height is 4 + 71.55 +
+10 + 71.55 + 4 um, with 0.09 um left over at the north edge.
+
+Channels from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the two vertical channels between the partition columns are 11.88 um wide, under the
+limit of 12 um. The partitions' origins snap to a 0.144 um grid, on which their pins meet the routing
+tracks, so the west margin grows to 4.18 um to keep both channels on the same side of the limit. The
+die, the partitions' outlines and pins and the horizontal channel of 10 um are unchanged, so the width
+is 4.18 + 68.9 + 11.88 + 68.9 + 11.88 + 72.07 + 4 um and the east column is 72.07 um. The top's pins keep
+their edges and orders and follow the partitions that they stand beside, so the pins over the east
+column move 3.9 um east and those along ``u_thread0`` and ``u_thread2`` stay where they were.
+
+The horizontal channel keeps its width because the top's M6 straps must meet the threads' M5 straps away
+from the ends of those straps at the rows' edges, and the 10 um channel keeps every strap of the 5.44 um
+grid off them in both rows. A trial with 12 um channels and 3 um die margins left 21 failed vias, on the
+threads' straps and on exu_exec's west edge. With the vertical channels alone widened, exu_exec moves
+3.9 um east, where the top's M7 straps still clear its edges, and no via fails.
+
+Up to release 1.3 the top's placement could fill only 15% of the channels' rows, which were kept for
+repeaters. The top's per-thread logic, above all the writeback's output registers for each thread
+(``wb_*``, ``rel_*`` and ``evt_*``, about 170 bits a thread), wants to stand at the thread's pins, which
+all face the horizontal channel. Pushed out of the channels, the placer put much of it in the die margin
+beyond the threads' far edges, up to 75 um from those pins, where no port is, and the nets from exu_exec's
+results to those registers and on to the pins took long repeater chains. From release 1.4 the channels
+take the top's cells up to 25% of their rows, except where they cross and 8 um to either side of the
+crossings along the horizontal channel, where both directions of traffic meet and the limit stays at
+15%. The east column is unchanged. The horizontal channel stays the tightest part of the floorplan: in
+one trial that kept the rows along the threads' pin edges free, 2,453 nets had to cross it east of
+``u_thread1`` and ``u_thread3``, where the router counted 2,414 tracks. Its capacity is therefore judged
+by the global route of each layout.
 
 Size at RTL freeze
 ~~~~~~~~~~~~~~~~~~

@@ -114,7 +114,7 @@ if {$level eq "exu_top"} {
   set partition_height [expr {max($thread_height, [microns [$exec_master getHeight]])}]
   set rows_height [snap [expr {2 * ($partition_height + $edge_margin) + $channel}] $row_height]
   set ratio_width [snap [expr {$aspect_ratio * $rows_height}] $site_width]
-  set needed [expr {2 * $edge_margin + 2 * ($thread_width + $channel) + $exec_width}]
+  set needed [expr {$west_margin + $edge_margin + 2 * ($thread_width + $column_channel) + $exec_width}]
   if {$die_width < $needed || $die_height < 2 * ($partition_height + $edge_margin) + $channel} {
     error "outline: the fixed die $die_width x $die_height um cannot hold the partitions ($needed um wide)"
   }
@@ -155,9 +155,9 @@ if {$level eq "exu_thread"} {
 if {$level eq "exu_top"} {
   set south_y $edge_margin
   set north_y [expr {$south_y + $partition_height + $channel}]
-  set west_x $edge_margin
-  set middle_x [expr {$west_x + $thread_width + $channel}]
-  set east_x [expr {$middle_x + $thread_width + $channel}]
+  set west_x $west_margin
+  set middle_x [expr {$west_x + $thread_width + $column_channel}]
+  set east_x [expr {$middle_x + $thread_width + $column_channel}]
 
   set positions [dict create \
     u_thread0 [list $west_x $north_y] u_thread1 [list $middle_x $north_y] \
@@ -189,16 +189,23 @@ if {$level eq "exu_top"} {
     [llength $pick] $pick_area $pick_side $east_x $north_y]
 }
 
-# the channels between the threads carry every boundary wire, so the placer may fill only 15% of their
-# rows. the top's logic then goes to the east column, and the channels keep port buffers and repeaters.
+# the channels carry every boundary wire, and the top's cells may fill only part of their rows. where
+# the channels cross, both directions of traffic meet, so the placer leaves more of the rows free there.
 if {$level eq "exu_top"} {
   set thread_ux [expr {$middle_x + $thread_width}]
-  set channels [list \
-    [list $edge_margin [expr {$south_y + $partition_height}] $east_x $north_y] \
-    [list [expr {$west_x + $thread_width}] $south_y $middle_x [expr {$north_y + $partition_height}]] \
-    [list $thread_ux $south_y $east_x [expr {$north_y + $partition_height}]]]
-  foreach box $channels {
-    create_blockage -region $box -max_density $channel_density
+  set band_ly [expr {$south_y + $partition_height}]
+  set band_uy $north_y
+  set crossings [list [list [expr {$west_x + $thread_width}] $middle_x] [list $thread_ux $east_x]]
+  set from $edge_margin
+  foreach crossing $crossings {
+    lassign $crossing cross_lx cross_ux
+    set reach_lx [expr {$cross_lx - $crossing_reach}]
+    set reach_ux [expr {min($cross_ux + $crossing_reach, $east_x)}]
+    create_blockage -region [list $from $band_ly $reach_lx $band_uy] -max_density $channel_density
+    create_blockage -region [list $reach_lx $band_ly $reach_ux $band_uy] -max_density $crossing_density
+    create_blockage -region [list $cross_lx $south_y $cross_ux $band_ly] -max_density $channel_density
+    create_blockage -region [list $cross_lx $band_uy $cross_ux [expr {$north_y + $partition_height}]] -max_density $channel_density
+    set from $reach_ux
   }
 }
 

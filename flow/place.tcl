@@ -9,11 +9,14 @@ if {$signal_wire_layers ne ""} {
   set_wire_rc -signal -layers $signal_wire_layers
 }
 set_dont_use $dont_use
+if {$placement_opt_config ne ""} {
+  set_opt_config {*}$placement_opt_config
+}
 
 # first pass for the chain order, then the timed placement
 global_placement -skip_io -density 0.65
 scan_stitch
-global_placement -timing_driven -density 0.65
+global_placement -timing_driven -density 0.65 {*}$timed_placement_options
 
 # the channels' density limits steer global placement only. legalization refuses them, since fixed taps
 # stand under them.

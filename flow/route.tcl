@@ -11,7 +11,7 @@ if {$signal_wire_layers ne ""} {
 }
 set_dont_use $dont_use
 
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
 foreach {layer adjustment} $layer_adjustments {
   if {[string range $layer 1 end] <= [string range $top_layer 1 end]} {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -42,13 +42,24 @@ switch $level {
     set die_size {241.812 161.190}
     set core_margin 0.54
     set edge_margin 4.0
+    set west_margin 4.15
     set channel 10.0
+    set column_channel 11.85
     set aspect_ratio 1.5
     set target_utilization 0
     set signal_layers M2-M7
     set top_layer M7
     set scan_chains 2
   }
+}
+
+# options of the timed global placement, per level. at the top the placer's own early repair kept the
+# buffers and sizes that it chose on the first rough placement (534 um2 of 642 in release 1.3), while the
+# placement ended 78.6 ps over the target; the top leaves repair to the later stages.
+set timed_placement_options {}
+set placement_opt_config {}
+if {$level eq "exu_top"} {
+  set timed_placement_options {-keep_resize_below_overflow 0}
 }
 
 # rows above and below the sram column leave room for the core straps that the column's straps join
@@ -70,9 +81,14 @@ set top_via_pitch 0.4
 # pick region at the top, south-west corner of the top region
 set pick_utilization 50
 
-# the top's channels: most rows kept for repeaters, and every second M5 strap pair joined to the rails.
-# joining only every fourth pair leaves rail pieces in the channel cut off from the grid.
-set channel_density 15
+# the top's channels: a quarter of their rows for the top's cells, the rest for wires, and every second
+# M5 strap pair joined to the rails. joining only every fourth pair leaves rail pieces in the channel cut
+# off from the grid.
+set channel_density 25
+
+# the crossings of the channels and this far beside them
+set crossing_density 15
+set crossing_reach 8.0
 set channel_strap_step 2
 
 # spare cells for metal-only changes, in groups on a grid over the standard-cell area. a group holds
@@ -294,6 +310,14 @@ set clock_slew 45
 set clock_layer M5
 set clock_tree_options {}
 
+# layers of the clock nets at global routing. the tree is built and repaired on M5 values; at the top the
+# router had put trunk pieces on M2 and M3, where a BUFx8 stage took 72 ps against its estimate, and the
+# registers farthest from the root read up to 44 ps of hold less on global routes than after the tree.
+set clock_route_layers $signal_layers
+if {$level eq "exu_top"} {
+  set clock_route_layers M5-M7
+}
+
 # signal wires of the top for estimates and repair before extraction. its nets over 60 um run two thirds
 # and more of their length on M6 and M7 and extract at 18 to 22 ohm per um, against 32 in the kit's average,
 # which had repair buffer them as much slower wires. the values of M6 and M7 gave the fewest buffers and
@@ -319,8 +343,8 @@ set eco_slew 290
 # routing, and the gated trees left 3.8 to 8.5 ps, below the sign-off margins of release 1.2.
 set eco_hold_margin 14
 
-# setup that the eco stage's hold repair keeps. s_axi_aresetn's path holds the top's setup margin and
-# reads about 35 ps worse here than at sign-off, so the top keeps 30 ps, which no hold buffer fits into.
+# setup that the eco stage's hold repair keeps. the top keeps 30 ps, which no hold buffer fits into,
+# since its input paths read about 35 ps worse here than at sign-off.
 set eco_setup_margin $setup_margin
 if {$level eq "exu_top"} {
   set eco_setup_margin 30
