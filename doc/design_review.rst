@@ -5,9 +5,11 @@ The plan was reviewed before design work by working concrete cases through it: a
 floorplan, budgets across boundaries and corners, the clock and power plans and the design's own hazards.
 Only faults shown with a failing case are listed. Rows R1 to R13 come from that review, and rows S1 to S3
 from a later reading of the plan that held for it. Rows G1 to G5 come from the same kind of review of the
-clock gating added in release 1.3, given only the requirements and the changed plan. Rows M1 to M4 give the sign-off command's mutants that
-survive the top's testbench, with the reason why no port of the cluster shows them. Each fix is in the specification. Where a run of the
-testbench is named, it is one of its twelve runs.
+clock gating added in release 1.3, given only the requirements and the changed plan. Rows H1 to H5 come
+from such a review of the AXI reset's capture and the channels changed in release 1.4. Rows M1 to M4 give
+the sign-off command's mutants that survive the top's testbench, with the reason why no port of the
+cluster shows them. Each fix is in the specification. Where a run of the testbench is named, it is one of
+its twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +189,52 @@ testbench is named, it is one of its twelve runs.
        slot.
      - pairs and random runs (MULH, CLMUL and CLMULH back to back in pipe 0); the clock-gate count of each
        level's netlist in the run record
+   * - H1
+     - serious
+     - While both resets hold the divider forced, every core edge is an AXI edge. A release of
+       ``s_axi_aresetn`` launched at forced edge k with the port's 1,000 ps budget reaches ``axi_rst_q1``
+       250 ps before edge k + 1, while timing analysis gives the path the 1,500 ps of a free AXI cycle. A
+       late or metastable sample could end the force and the AXI logic's reset on different edges, so
+       that the AXI logic leaves reset on a forced edge.
+     - In a joint reset ``s_axi_aresetn`` is released at least three cycles after ``rst_n``, when the
+       divider runs free again and the port has its AXI cycle. The interface and the integration notes
+       state the rule. A release of ``s_axi_aresetn`` alone never meets a forced divider.
+     - the integration rule. No timing run covers a release inside a forced divider, and the four-state
+       reset check, which releases the resets up to four cycles apart in either order, has no delays
+   * - H2
+     - minor
+     - The force that defines ``div_en`` reads ``axi_rst_q1``, whose clock passes the gate that ``div_en``
+       drives. The four-state check resolves this only because the simulator counts a change of the gated
+       clock from 0 to unknown as a rising edge. A netlist model that keeps an unknown output on such an
+       edge would leave ``div_en`` unknown after the joint reset.
+     - The plan gives the argument from both start states of ``div_en``, which holds in hardware, and
+       states that the four-state check runs on the RTL with the clock gate's own model.
+     - reset check (RTL, five release gaps, joint reset of 8 cycles; 7 also passes, 6 fails one gap). No
+       four-state run of the netlist was made
+   * - H3
+     - minor
+     - The reset text still described the AXI reset as a pipeline of three core_clk registers. Read with
+       the rule that core registers take AXI-domain signals only in the AXI phase, ``axi_logic_rst_n``
+       would load at the second AXI edge, and a write accepted at the first would be answered after a
+       reset of 4 cycles ends.
+     - The plan names the two registers, and states that ``axi_logic_rst_n`` is a level that loads at
+       every core edge.
+     - bench reset tests at the minimum lengths, and the RTL (``axi_logic_rst_n`` loads on every edge)
+   * - H4
+     - minor
+     - The width sums of the outline did not add up to the die: release 1.3's east column is 76.0 um, not
+       75.1 um, and the first draft of release 1.4 left 2.9 um at the east edge. The longer spans from
+       the far threads to the top's logic were not budgeted again.
+     - The east column is derived from the die width in the plan. The issue loop and the operand path
+       are timed across the levels.
+     - layout figures (channels, outline) and flat timing of the release 1.4 layouts
+   * - H5
+     - minor
+     - The first draft claimed 71 more east-west tracks at the tightest cut for a wider horizontal channel,
+       but at that cut the tracks came out of the die margins, so the cut gained nothing.
+     - The horizontal channel keeps its 10 um, and the plan gives no gain of tracks at that cut. The
+       channels' capacity is judged by the global route.
+     - first global route and route-stage overflow of the release 1.4 top
    * - M1
      - none
      - Sign-off mutants of exu_thread that write 0 instead of 1 into the count of a short writer's

@@ -72,7 +72,9 @@ The power-up sequence is as follows.
 
 #. ``clk`` runs, and ``rst_n`` and ``s_axi_aresetn`` are asserted together for at least 8 cycles of
    ``clk``. The divider's state is unknown until a joint reset of that length forces it.
-#. The resets are released in either order, ``s_axi_aresetn`` after an AXI rising edge.
+#. ``rst_n`` is released first, and ``s_axi_aresetn`` at least three cycles of ``clk`` later, after an AXI
+   rising edge. While both resets force the divider every ``clk`` edge is an AXI edge, and a release of
+   ``s_axi_aresetn`` there would leave the port only 250 ps of its cycle.
 #. Each thread clears its register file and then returns its first credits, at least 32 and at most 40
    cycles after the first edge that samples ``rst_n`` high. The front end holds no credit until then.
 #. The AXI slave raises its ready outputs once both resets have ended, as the interface document gives
@@ -82,7 +84,8 @@ Later resets, alone or together, need only their own minimum lengths. During ``r
 clock keeps running and the slave completes a transfer that it had accepted, and during
 ``s_axi_aresetn`` alone the threads and the execution partition keep running. ``make reset-check``
 applies every reset at its minimum length from an unknown start state, with the two releases up to four
-cycles apart in either order.
+cycles apart in either order. It has no delays, so it also passes the orders that the release rule above
+excludes.
 
 Port budgets
 ------------

@@ -648,7 +648,9 @@ Minimum lengths and the effect of each reset are given in the specification. The
        transfer presented after the release is accepted at the third AXI edge after ``s_axi_aresetn`` rises
        at the earliest.
 
-``s_axi_aresetn`` must change only after an AXI rising edge, like the other ``s_axi_*`` inputs. When both
+``s_axi_aresetn`` must change only after an AXI rising edge, like the other ``s_axi_*`` inputs. In a joint
+reset it must be released at least three cycles of ``clk`` after ``rst_n``, once the divider runs free,
+since while the divider is forced the port would have only 250 ps of its cycle. When both
 resets are sampled low from core edge e on, the divider is forced and ``axi_phase`` is high in every
 cycle from edge e + 7 at the latest. It falls at the second edge after the first edge that samples
 ``rst_n`` high, or at the first edge after the first edge that samples ``s_axi_aresetn`` high (while the
