@@ -130,6 +130,23 @@ runs/%_placed.png: $(BUILD)/%/place.odb flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PART_DIR=$(BUILD) DEF=$(BUILD)/$*/place.def PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
+# the top's own cells by unit and by the step that made them, over the partitions and their pins
+CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+runs/exu_top_placement_map.png: $(BUILD)/exu_top/place.odb scripts/placement_map.py
+	python3 scripts/placement_map.py $(BUILD)/exu_top/place.def $(BUILD)/exu_top/placement_map.svg $(CELL_LEFS) \
+	  $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final/$(part).lef)
+	convert $(BUILD)/exu_top/placement_map.svg -resize 1400x $@
+
+# the top's partition nets by pin group, with their buffers and reach, and its units by region
+.PHONY: partition-nets
+partition-nets: $(BUILD)/exu_top/place.odb
+	LEVEL=exu_top BUILD_DIR=$(BUILD)/exu_top PART_DIR=$(BUILD) DEF=$(BUILD)/exu_top/place.def \
+	  $(OPENROAD) -exit -no_init scripts/partition_nets.tcl > $(BUILD)/exu_top/partition_nets.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/exu_top/partition_nets.log; exit 1; }
+	@grep -E '^(unit|group|partition) ' $(BUILD)/exu_top/partition_nets.log > $(BUILD)/exu_top/partition_nets.txt
+	@grep -E '^(unit|partition) ' $(BUILD)/exu_top/partition_nets.txt
+
 # the readme shows the top in a 64-colour copy about 1000 pixels wide. the partitions' full pictures are
 # smaller than that already.
 runs/%_routed.png: $(BUILD)/%/final/done flow/picture.tcl
@@ -153,7 +170,7 @@ route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route.odb)
 layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/done)
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/gds.done)
 views: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.sum)
-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png) runs/exu_top_congestion.png
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png) runs/exu_top_congestion.png runs/exu_top_placement_map.png
 
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: $(BUILD)/%/floorplan.odb
 $(foreach level,$(LEVELS),place-$(level)): place-%: $(BUILD)/%/place.odb
