@@ -136,7 +136,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 runs/exu_top_placement_map.png: $(BUILD)/exu_top/place.odb scripts/placement_map.py
 	python3 scripts/placement_map.py $(BUILD)/exu_top/place.def $(BUILD)/exu_top/placement_map.svg $(CELL_LEFS) \
 	  $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final/$(part).lef)
-	convert $(BUILD)/exu_top/placement_map.svg -resize 1400x $@
+	convert $(BUILD)/exu_top/placement_map.svg -resize 1200x -colors 64 $@
 
 # the top's partition nets by pin group, with their buffers and reach, and its units by region
 .PHONY: partition-nets
@@ -257,7 +257,7 @@ layout-figures: layout
 STA ?= sta
 FLAT_TOP ?= $(BUILD)/exu_top
 FLAT_LOGS ?= $(BUILD)/exu_top
-FLAT_RUNS := func_slow func_typical func_fast shift_slow shift_fast
+FLAT_RUNS := func_slow func_typical func_fast shift_slow shift_typical shift_fast
 flat_timing = mkdir -p $(2); status=0; for run in $(FLAT_RUNS); do for scope in exu_thread exu_exec exu_top; do \
 	  log=$(2)/flat_timing_$${run}_$$scope.log; \
 	  PART_DIR=$(BUILD) TOP_DIR=$(1) FLAT_LOGS=$(2) MODE=$${run%_*} CORNER=$${run\#*_} SCOPE=$$scope GATE_LIB_DIR=$(GATE_LIB_DIR) \

@@ -35,8 +35,12 @@ SKIP = re.compile(r'^(TAPCELL|FILLER|DECAP)')
 
 def read_def(path):
     text = open(path).read()
-    units = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
-    die = [float(v) / units for v in re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text).groups()]
+    units = re.search(r'UNITS DISTANCE MICRONS (\d+)', text)
+    area = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text)
+    if not units or not area or '\nCOMPONENTS' not in text:
+        sys.exit(f'placement_map: {path} is no placed DEF')
+    units = float(units.group(1))
+    die = [float(v) / units for v in area.groups()]
     section = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
     cells = []
     for name, master, x, y, orient in re.findall(
