@@ -76,7 +76,8 @@ proc snake_order {flops band} {
 
 # stitch the chains by location, west half and east half, after a first global placement
 proc scan_stitch {} {
-  global scan_chains scan_buffer
+  global scan_chains scan_buffer timed_placement_options
+  set keep_placement_netlist [expr {[lsearch -exact $timed_placement_options -keep_resize_below_overflow] >= 0}]
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [scan_flops]]
@@ -113,6 +114,26 @@ proc scan_stitch {} {
         set driver [$iterm getInst]
         if {[string match TIE* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
           odb::dbInst_destroy $driver
+        }
+      }
+
+      # synthesis puts a buffer between the tie and the port. the timed placement takes such a buffer out
+      # once it drives nothing, but where it keeps the netlist as it is, the buffer would stay on the port's
+      # old net, which the netlist then writes as a second driver of the port
+      if {$keep_placement_netlist && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+        set driver [[lindex [$tied getITerms] 0] getInst]
+        set input [$driver findITerm A]
+        if {[string match BUF* [[$driver getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+          set tie_net [$input getNet]
+          odb::dbInst_destroy $driver
+          foreach iterm [$tie_net getITerms] {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+              odb::dbInst_destroy [$iterm getInst]
+            }
+          }
+          if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+            odb::dbNet_destroy $tie_net
+          }
         }
       }
       if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
