@@ -114,6 +114,22 @@ report_clock_skew -digits 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# at the top, long clock nets read slower on global routes than on the placement's estimate, and hold is
+# repaired once more on a trial global route, so that these buffers are placed before the route stage
+if {$cts_route_hold} {
+  set_routing_layers -signal $signal_layers -clock $clock_route_layers
+  foreach {layer adjustment} $layer_adjustments {
+    if {[string range $layer 1 end] <= [string range $top_layer 1 end]} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  global_route
+  estimate_parasitics -global_routing
+  report_worst_slack -min -digits 1
+  repair_timing -hold -hold_margin $hold_margin {*}$route_hold_options
+  detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -87,8 +87,8 @@ set pick_utilization 50
 set channel_density 25
 
 # the crossings of the channels and this far beside them
-set crossing_density 15
-set crossing_reach 8.0
+set crossing_density 10
+set crossing_reach 12.0
 set channel_strap_step 2
 
 # spare cells for metal-only changes, in groups on a grid over the standard-cell area. a group holds
@@ -314,8 +314,10 @@ set clock_tree_options {}
 # router had put trunk pieces on M2 and M3, where a BUFx8 stage took 72 ps against its estimate, and the
 # registers farthest from the root read up to 44 ps of hold less on global routes than after the tree.
 set clock_route_layers $signal_layers
+set cts_route_hold 0
 if {$level eq "exu_top"} {
   set clock_route_layers M5-M7
+  set cts_route_hold 1
 }
 
 # signal wires of the top for estimates and repair before extraction. its nets over 60 um run two thirds
