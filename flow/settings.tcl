@@ -345,6 +345,12 @@ set eco_slew 290
 # routing, and the gated trees left 3.8 to 8.5 ps, below the sign-off margins of release 1.2.
 set eco_hold_margin 14
 
+# the top's sign-off read its hold 1 to 2 ps below the stage's figure at FF, +12.5 ps in func mode against
+# the +13.5 ps of release 1.3, so the top aims 2 ps further
+if {$level eq "exu_top"} {
+  set eco_hold_margin 16
+}
+
 # setup that the eco stage's hold repair keeps. the top keeps 30 ps, which no hold buffer fits into,
 # since its input paths read about 35 ps worse here than at sign-off.
 set eco_setup_margin $setup_margin
