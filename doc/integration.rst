@@ -27,305 +27,21 @@ top's tree up to that pin.
      - TT
      - FF
    * - exu_top, ``core_clk``
-     - 315.4 to 327.8, skew 12.4
-     - 233.5 to 244.7, skew 11.3
-     - 185.7 to 198.0, skew 12.3
+     - 317.4 to 350.4, skew 33.0
+     - 241.7 to 267.4, skew 25.6
+     - 198.7 to 220.3, skew 21.6
    * - exu_top, ``axi_clk``
-     - 325.3 to 327.0, skew 1.7
-     - 242.0 to 243.6, skew 1.6
-     - 194.6 to 196.1, skew 1.6
+     - 324.8 to 327.8, skew 3.0
+     - 245.9 to 248.4, skew 2.5
+     - 201.4 to 203.7, skew 2.3
    * - exu_thread, ``core_clk``
-     - 162.3 to 193.9, skew 31.5
-     - 122.5 to 145.3, skew 22.8
-     - 99.8 to 118.3, skew 18.6
+     - 169.9 to 202.3, skew 32.4
+     - 126.4 to 149.0, skew 22.6
+     - 100.7 to 118.4, skew 17.7
    * - exu_exec, ``core_clk``
-     - 127.1 to 135.5, skew 8.4
-     - 93.0 to 101.1, skew 8.1
-     - 73.7 to 82.1, skew 8.4
-
-Resets
-------
-
-Both resets are synchronous and active low. ``rst_n`` is registered three times on ``clk`` before it
-acts. ``s_axi_aresetn`` is taken in at an AXI edge and registered once more on ``clk``, which gives the
-AXI logic the same edges as three registers on ``clk`` would. ``rst_n`` resets the core logic, and the front end and the data cache must take it as well, clear
-their credits and drop outstanding responses. ``s_axi_aresetn`` resets the AXI protocol logic alone and,
-like the other ``s_axi_*`` inputs, changes only after an AXI rising edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - minimum length
-     - must also reset
-   * - ``rst_n``
-     - 4 cycles of ``clk``
-     - the front end and the data cache
-   * - ``s_axi_aresetn``
-     - 4 cycles of ``clk`` (two AXI cycles)
-     - the AXI master
-   * - both, at power-up
-     - 8 cycles of ``clk`` of overlap
-     -
-
-The power-up sequence is as follows.
-
-#. ``clk`` runs, and ``rst_n`` and ``s_axi_aresetn`` are asserted together for at least 8 cycles of
-   ``clk``. The divider's state is unknown until a joint reset of that length forces it.
-#. ``rst_n`` is released first, and ``s_axi_aresetn`` at least three cycles of ``clk`` later, after an AXI
-   rising edge. While both resets force the divider every ``clk`` edge is an AXI edge, and a release of
-   ``s_axi_aresetn`` there would leave the port only 250 ps of its cycle.
-#. Each thread clears its register file and then returns its first credits, at least 32 and at most 40
-   cycles after the first edge that samples ``rst_n`` high. The front end holds no credit until then.
-#. The AXI slave raises its ready outputs once both resets have ended, as the interface document gives
-   edge by edge.
-
-Later resets, alone or together, need only their own minimum lengths. During ``rst_n`` alone the AXI
-clock keeps running and the slave completes a transfer that it had accepted, and during
-``s_axi_aresetn`` alone the threads and the execution partition keep running. ``make reset-check``
-applies every reset at its minimum length from an unknown start state, with the two releases up to four
-cycles apart in either order. It has no delays, so it also passes the orders that the release rule above
-excludes.
-
-Port budgets
-------------
-
-Budgets are delays outside the block against the clock edge, in func mode.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - input
-     - output
-   * - ``fe_*``
-     - core_clk
-     - 500 ps
-     - 550 ps
-   * - ``dc_*``
-     - core_clk
-     - 650 ps
-     - 560 ps
-   * - ``s_axi_*``
-     - axi_clk
-     - 1.0 ns
-     - 1.0 ns
-   * - ``rst_n``, ``scan_en``, ``axi_phase``
-     - core_clk
-     - 500 ps
-     - 550 ps
-   * - every port in shift mode
-     - scan_clk
-     - 4 ns
-     - 4 ns
-
-Inputs are taken as driven by BUFx4_ASAP7_75t_L and outputs as loaded with 10 fF. ``s_axi_aresetn`` is
-taken in at the next AXI edge, 2.5 ns after the AXI edge that launched it, like the other ``s_axi_*``
-inputs.
-
-Pin sides
----------
-
-The signal ports of the block are placed in the groups below. Within a group the ports follow in name
-order with bit 0 first, from south to north on the west and east edges and from west to east on the
-north edge. Positions are along the edge from the die's lower left corner. The position, layer, width and
-order of every pin, the supply pins included, are given in ``exu_top_pins.csv`` of the hand-off, which is
-the reference for the pin order.
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - ports
-     - layer
-     - position (um)
-   * - west, along ``u_thread2``
-     - ``fe_op1``
-     - M6
-     - 4.4 to 75.1
-   * - west, channel mouth
-     - ``fe_valid``, ``fe_tid``, ``fe_op_valid``, ``fe_credit_*``, ``fe_redirect_*``
-     - M4
-     - 76.1 to 85.0
-   * - west, along ``u_thread0``
-     - ``fe_op0``
-     - M6
-     - 86.0 to 156.6
-   * - east, beside ``u_exec``
-     - ``dc_req_*``, ``dc_rsp_*``
-     - M4
-     - 4.4 to 75.3
-   * - north, over the top region
-     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``axi_phase``, ``rst_n``
-     - M5
-     - 162.1 to 184.8
-   * - north
-     - ``clk``
-     - M5
-     - 185.3
-   * - north
-     - ``s_axi_aresetn``, ``s_axi_ar*``, ``s_axi_r*``, ``scan_en``, ``scan_in``, ``scan_out``
-     - M5
-     - 185.8 to 208.6
-   * - south
-     - none
-     -
-     -
-
-VDD and VSS are pins on the M9 straps, which run over the full height of the die. The ends of the M6,
-M7 and M8 straps at the die edges are pins of the same rails.
-
-.. list-table:: Columns of the pin-order files
-   :header-rows: 1
-
-   * - column
-     - contents
-   * - ``pin``
-     - port name, one row for each shape of the pin
-   * - ``direction``
-     - ``input``, ``output`` or ``inout``
-   * - ``use``
-     - ``signal``, ``power`` or ``ground``
-   * - ``side``
-     - ``north``, ``east``, ``south`` or ``west``, or ``top`` for a supply strap that reaches half way
-       across the die or further and is reached from above
-   * - ``order``
-     - place along the side from 1, counted from west to east on the north and south edges and for
-       ``top``, and from south to north on the east and west edges
-   * - ``layer``
-     - metal layer of the shape
-   * - ``x_um``, ``y_um``
-     - centre of the shape, from the lower left corner of the level's die
-   * - ``width_um``
-     - extent along the side, or the width of a ``top`` strap
-   * - ``length_um``
-     - extent into the die, or the length of a ``top`` strap
-
-Each level's file gives its pins in its own orientation. ``u_thread2`` and ``u_thread3`` are placed
-mirrored (MX), so their pins on the south edge of ``exu_thread_pins.csv`` face north at the top.
-``scripts/pin_order.tcl`` writes the files from the final layouts and stops on a signal pin that is not
-on exactly one edge.
-
-Metal layers
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - signal routing
-     - signal pins
-     - supply
-   * - exu_thread
-     - M2 to M5
-     - M3 and M5, south edge
-     - M1 and M2 rails, M5 straps as its supply pins, SRAM rails on M4 joined on M5
-   * - exu_exec
-     - M2 to M6
-     - M3 and M5 on the north edge, M4 on the east edge
-     - M1 and M2 rails, M5 straps, M6 straps as its supply pins
-   * - exu_top
-     - M2 to M7
-     - M4, M5 and M6
-     - M1 and M2 rails, M5 to M8 straps, M9 straps as its supply pins
-
-M1 is used inside the cells only, and M8 and M9 carry no signal. The thread partitions join the top's
-grid from M5 to M6, and exu_exec from M6 to M7. Each abstract blocks every layer that its level uses over
-its whole area, so the top routes over a thread partition on M6 and M7 only and over exu_exec on M7 only,
-and nothing is routed across exu_top.
-
-Metal-only changes
-------------------
-
-Every level carries spare cells for a later change made in the metal layers alone. They stand in
-groups of two INVx2, two NAND2x1, two NOR2x1, two AO21x1, an OA21x2, two AO22x1, an XOR2x1, a BUFx2, a
-BUFx6f and two SDFHx1, with two TIELOx1 cells that hold every input low. The groups are placed on a grid
-over each level's standard-cell area, and at the top over the east column. Their outputs are open, the
-gates are dont_touch, and the flops' clock pins are on the level's clock tree. ``<level>_spares.csv`` of
-the hand-off lists them.
-
-A change keeps the base layers of the released layout and may change the layers from V1 to the level's
-top signal layer (M5 in exu_thread, M6 in exu_exec, M7 at the top).
-
-.. list-table::
-   :header-rows: 1
-
-   * - layers
-     - in a metal-only change
-   * - wells, fins, active, selects, gate, gate cut, dummy, SDT, LVT and SLVT marks, LIG, LISD, V0, M1
-     - kept exactly
-   * - V1, M2 and the signal layers above it
-     - may change
-   * - supply straps on M5 to M9, and M8 and M9 as a whole
-     - kept
-
-A spare is taken into use by cutting its input from the tie net on M2 or above and joining it to the
-new logic, and a spare flop's D, SE and SI are tied in the same way. Its clock needs no change. The
-change is checked by an XOR of the base layers of the changed GDS against the released GDS, which must
-be empty, and by the full sign-off of the level on the changed layout. A change that needs a cell kind
-that the groups lack, or more cells of one kind than stand near the logic, cannot be made in metal.
-
-Release 1.2: counter clear
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 is the first such change. In the 1.1 base a clear of RETIRED0 to RETIRED3 or of the ECC
-counters loses the increment of its own cycle, and after the change each cleared counter takes that
-increment instead. Only the top changes. The 13 low bits that an increment can reach (two for each
-retired counter, three for ECC_CORRECTED and two for ECC_UNCORRECTABLE) get a new D, the old D ORed with
-the clear and the increment bit, while reset still forces 0.
-
-The change was made by ``flow/metal_eco.tcl`` of commit 0445d87 on the final database of the 1.1 top. It finds the counters
-and the increment registers by name, and traces the clear terms and D nets from them. Two NOR2 cells
-form the clear out of reset for the retired and the ECC group, and three inverters give the inverted
-clears and the true reset. Each bit then takes a pair of cells from one group: an inverter (INV, or a
-NAND2 with joined inputs) for the increment into an AO21 or AO22, or a NOR2 of the inverted clear and
-increment into an XOR2 or OA21. The old D and the new term never hold together, so the XOR2 serves as an
-OR. The change uses 31 spare cells of groups g08, g09, g06 and g10, which stand 10 to 50 um from the
-counters, and needs no timing repair.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.2 change
-   * - cells added, removed, resized, moved
-     - 0, 0, 0, 0
-   * - spare cells used
-     - 31 of 132 free gates (4 of 11 groups)
-   * - nets routed again
-     - 68, with no other net moved
-   * - overflow of the incremental global route
-     - 0 tracks
-   * - layers changed (GDS XOR)
-     - V1, M2, V2, M3, V3, M4, V4, M5
-   * - base layers changed
-     - none
-
-Nets that lost a pin, such as the old D nets and the tie nets, are routed again on M2 to M4, and nets
-that only gained a pin keep their wires and are extended from them. Two such extensions reach M5, so a
-revision needs the masks of V1 to M5. New VIA12 cuts land on the cells' M1 pins without changing the M1
-mask. The changed top passes the full sign-off against the patched sources, including equivalence of
-its netlist with them and the frozen check against the 1.1 database, and ``make gds-xor`` shows its
-base layers equal to the 1.1 GDS. The hand-off marks the used spares in ``exu_top_spares.csv`` and lists
-the changed layers in ``exu_top_changed_layers.csv``.
-
-The two groups within 20 um of the counters held the shared gates and six of the 13 bits, so the rest
-came from groups 25 to 50 um away. The low bits kept at least 484 ps of setup and 41.6 ps of hold in
-the change stage's own timing of the release 1.2 run (``runs/release_1_2.rst``), so the distance cost
-nothing that mattered. Every bit needed an AO21, AO22, XOR2 or OA21, so from release 1.3 each group
-holds two AO21 and two AO22 cells, and a change of that size can stay within the nearest groups. The
-change itself now stands in the RTL.
-
-Power
------
-
-The block is fed through bumps on its M9 straps, on a regular array for each rail at a 50 um pitch, the
-VSS array 25 um east of the VDD array. Each bump stands for a pad of 16 x 16 um. The die holds 15 VDD and
-12 VSS bumps in three rows at y = 30.595, 80.595 and 130.595 um, VDD at x = 20.906 + 50 k um and VSS at
-x = 45.906 + 50 k um. ``exu_top_bumps.csv`` of the hand-off lists every site with its rail. The chip must
-connect VDD and VSS at those sites. M9 holds 2.0 um straps at a 3.0 um pitch with the rails alternating,
-so two or three straps of the pad's rail lie under each pad.
+     - 137.6 to 152.5, skew 14.8
+     - 101.4 to 113.9, skew 12.6
+     - 81.0 to 93.8, skew 12.8
 
 The static IR drop of the block stays within 2.5% per rail at the typical corner, shared as 1.8% at its
 top level and 0.7% in each partition, with the straps under each pad as the sources. The drop of the
@@ -334,9 +50,9 @@ chip's own grid and bumps comes on top of it.
 Power is counted at the typical corner with the activity of the testbench's workload. Each register-file
 SRAM counts 2 mW in all, the figure of the specification. The kit's Liberty view of the SRAM states its
 own clock energy and leakage, so sign-off reads a copy that the build writes without them
-(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the release 1.3 runs
-(``runs/release_1_3.rst``) the thread partition draws 11.9 mW, of which 8.0 mW are its four SRAMs,
-exu_exec 4.4 mW, and the whole block 59.2 mW, about 85 mA in each rail. Release 1.2, without the clock
+(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the release 1.4 runs
+(``runs/release_1_4.rst``) the thread partition draws 11.9 mW, of which 8.0 mW are its four SRAMs,
+exu_exec 4.4 mW, and the whole block 58.5 mW, about 84 mA in each rail. Release 1.2, without the clock
 gates of the idle register banks, drew 66.1 mW. These figures rest on the SRAM estimate.
 
 Hand-off views

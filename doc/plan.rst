@@ -1029,12 +1029,14 @@ repeaters. The top's per-thread logic, above all the writeback's output register
 all face the horizontal channel. Pushed out of the channels, the placer put much of it in the die margin
 beyond the threads' far edges, up to 75 um from those pins, where no port is, and the nets from exu_exec's
 results to those registers and on to the pins took long repeater chains. From release 1.4 the channels
-take the top's cells up to 25% of their rows, except where they cross and 8 um to either side of the
-crossings along the horizontal channel, where both directions of traffic meet and the limit stays at
-15%. The east column is unchanged. The horizontal channel stays the tightest part of the floorplan: in
-one trial that kept the rows along the threads' pin edges free, 2,453 nets had to cross it east of
-``u_thread1`` and ``u_thread3``, where the router counted 2,414 tracks. Its capacity is therefore judged
-by the global route of each layout.
+take the top's cells up to 25% of their rows, except where they cross and 12 um to either side of the
+crossings along the horizontal channel, where both directions of traffic meet and the limit is 10%. The
+east column is unchanged.
+
+The horizontal channel stays the tightest part of the floorplan. Its cut east of ``u_thread1`` and
+``u_thread3`` has about 2,414 tracks at the router's settings, and between 2,119 and 2,453 nets crossed
+it in the trials of release 1.4. Whether a layout routes there depends on small changes of the
+placement, so its capacity is judged by the first global route of each layout.
 
 Size at RTL freeze
 ~~~~~~~~~~~~~~~~~~
@@ -1241,8 +1243,9 @@ under its instance, in func mode at SS, TT and FF and in shift mode at SS and FF
 carry the derate of the thread's own constraints of the mode. The tables give, for each class of the port
 budgets above, the worst slack of the paths through the class's pins over all instances of the
 partition. A flat slack covers the whole path, so it is the margin left over both shares together. The
-figures come from the final layouts of release 1.1 (``runs/release_1_1.rst``), and the worst path of each
-class is listed in ``runs/flat_timing_boundaries.rst``.
+figures come from the final layouts of release 1.1 (``runs/release_1_1.rst``). Those of release 1.4,
+timed in both modes at SS, TT and FF, and the worst path of each class are listed in
+``runs/flat_timing_boundaries.rst``.
 
 .. list-table:: Worst flat slack of each boundary class in func mode, in ps
    :header-rows: 1

@@ -18,7 +18,7 @@ CLASSES = {
 INSTANCES = {"exu_thread": ["u_thread0", "u_thread1", "u_thread2", "u_thread3"], "exu_exec": ["u_exec"]}
 OWNERS = ["exu_top", "u_exec", "u_thread0", "u_thread1", "u_thread2", "u_thread3"]
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
-RUNS = [("func", "slow"), ("func", "typical"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
+RUNS = [("func", "slow"), ("func", "typical"), ("func", "fast"), ("shift", "slow"), ("shift", "typical"), ("shift", "fast")]
 
 
 def fail(message):
@@ -166,8 +166,8 @@ def main():
     print("===========================================")
     print()
     print("Written by ``scripts/flat_timing_excerpt.py`` from the logs of ``make flat-timing``, which times the top")
-    print("with each partition's netlist and parasitics under its instances, in func mode at SS, TT and FF and in")
-    print("shift mode at SS and FF, against the top's constraints of the mode. The register-file SRAMs keep the")
+    print("with each partition's netlist and parasitics under its instances, in both modes at SS, TT and FF,")
+    print("against the top's constraints of the mode. The register-file SRAMs keep the")
     print("derate that exu_thread's constraints of the same mode give them. Each partition is also timed alone")
     print("with its own constraints of the mode and corner for the comparison.")
     print()

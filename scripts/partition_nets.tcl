@@ -1,17 +1,3 @@
-# Where the top's logic sits against the partition pins that it serves.
-#
-# Reads the top's DEF (DEF), with the partitions' abstracts from PART_DIR, and prints:
-#   unit lines:  the top's synthesized cells by unit (the module's instance name, and the thread for the
-#                per-thread slices), their area, where the cells stand (east column, channels, die margin)
-#                and their centre;
-#   group lines: the nets of each partition pin group (the pin name without its bit index), by partition,
-#                with the buffers that repair put on them and the distance from the pin to the synthesized
-#                logic that the net reaches through those buffers.
-# Buffers are the cells that the flow's repair steps name (input, output, rebuffer, split, max_length,
-# load_slew, max_fanout, max_cap, wire, hold and a number). A net is followed through them to the first
-# cell of another kind or to another partition's pin. The script fails on a DEF without partitions or
-# without top cells, so that an empty or wrong input is never read as short nets.
-
 source [file dirname [info script]]/../flow/settings.tcl
 
 set lef_dir $platform_dir/lef
@@ -41,6 +27,8 @@ proc cell_area {inst} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
+# buffers are the cells that the flow's repair steps name. a partition net is followed through them to the
+# first cell of another kind or to another partition's pin, and its reach is the farthest such end.
 set buffer_pattern {^(input|output|rebuffer|split|max_length|load_slew|max_fanout|max_cap|wire|hold)\d+$}
 
 proc is_buffer {inst} {
