@@ -67,3 +67,10 @@ signoff,exu_exec,77.2,,10.0,,0,2191.6,14736,make signoff from a clean clone of f
 signoff,exu_top,77.8,,6.3,0,0,2776.6,18151,make signoff of the same build at 109877b: SIGNOFF OPEN on the cell_area_um2 goal; cluster 59.2 mW; hold in shift mode (release_1_3.rst)
 flat,exu_top,5717.4,,-11.9,,,,,flat timing shift mode FF: the top input budget referred to the flat mean arrival; failed (release_1_3.rst)
 flat,exu_top,77.0,,7.0,,,,,flat timing with the top constraints as the hand-off resolves them: all five runs pass (release_1_3.rst)
+routed,exu_top,204.8,,14.0,110,0,2774.2,18742,trial: s_axi_aresetn taken in on axi_clk with the release 1.3 floorplan; eco stage with the shift scene (release_1_4.rst)
+routed,exu_top,136.3,,14.1,9,0,2461.4,16325,trial: vertical channels 11.88 um; channels at 25% and crossings at 15%; placement keeps no early repair; clock nets on M5-M7 (release_1_4.rst)
+signoff,exu_top,,,,9,0,2461.4,16325,first clean make signoff of 78d1b4e: structure check failed on a second driver of scan_out[10] and scan_out[11] (release_1_4.rst)
+routed,exu_top,,,,68,,,,second clean make signoff of 0eac005: the top's first global route failed at the west channel crossing (release_1_4.rst)
+signoff,exu_top,208.5,,12.5,1,0,2443.7,16307,third clean make signoff of c3c15c9: SIGNOFF PASS at every level; top hold +12.5 ps func FF under the 13.5 of release 1.3 (release_1_4.rst)
+signoff,exu_top,208.5,,14.1,1,0,2468.0,16630,make signoff of dc0fd92: SIGNOFF PASS at every level; every own check passes; cluster 58.5 mW (release_1_4.rst)
+flat,exu_top,128.4,,14.0,,,,,flat timing in make signoff of dc0fd92: both modes at SS/TT/FF pass (release_1_4.rst)

@@ -10,7 +10,7 @@ exu_exec,excepted_endpoints,0
 exu_exec,exceptions,2
 exu_exec,hold_slack_ns,0.010045
 exu_exec,period_ns,1.25
-exu_exec,power_mw,4.43157
+exu_exec,power_mw,4.4324
 exu_exec,setup_slack_ns,0.077199
 exu_exec,synth_cells,11303
 exu_exec,timed_endpoints,10008
@@ -26,7 +26,7 @@ exu_thread,excepted_endpoints,0
 exu_thread,exceptions,2
 exu_thread,hold_slack_ns,0.011891
 exu_thread,period_ns,1.25
-exu_thread,power_mw,11.9359
+exu_thread,power_mw,11.939
 exu_thread,setup_slack_ns,0.025467
 exu_thread,synth_cells,12110
 exu_thread,timed_endpoints,14316
@@ -35,19 +35,19 @@ exu_top,bench_load_request_latency_max,6
 exu_top,bench_operand_latency_max,5
 exu_top,bench_operand_latency_min,5
 exu_top,bench_sustained_ipc,2
-exu_top,cell_area_um2,2776.56
+exu_top,cell_area_um2,2468.01
 exu_top,core_area_um2,38543.6
 exu_top,die_area_um2,38977.7
 exu_top,excepted_endpoints,0
 exu_top,exceptions,2
-exu_top,hold_slack_ns,0.006315
+exu_top,hold_slack_ns,0.014097
 exu_top,operand_latency_spread,0
 exu_top,period_ns,1.25
-exu_top,power_mw,59.2026
-exu_top,setup_slack_ns,0.077847
-exu_top,synth_cells,12086
-exu_top,timed_endpoints,14016
-exu_top,wire_length_um,490983
+exu_top,power_mw,58.5337
+exu_top,setup_slack_ns,0.208529
+exu_top,synth_cells,12104
+exu_top,timed_endpoints,14012
+exu_top,wire_length_um,466385
 exu_top_eco,bench_load_request_latency_max,6
 exu_top_eco,bench_operand_latency_max,5
 exu_top_eco,bench_operand_latency_min,5
