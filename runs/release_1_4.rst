@@ -232,7 +232,9 @@ buffers. The tree stage now repairs hold once more on a trial global route (-30.
 route stage adds 76. A trial that kept the rows along the threads' pin
 edges free (5% of their rows) stopped at the first global route, with 2,453 nets to cross the
 horizontal channel east of ``u_thread1`` where the router counted 2,414 tracks, and one with 20% in
-the channels overflowed by 35 tracks at the first global route.
+the channels overflowed by 35 tracks at the first global route. A region that held the writeback's
+named cells in the east column, with the keep-out of the die margin, failed detailed placement, since
+the pick's region lay inside it, and was not followed further.
 
 .. list-table:: top's cells by class, cells / um², final layouts
    :header-rows: 1
