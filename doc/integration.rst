@@ -9,10 +9,10 @@ Clocks
 ------
 
 ``clk`` is the only clock input. It runs at 800 MHz in func mode and at 100 MHz in shift mode. The AXI
-clock (400 MHz) is divided from it inside the block by a clock gate. The AXI master must therefore run on ``clk``
-and move only in cycles in which ``axi_phase`` is high, with its outputs changing after the following
-rising edge. There are no asynchronous crossings. The block's clock tree is balanced against its
-partitions and the AXI domain, and its insertion delay is given in the Liberty view.
+clock (400 MHz) is divided from it inside the block by a clock gate. The AXI master must therefore run on
+``clk`` and move only in cycles in which ``axi_phase`` is high, with its outputs changing after the
+following rising edge. There are no asynchronous crossings. The block's clock tree is balanced against
+its partitions and the AXI domain, and its insertion delay is given in the Liberty view.
 
 The table gives the insertion delay from each level's ``clk`` pin to its registers' clock pins and the
 skew between them in func mode, as ``make clock-report`` measured them on the release layouts. A
@@ -43,6 +43,341 @@ top's tree up to that pin.
      - 101.4 to 113.9, skew 12.6
      - 81.0 to 93.8, skew 12.8
 
+Resets
+------
+
+Both resets are synchronous and active low. ``rst_n`` resets the core logic, and the front end and the
+data cache must take it as well, clear their credits and drop outstanding responses. ``s_axi_aresetn``
+resets the AXI protocol logic alone and, like the other ``s_axi_*`` inputs, changes only after an AXI
+rising edge.
+
+``rst_n`` is registered twice at the top and once more in every partition and in the top's own core
+logic, so every core register sees it three ``clk`` edges after the port. ``s_axi_aresetn`` is taken in
+by ``axi_rst_q1`` on the AXI clock, so its path from the port has the whole AXI cycle. The AXI logic takes
+its reset from ``axi_logic_rst_n``, a register on ``clk`` that loads ``axi_rst_q1`` at every edge. Counted
+from the ``clk`` edge between the AXI edge that launches a change of the port and the AXI edge that takes
+it, the AXI logic therefore sees the change three edges later, as the core logic sees ``rst_n``. The
+ready outputs ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are gated by ``axi_rst_q1`` as
+well as by their registered enable, so they fall right after the first AXI edge that takes the port low.
+
+.. list-table:: Reset registers of exu_top (``u_clock_reset``)
+   :header-rows: 1
+
+   * - register
+     - clock
+     - loads
+     - drives
+   * - ``rst_q1``
+     - ``clk``
+     - ``rst_n``
+     - ``rst_q2``
+   * - ``rst_q2``
+     - ``clk``
+     - ``rst_q1``
+     - the reset input of every partition, which registers it once more, and the divider's force
+   * - ``core_rst_n``
+     - ``clk``
+     - ``rst_q2``
+     - the top's core logic, including the AXI registers on ``clk``
+   * - ``axi_rst_q1``
+     - AXI clock
+     - ``s_axi_aresetn``
+     - ``axi_logic_rst_n``, the gate of the ready outputs and the divider's force
+   * - ``axi_logic_rst_n``
+     - ``clk``
+     - ``axi_rst_q1``
+     - the AXI protocol logic
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - must also reset
+   * - ``rst_n``
+     - 4 cycles of ``clk``
+     - the front end and the data cache
+   * - ``s_axi_aresetn``
+     - 4 cycles of ``clk`` (two AXI cycles)
+     - the AXI master
+   * - both, at power-up
+     - 8 cycles of ``clk`` of overlap
+     -
+
+In a joint reset ``s_axi_aresetn`` must be released at least three cycles of ``clk`` after ``rst_n``
+(design review, row H1). While both resets hold the divider forced, every ``clk`` edge is an AXI edge and
+``axi_rst_q1`` samples the port at each of them. A release launched at a forced edge with the port's
+budget of 1,000 ps would then reach ``axi_rst_q1`` 250 ps before the next edge, while timing analysis
+gives the path the 1,500 ps of a free AXI cycle, and no timing check covers that case. The force ends at
+the second edge after the first edge that samples ``rst_n`` high, and the first free AXI edge follows two
+edges later, so a release three cycles after ``rst_n`` has its full AXI cycle. A release of
+``s_axi_aresetn`` alone never meets a forced divider.
+
+The power-up sequence is as follows.
+
+#. ``clk`` runs, and ``rst_n`` and ``s_axi_aresetn`` are asserted together for at least 8 cycles of
+   ``clk``. The divider's state is unknown until a joint reset of that length forces it.
+#. ``rst_n`` is released, and ``s_axi_aresetn`` follows after an AXI rising edge, as the rule above
+   requires.
+#. Each thread clears its register file and then returns its first credits, at least 32 and at most 40
+   cycles after the first edge that samples ``rst_n`` high. The front end holds no credit until then.
+#. The AXI slave raises its ready outputs once both resets have ended, as the interface document gives
+   edge by edge in its section on behaviour at reset.
+
+Later resets, alone or together, need only their own minimum lengths. During ``rst_n`` alone the AXI
+clock keeps running, the slave holds its ready outputs low and completes a transfer that it had
+accepted, and during ``s_axi_aresetn`` alone the threads and the execution partition keep running.
+``make reset-check`` applies every reset at its minimum length from an unknown start state, with the two
+releases up to four cycles apart in either order. It has no delays, so it also passes the orders that
+the release rule above excludes.
+
+Port budgets
+------------
+
+Budgets are delays outside the block in func mode, against the mean clock arrival at the block's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``fe_*``
+     - core_clk
+     - 500 ps
+     - 550 ps
+   * - ``dc_*``
+     - core_clk
+     - 650 ps
+     - 560 ps
+   * - ``s_axi_*``
+     - axi_clk
+     - 1.0 ns
+     - 1.0 ns
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``axi_phase``
+     - core_clk
+     - 500 ps
+     - 550 ps
+   * - every port in shift mode
+     - scan_clk
+     - 4 ns
+     - 4 ns
+
+Inputs are taken as driven by BUFx4_ASAP7_75t_L and outputs as loaded with 10 fF. ``s_axi_aresetn`` is
+taken in at the next AXI edge, 2.5 ns after the AXI edge that launched it, like the other ``s_axi_*``
+inputs.
+
+Pin sides
+---------
+
+The signal ports of the block are placed in the groups below. Within a group the ports follow the order
+of the table, in name order within each pattern and with bit 0 first, from south to north on the west
+and east edges and from west to east on the north edge. Positions are the pin centres along the edge,
+from the die's lower left corner. The position, layer, width and order of every pin, the supply pins
+included, are given in ``exu_top_pins.csv`` of the hand-off, which is the reference for the pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - position (um)
+   * - west, along ``u_thread2``
+     - ``fe_op1``
+     - M6
+     - 4.4 to 75.1
+   * - west, channel mouth
+     - ``fe_valid``, ``fe_tid``, ``fe_op_valid``, ``fe_credit_*``, ``fe_redirect_*``
+     - M4
+     - 76.1 to 85.0
+   * - west, along ``u_thread0``
+     - ``fe_op0``
+     - M6
+     - 86.0 to 156.6
+   * - east, beside ``u_exec``
+     - ``dc_req_*``, ``dc_rsp_*``
+     - M4
+     - 4.4 to 75.3
+   * - north, over the top region
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``axi_phase``, ``rst_n``
+     - M5
+     - 166.0 to 188.7
+   * - north
+     - ``clk``
+     - M5
+     - 189.2
+   * - north
+     - ``s_axi_aresetn``, ``s_axi_ar*``, ``s_axi_r*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - 189.7 to 212.5
+   * - south
+     - none
+     -
+     -
+
+The north pins stand over the east column and follow ``u_exec``, so they lie 3.9 um further east than
+in release 1.3. The west and east pins are where they were.
+
+VDD and VSS are pins on the M9 straps, which run over the full height of the die. The ends of the M6,
+M7 and M8 straps at the die edges are pins of the same rails.
+
+.. list-table:: Columns of the pin-order files
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``pin``
+     - port name, one row for each shape of the pin
+   * - ``direction``
+     - ``input``, ``output`` or ``inout``
+   * - ``use``
+     - ``signal``, ``power`` or ``ground``
+   * - ``side``
+     - ``north``, ``east``, ``south`` or ``west``, or ``top`` for a supply strap that reaches half way
+       across the die or further and is reached from above
+   * - ``order``
+     - place along the side from 1, counted from west to east on the north and south edges and for
+       ``top``, and from south to north on the east and west edges
+   * - ``layer``
+     - metal layer of the shape
+   * - ``x_um``, ``y_um``
+     - centre of the shape, from the lower left corner of the level's die
+   * - ``width_um``
+     - extent along the side, or the width of a ``top`` strap
+   * - ``length_um``
+     - extent into the die, or the length of a ``top`` strap
+
+Each level's file gives its pins in its own orientation. ``u_thread2`` and ``u_thread3`` are placed
+mirrored (MX), so their pins on the south edge of ``exu_thread_pins.csv`` face north at the top.
+``scripts/pin_order.tcl`` writes the files from the final layouts and stops on a signal pin that is not
+on exactly one edge.
+
+Metal layers
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - signal pins
+     - supply
+   * - exu_thread
+     - M2 to M5
+     - M3 and M5, south edge
+     - M1 and M2 rails, M5 straps as its supply pins, SRAM rails on M4 joined on M5
+   * - exu_exec
+     - M2 to M6
+     - M3 and M5 on the north edge, M4 on the east edge
+     - M1 and M2 rails, M5 straps, M6 straps as its supply pins
+   * - exu_top
+     - M2 to M7
+     - M4, M5 and M6
+     - M1 and M2 rails, M5 to M8 straps, M9 straps as its supply pins
+
+M1 is used inside the cells only, and M8 and M9 carry no signal. The thread partitions join the top's
+grid from M5 to M6, and exu_exec from M6 to M7. Each abstract blocks every layer that its level uses over
+its whole area, so the top routes over a thread partition on M6 and M7 only and over exu_exec on M7 only,
+and nothing is routed across exu_top.
+
+Metal-only changes
+------------------
+
+Every level carries spare cells for a later change made in the metal layers alone. They stand in
+groups of two INVx2, two NAND2x1, two NOR2x1, two AO21x1, an OA21x2, two AO22x1, an XOR2x1, a BUFx2, a
+BUFx6f and two SDFHx1, with two TIELOx1 cells that hold every input low. The groups are placed on a grid
+over each level's standard-cell area, and at the top over the part of the die east of the thread
+partitions, which holds the top's own logic. Their outputs are open, the gates are dont_touch, and the
+flops' clock pins are on the level's clock tree. ``<level>_spares.csv`` of the hand-off lists them.
+
+A change keeps the base layers of the released layout and may change the layers from V1 to the level's
+top signal layer (M5 in exu_thread, M6 in exu_exec, M7 at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - in a metal-only change
+   * - wells, fins, active, selects, gate, gate cut, dummy, SDT, LVT and SLVT marks, LIG, LISD, V0, M1
+     - kept exactly
+   * - V1, M2 and the signal layers above it
+     - may change
+   * - supply straps on M5 to M9, and M8 and M9 as a whole
+     - kept
+
+A spare is taken into use by cutting its input from the tie net on M2 or above and joining it to the new
+logic, and a spare flop's D, SE and SI are tied in the same way. Its clock needs no change. The change is
+checked by an XOR of the base layers of the changed GDS against the released GDS, which must be empty,
+and by the full sign-off of the level on the changed layout. ``make gds-xor`` runs the XOR on a changed
+top and, when the base layers are equal, lists the metal layers that differ with their GDS layer and
+datatype and the polygons and area of the difference. These are the masks that the revision needs. A
+change that needs a cell kind that the groups lack, or more cells of one kind than stand near the logic,
+cannot be made in metal.
+
+Release 1.2: counter clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 was the first such change. In the 1.1 base a clear of RETIRED0 to RETIRED3 or of the ECC
+counters loses the increment of its own cycle, and after the change each cleared counter takes that
+increment instead. Only the top changed. The 13 low bits that an increment can reach (two for each
+retired counter, three for ECC_CORRECTED and two for ECC_UNCORRECTABLE) got a new D, the old D ORed with
+the clear and the increment bit, while reset still forces 0.
+
+The change was made by ``flow/metal_eco.tcl`` of commit 0445d87 on the final database of the 1.1 top. It
+finds the counters and the increment registers by name, and traces the clear terms and D nets from them.
+Two NOR2 cells form the clear out of reset for the retired and the ECC group, and three inverters give
+the inverted clears and the true reset. Each bit then takes a pair of cells from one group: an inverter
+(INV, or a NAND2 with joined inputs) for the increment into an AO21 or AO22, or a NOR2 of the inverted
+clear and increment into an XOR2 or OA21. The old D and the new term never hold together, so the XOR2
+serves as an OR. The change used 31 spare cells of groups g08, g09, g06 and g10, which stand 10 to 50 um
+from the counters, and needed no timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 change
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - spare cells used
+     - 31 of 132 free gates (4 of 11 groups)
+   * - nets routed again
+     - 68, with no other net moved
+   * - overflow of the incremental global route
+     - 0 tracks
+   * - layers changed (GDS XOR)
+     - V1, M2, V2, M3, V3, M4, V4, M5
+   * - base layers changed
+     - none
+
+Nets that lost a pin, such as the old D nets and the tie nets, were routed again on M2 to M4, and nets
+that only gained a pin kept their wires and were extended from them. Two such extensions reached M5, so
+the revision needed the masks of V1 to M5. New VIA12 cuts landed on the cells' M1 pins without changing
+the M1 mask. The changed top passed the full sign-off against the patched sources, including equivalence
+of its netlist with them and the frozen check against the 1.1 database, and the GDS XOR showed its base
+layers equal to the 1.1 GDS. The release 1.2 hand-off marked the used spares in ``exu_top_spares.csv``
+and listed the changed layers in ``exu_top_changed_layers.csv``.
+
+The two groups within 20 um of the counters held the shared gates and six of the 13 bits, so the rest
+came from groups 23 to 50 um away. The low bits kept at least 484 ps of setup and 41.6 ps of hold in
+the change stage's own timing, as the release 1.2 run record gives, so the distance cost nothing that
+mattered. Every bit needed an AO21, AO22, XOR2 or OA21, so from release 1.3 each group holds two AO21
+and two AO22 cells, and a change of that size can stay within the nearest groups. The change itself now
+stands in the RTL.
+
+Power
+-----
+
+The block is fed through bumps on its M9 straps, on a regular array for each rail at a 50 um pitch, the
+VSS array 25 um east of the VDD array. Each bump stands for a pad of 16 x 16 um. The die holds 15 VDD and
+12 VSS bumps in three rows at y = 30.595, 80.595 and 130.595 um, VDD at x = 20.906 + 50 k um and VSS at
+x = 45.906 + 50 k um. ``exu_top_bumps.csv`` of the hand-off lists every site with its rail. The chip must
+connect VDD and VSS at those sites. M9 holds 2.0 um straps at a 3.0 um pitch with the rails alternating,
+so two or three straps of the pad's rail lie under each pad.
+
 The static IR drop of the block stays within 2.5% per rail at the typical corner, shared as 1.8% at its
 top level and 0.7% in each partition, with the straps under each pad as the sources. The drop of the
 chip's own grid and bumps comes on top of it.
@@ -50,8 +385,8 @@ chip's own grid and bumps comes on top of it.
 Power is counted at the typical corner with the activity of the testbench's workload. Each register-file
 SRAM counts 2 mW in all, the figure of the specification. The kit's Liberty view of the SRAM states its
 own clock energy and leakage, so sign-off reads a copy that the build writes without them
-(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the release 1.4 runs
-(``runs/release_1_4.rst``) the thread partition draws 11.9 mW, of which 8.0 mW are its four SRAMs,
+(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the sign-off runs of release 1.4, as
+its run record gives them, the thread partition draws 11.9 mW, of which 8.0 mW are its four SRAMs,
 exu_exec 4.4 mW, and the whole block 58.5 mW, about 84 mA in each rail. Release 1.2, without the clock
 gates of the idle register banks, drew 66.1 mW. These figures rest on the SRAM estimate.
 
@@ -59,9 +394,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every level from a clean checkout and copies its views into
-``build/handoff/<level>/``, one folder each for ``exu_thread``, ``exu_exec`` and ``exu_top``. The
-partitions are those of release 1.1, and ``exu_top`` is the top of release 1.2, with the counter clear
-change made in metal on the 1.1 top.
+``build/handoff/<level>/``, one folder each for ``exu_thread``, ``exu_exec`` and ``exu_top``. In release
+1.4 the partitions' layouts are those of release 1.3, whose inputs did not change in effect, and
+``exu_top`` is the new top with the AXI reset's capture on the AXI clock and the wider channels.
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +426,6 @@ change made in metal on the 1.1 top.
    * - ``<level>_spares.csv``
      - spare cells, with group, instance, cell, position, orientation and whether a change has used the
        cell
-   * - ``exu_top_changed_layers.csv``
-     - layers of the top's GDS that differ from the 1.1 top, each with its GDS layer and datatype and the
-       polygons and area of the difference, which are the masks that the metal-only revision needs
    * - ``exu_top_bumps.csv``
      - bump map of the top, each site with its rail, position and pad size
 
@@ -109,8 +441,8 @@ plain OpenSTA session that has the hand-off folder and the kit's Liberty files. 
 libraries serve as shipped. In shift mode its sequential libraries must be read without the ``when``
 condition on the CLK to GCLK fall arc of the clock-gate cells, as sign-off reads them. With the condition
 OpenSTA passes no rising edge through a clock gate whose SE input is held at 1, as every gate is in shift
-mode, and the paths of the gated registers are then left untimed. The build writes such copies with one line of sed (see ``flow/handoff.mk``), and the
-hand-off folder does not carry them.
+mode, and the paths of the gated registers are then left untimed. The build writes such copies with one
+line of sed (see ``flow/handoff.mk``), and the hand-off folder does not carry them.
 
 ``make handoff`` checks every file this way (``scripts/handoff_sdc_check.tcl``). The worst setup and hold
 slack of each level, mode and corner from the hand-off folder must equal those of the level's own
