@@ -3,8 +3,8 @@ lambrusco-exu specification
 
 The lambrusco-exu cluster executes RV32IM with the Zbc carry-less multiply for four hardware threads and
 issues up to two instructions per cycle from any mix of them. One cluster serves each core of a 64-core
-packet processor. It is built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C) as three
-levels: the thread partition ``exu_thread`` (placed four times as ``u_thread0`` to ``u_thread3``), the
+packet processor. It is built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C), with a
+900 MHz speed grade signed off on the same layouts, as three levels: the thread partition ``exu_thread`` (placed four times as ``u_thread0`` to ``u_thread3``), the
 execution partition ``exu_exec`` (``u_exec``) and the top ``exu_top``, which holds the cross-thread logic.
 Ports and registers are specified in the interface document, and integration is covered in the
 integration notes.
@@ -551,27 +551,32 @@ Clocks
 
    * - clock
      - source
-     - period
+     - period, 800 MHz grade
+     - period, 900 MHz grade
      - mode
      - uncertainty, hold and setup
    * - core_clk
      - port ``clk``
      - 1.25 ns
+     - 1.111 ns
      - func
      - 8 ps, 35 ps
    * - axi_clk
      - ``clk`` gated by the divider enable in exu_top
      - 2.5 ns
+     - 2.222 ns
      - func
      - 8 ps, 70 ps
    * - scan_clk
      - port ``clk``
      - 10 ns
+     - 10 ns
      - shift
      - 8 ps, 35 ps
 
-The divider is an ``exu_clock_gate`` whose enable register ``div_en`` alternates, so axi_clk is a
-generated clock with edges 1, 2 and 5 of core_clk. ``axi_phase`` equals ``div_en`` and is high in the core
+Both grades share the layouts, the uncertainties, the 5% OCV derates and the top's absolute port delays.
+The AXI4-Lite master runs at the divided clock in either grade, 400 MHz or 450 MHz. The divider is an
+``exu_clock_gate`` whose enable register ``div_en`` alternates, so axi_clk is a generated clock with edges 1, 2 and 5 of core_clk. ``axi_phase`` equals ``div_en`` and is high in the core
 cycle that ends with an AXI rising edge. The two domains are related and fully timed. No path between
 them has an exception or a synchronizer. Core-domain registers take a strobe from the AXI domain only in
 a cycle in which ``div_en`` is high, and a strobe therefore acts once.
@@ -1140,7 +1145,8 @@ cells, most of them buffers (``runs/release_1_1.rst``).
 Partition budgets
 -----------------
 
-A path that crosses a partition boundary is shared out as a fraction of the 1.25 ns period. Every other
+A path that crosses a partition boundary is shared out as a fraction of the period. The shares are the
+same at both grades, so a layout that meets them at 900 MHz meets them at 800 MHz as well. Every other
 partition pin is registered on the partition side.
 
 .. list-table:: Shares of the period
@@ -1152,19 +1158,19 @@ partition pin is registered on the partition side.
      - destination partition
      - margin
    * - issue loop (candidates out, grant in)
-     - 27%, 337.5 ps
-     - 45%, 562.5 ps
-     - 23%, 287.5 ps
-     - 5%, 62.5 ps
+     - 25%
+     - 42%
+     - 28%
+     - 5%
    * - writeback into the register file
      - (top register)
-     - 55%, 687.5 ps
-     - 45%, 562.5 ps
+     - 50%
+     - 50%
      -
    * - other registered boundaries
-     - 20%, 250 ps
-     - 60%, 750 ps
-     - 20%, 250 ps
+     - 22%
+     - 56%
+     - 22%
      -
 
 The thread's writeback share covers a pin buffer, the four XOR levels of the encoder, the injection XOR,
@@ -1177,44 +1183,44 @@ registered boundary, it takes the top's share and the partition's share together
    * - partition
      - pins
      - class
-     - input delay
-     - output delay
+     - input delay, 800 / 900 MHz
+     - output delay, 800 / 900 MHz
    * - exu_thread
      - ``cand_valid``, ``cand_pipe0``, ``cand_pipe1``, ``cand_mem``, ``cand_div``
      - issue loop out
      -
-     - 912.5 ps
+     - 937.5 / 833.3 ps
    * - exu_thread
      - ``grant``
      - issue loop in
-     - 962.5 ps
+     - 900 / 800 ps
      -
    * - exu_thread
      - ``wb_valid``, ``wb_rd``, ``wb_data``, ``wb_flip``, ``wb_hold``, ``rel_valid``, ``rel_rd``,
        ``stop_load_error``
      - writeback in
-     - 687.5 ps
+     - 625 / 555.5 ps
      -
    * - exu_thread
      - every other input
      - registered in
-     - 1,000 ps
+     - 975 / 866.6 ps
      -
    * - exu_thread
      - every other output
      - registered out
      -
-     - 1,000 ps
+     - 975 / 866.6 ps
    * - exu_exec
      - ``ex_op``, ``rst_n``
      - registered in
-     - 1,000 ps
+     - 975 / 866.6 ps
      -
    * - exu_exec
      - ``ex_result``, ``mul_result``, ``div_result``, ``load_result``, ``st_accept``
      - registered out
      -
-     - 1,000 ps
+     - 975 / 866.6 ps
    * - exu_exec
      - ``dc_req_ready``, ``dc_rsp_*``
      - east port in
@@ -1227,13 +1233,112 @@ registered boundary, it takes the top's share and the partition's share together
      - 660 ps
 
 The east pins of exu_exec take the top's port budget (650 ps in, 560 ps out) plus 100 ps for the top's
-port buffer and wire across the margin. In shift mode each partition port has 40% of the period, as at
-the top. Partition inputs are driven by BUFx4_ASAP7_75t_L and partition outputs see 10 fF, as at the
-top's ports. Each level's analysis applies the clock uncertainty on its own side.
+port buffer and wire across the margin, at both grades. In shift mode each partition port has 40% of the
+period, as at the top. Partition inputs are driven by BUFx4_ASAP7_75t_L and partition outputs see 10 fF, as
+at the top's ports. Each level's analysis applies the clock uncertainty on its own side.
 
 ``stop_load_error`` is in the writeback class because the thread must halt in the same cycle as the
 release of the errored load. ``wb_hold`` is in it too, because it enters the ready check ahead of the
 ``cand_valid`` register. The ``evt_*`` inputs are registered at the pins.
+
+The 900 MHz grade
+~~~~~~~~~~~~~~~~~
+
+Up to release 1.4 the shares were 27%, 45% and 23% with 5% margin on the issue loop, 55% and 45% on the
+writeback and 20%, 60% and 20% on registered boundaries. The release 1.4 layouts were timed at 1.111 ns
+with those shares before any change. Each level's worst slack per class, read against its share, gives
+the part of the period that the class takes at that level (share less slack, the level's 35 ps of setup
+uncertainty included).
+
+.. list-table:: Release 1.4 layouts at 1.111 ns, slow corner, func mode
+   :header-rows: 1
+
+   * - class
+     - level
+     - old share
+     - slack
+     - taken
+   * - issue loop out (``cand_*``)
+     - exu_thread
+     - 27%, 300.0 ps
+     - +106.1 ps
+     - 193.9 ps, 17.5%
+   * - issue loop through the pick
+     - exu_top
+     - 45%, 500.0 ps
+     - +161.4 ps
+     - 338.6 ps, 30.5%
+   * - issue loop in (``grant``)
+     - exu_thread
+     - 23%, 255.5 ps
+     - -6.5 ps
+     - 262.0 ps, 23.6%
+   * - writeback out
+     - exu_top
+     - 55%, 611.1 ps
+     - +216.1 ps
+     - 395.0 ps, 35.6%
+   * - writeback in
+     - exu_thread
+     - 45%, 500.0 ps
+     - -21.9 ps
+     - 521.9 ps, 47.0%
+   * - registered in (thread, ``evt_valid`` to a clock gate)
+     - exu_thread
+     - 20%, 222.2 ps
+     - +12.6 ps
+     - 209.6 ps, 18.9%
+   * - registered out (thread)
+     - exu_thread
+     - 20%, 222.2 ps
+     - +44.1 ps
+     - 178.1 ps, 16.0%
+   * - registered in (exu_exec)
+     - exu_exec
+     - 20%, 222.2 ps
+     - +49.4 ps
+     - 172.8 ps, 15.6%
+   * - registered out (exu_exec)
+     - exu_exec
+     - 20%, 222.2 ps
+     - +72.8 ps
+     - 149.4 ps, 13.4%
+   * - operands to exu_exec
+     - exu_top
+     - 60%, 666.7 ps
+     - +158.3 ps
+     - 508.4 ps, 45.8%
+   * - results from exu_exec
+     - exu_top
+     - 60%, 666.7 ps
+     - +134.0 ps
+     - 532.7 ps, 47.9%
+
+The flat issue loop of release 1.4 had 303 ps of slack at 1.25 ns, 164 ps at 1.111 ns, so the loop itself
+closes at 900 MHz with room. Its split did not: both thread inputs that failed end at the scoreboard's
+``cand_valid`` register, which sits on an ungated branch of the thread's tree about 25 ps earlier than the
+mean arrival of the thread's registers, most of which sit behind instruction-buffer clock gates. The port
+budgets count from that mean, so the early capture costs the thread's input classes those 25 ps. The new
+shares move 2% of the period from the thread's output share and 3% from the top to the thread's input,
+5% of the writeback from the top to the thread, and 2% of each registered boundary from the top to each
+partition. On the release 1.4 figures this leaves about +84 ps on the candidates, +128 ps at the top and
++49 ps on the grant, +34 ps on the writeback into the thread and +160 ps out of the top, and at least
++90 ps on the top's registered paths at 900 MHz. The 800 MHz configurations take the same shares.
+
+Each level's cycle at 900 MHz goes to the clock uncertainty (35 ps setup, 70 ps on axi_clk), the OCV
+derate of 5% on the clock paths that launch and capture do not share, the register's clock-to-output and
+setup (about 45 ps and 15 to 25 ps at SS for the scan flops), and the logic. The thread's registers see
+their clock about 170 to 200 ps after the thread's clock pin at SS and about 320 ps after the top's clock
+port, the top's own registers about 320 to 350 ps after it and those of exu_exec about 140 to 150 ps after
+its pin (release 1.4 clock reports). Within a level the shared trunk carries no derate, so OCV costs about
+5% of each leaf branch on either side, some 10 to 15 ps on a register-to-register path.
+
+Inside the partitions the worst release 1.4 paths at 1.111 ns were exu_exec's pipe 0 result
+(``op_q`` to ``result_q``, -3.0 ps), its multiplier's last stage (+0.4 ps) and its divider step (+14.5 ps),
+and the thread's scoreboard, instruction buffer and credit counter from ``grant`` (+17 to +20 ps). No RTL
+change is planned for the grade. Synthesis, placement, repair and the eco stage aim at 1.111 ns for every
+level, and SLVT stays within 32% of each level's cells (release 1.4: 12.9% in the thread, 10.9% in
+exu_exec, 5.5% at the top).
 
 Measured across the boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1243,7 +1348,8 @@ under its instance, in func mode at SS, TT and FF and in shift mode at SS and FF
 carry the derate of the thread's own constraints of the mode. The tables give, for each class of the port
 budgets above, the worst slack of the paths through the class's pins over all instances of the
 partition. A flat slack covers the whole path, so it is the margin left over both shares together. The
-figures come from the final layouts of release 1.1 (``runs/release_1_1.rst``). Those of release 1.4,
+figures come from the final layouts of release 1.1 (``runs/release_1_1.rst``), under the shares of that
+release. Those of release 1.4,
 timed in both modes at SS, TT and FF, and the worst path of each class are listed in
 ``runs/flat_timing_boundaries.rst``.
 
