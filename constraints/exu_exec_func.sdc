@@ -20,12 +20,12 @@ set_load 10 [all_outputs]
 
 set core [at_mean_arrival core_clk]
 
-# operands, results and control, 20% each way
+# operands, results and control, 22% each way
 set registered_in [get_ports {rst_n scan_en scan_in[*] ex_op[*]}]
 set registered_out [get_ports {scan_out[*] ex_result[*] mul_result[*] div_result[*] load_result[*] st_accept}]
-set_input_delay {*}$core -max 1000 $registered_in
+set_input_delay {*}$core -max 975 $registered_in
 set_input_delay {*}$core -min 0 $registered_in
-set_output_delay {*}$core -max 1000 $registered_out
+set_output_delay {*}$core -max 975 $registered_out
 set_output_delay {*}$core -min 0 $registered_out
 
 # east edge

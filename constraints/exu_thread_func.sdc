@@ -24,23 +24,23 @@ set_load 10 [all_outputs]
 
 set core [at_mean_arrival core_clk]
 
-# issue loop, 27% out and 23% in
+# issue loop, 25% out and 28% in
 set candidates [get_ports cand_*]
 set grants [get_ports {grant[*]}]
-set_output_delay {*}$core -max 912.5 $candidates
+set_output_delay {*}$core -max 937.5 $candidates
 set_output_delay {*}$core -min 0 $candidates
-set_input_delay {*}$core -max 962.5 $grants
+set_input_delay {*}$core -max 900 $grants
 set_input_delay {*}$core -min 0 $grants
 
-# writeback, 45% in
+# writeback, 50% in
 set writeback [get_ports {wb_* rel_* stop_load_error}]
-set_input_delay {*}$core -max 687.5 $writeback
+set_input_delay {*}$core -max 625 $writeback
 set_input_delay {*}$core -min 0 $writeback
 
-# registered boundaries, 20% each way
+# registered boundaries, 22% each way
 set registered_in [get_ports {rst_n scan_en scan_in[*] thread_index[*] fe_* evt_*}]
 set registered_out [get_ports {scan_out[*] credit_* redir_* iss[*] halted stop_cause[*] rf_ready}]
-set_input_delay {*}$core -max 1000 $registered_in
+set_input_delay {*}$core -max 975 $registered_in
 set_input_delay {*}$core -min 0 $registered_in
-set_output_delay {*}$core -max 1000 $registered_out
+set_output_delay {*}$core -max 975 $registered_out
 set_output_delay {*}$core -min 0 $registered_out

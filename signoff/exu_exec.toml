@@ -27,12 +27,12 @@ modes = ["func"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 52.8]
 
-# registered boundaries: 20% out, 60% top, 20% in
+# registered boundaries: 22% out, 56% top, 22% in
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0.0, 80.0]
-output_pct = [0.0, 80.0]
+input_pct = [0.0, 78.0]
+output_pct = [0.0, 78.0]
 
 [[timing.port]]
 name = ["*"]

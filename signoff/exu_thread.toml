@@ -26,29 +26,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# issue loop: 27% thread out, 45% top, 23% thread in, 5% margin
+# issue loop: 25% thread out, 42% top, 28% thread in, 5% margin
 [[timing.port]]
 name = ["cand_*"]
 modes = ["func"]
-output_pct = [0.0, 73.0]
+output_pct = [0.0, 75.0]
 
 [[timing.port]]
 name = ["grant"]
 modes = ["func"]
-input_pct = [0.0, 77.0]
+input_pct = [0.0, 72.0]
 
-# writeback: 55% top, 45% thread in
+# writeback: 50% top, 50% thread in
 [[timing.port]]
 name = ["wb_*", "rel_*", "stop_load_error"]
 modes = ["func"]
-input_pct = [0.0, 55.0]
+input_pct = [0.0, 50.0]
 
-# registered boundaries: 20% out, 60% top, 20% in
+# registered boundaries: 22% out, 56% top, 22% in
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0.0, 80.0]
-output_pct = [0.0, 80.0]
+input_pct = [0.0, 78.0]
+output_pct = [0.0, 78.0]
 
 [[timing.port]]
 name = ["*"]

@@ -1,0 +1,58 @@
+# 900 MHz speed grade, on the same layout as the 800 MHz grade
+include = "signoff/exu_exec_900.limits.toml"
+design = "designs/exu_exec.json"
+
+[files]
+synth = "build/exu_exec/synth.v"
+def = "build/exu_exec/final/exu_exec.def"
+gds = "build/exu_exec/final/exu_exec.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/exu_exec_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exu_exec_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# east edge: the top's port budget plus 100 ps for the port buffer and its wire (750 and 660 ps of 1.111 ns)
+[[timing.port]]
+name = ["dc_*"]
+modes = ["func"]
+input_pct = [0.0, 67.5]
+output_pct = [0.0, 59.4]
+
+# registered boundaries: 22% out, 56% top, 22% in
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 78.0]
+output_pct = [0.0, 78.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["dc_rsp_tid"]
+reason = "responses return in request order, so the queue knows the thread of each one. The thread number is checked by the testbench."
+
+# a bench of the partition alone, which checks that the divide data holds while the divider is idle
+[[extra_bench]]
+top = "exu_exec_tb"
+files = ["model/exu_reference_model.sv", "tb/exu_tb_pkg.sv", "tb/exu_exec_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

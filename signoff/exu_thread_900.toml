@@ -1,0 +1,68 @@
+# 900 MHz speed grade, on the same layout as the 800 MHz grade
+include = "signoff/exu_thread_900.limits.toml"
+design = "designs/exu_thread.json"
+
+[files]
+synth = "build/exu_thread/synth.v"
+def = "build/exu_thread/final/exu_thread.def"
+gds = "build/exu_thread/final/exu_thread.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/exu_thread_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exu_thread_shift.sdc"]
+
+# the kit's timing with its power taken out, since the limits count 2 mW for each sram in all
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/fakeregfile_32x46.sv"]
+lib = { slow = "build/sram/fakeregfile_32x46.lib", typical = "build/sram/fakeregfile_32x46.lib", fast = "build/sram/fakeregfile_32x46.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# issue loop: 25% thread out, 42% top, 28% thread in, 5% margin
+[[timing.port]]
+name = ["cand_*"]
+modes = ["func"]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["grant"]
+modes = ["func"]
+input_pct = [0.0, 72.0]
+
+# writeback: 50% top, 50% thread in
+[[timing.port]]
+name = ["wb_*", "rel_*", "stop_load_error"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+# registered boundaries: 22% out, 56% top, 22% in
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 78.0]
+output_pct = [0.0, 78.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["evt_pc[0]", "evt_pc[1]"]
+reason = "mepc holds a word address, so the two low bits of a trapping op's address are never stored"
