@@ -40,7 +40,7 @@ if {$level eq "exu_top"} {
   read_rtl -top $level $sources
 }
 
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+read_sdc -read_dir /opt/signoff constraints/${level}_900_func.sdc
 
 synthesize -stages $out/stages
 

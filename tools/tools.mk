@@ -14,7 +14,7 @@ bench_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 # synthesis
 $(BUILD)/%/synth.inputs: FORCE
 	@mkdir -p $(@D)
-	@$(call content,tools/synthesis.tcl constraints/$*_func.sdc designs/$*.json $(call design_files,$*),$@)
+	@$(call content,tools/synthesis.tcl constraints/$*_900_func.sdc designs/$*.json $(call design_files,$*),$@)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	@mkdir -p $(BUILD)/$*/synth
