@@ -82,7 +82,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/exu_exec_func.sdc"
+      "constraints/exu_exec_900_func.sdc"
     ]
   },
   "goal": {

@@ -84,7 +84,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/exu_thread_func.sdc"
+      "constraints/exu_thread_900_func.sdc"
     ]
   },
   "goal": {

@@ -92,7 +92,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/exu_top_func.sdc"
+      "constraints/exu_top_900_func.sdc"
     ]
   },
   "goal": {

@@ -72,6 +72,9 @@ for {set round 0} {$round < 3} {incr round} {
   if {[llength $limit_nets] == 0} {
     break
   }
+  if {[llength $limit_nets] > $eco_slew_nets} {
+    error "eco: [llength $limit_nets] nets over the slew aim, more than the $eco_slew_nets that a round may reroute"
+  }
   set kept [get_nets *]
   set_dont_touch $kept
   unset_dont_touch [get_nets $limit_nets]

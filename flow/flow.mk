@@ -36,9 +36,10 @@ $(BUILD)/%.inputs: FORCE
 $(BUILD)/%/synth.sum: $(BUILD)/%/synth.v
 	$(call content,$<,$@)
 
-# the flow times the functional mode with scan_en free, so that shift paths get hold repair at every stage.
-# setup from scan_en is left to the shift mode, whose period is eight times longer.
-$(BUILD)/%/flow.sdc: constraints/%_func.sdc
+# the flow builds every level for the 900 MHz grade, whose layouts sign off at 800 MHz as well. it times the
+# functional mode with scan_en free, so that shift paths get hold repair at every stage. setup from scan_en
+# is left to the shift mode, whose period is nine times longer.
+$(BUILD)/%/flow.sdc: constraints/%_900_func.sdc
 	@mkdir -p $(@D)
 	sed -e '/set_case_analysis .*scan_en/d' $< > $@.new
 	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@.new
@@ -47,7 +48,7 @@ $(BUILD)/%/flow.sdc: constraints/%_func.sdc
 
 # the eco stage times the top's inputs without that credit, as sign-off does, so that it restores their
 # hold on extracted wires
-$(BUILD)/%/eco.sdc: constraints/%_func.sdc
+$(BUILD)/%/eco.sdc: constraints/%_900_func.sdc
 	@mkdir -p $(@D)
 	sed -e '/set_case_analysis .*scan_en/d' $< > $@.new
 	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@.new
@@ -75,7 +76,7 @@ $(BUMP_MAP): flow/bumps.tcl flow/settings.tcl
 	LEVEL=exu_top BUILD_DIR=$(@D) BUMP_MAP=$(basename $@) tclsh flow/bumps.tcl
 
 # partition views leave out the port drivers, which the top models with its own cells
-$(BUILD)/%/views.sdc: constraints/%_func.sdc
+$(BUILD)/%/views.sdc: constraints/%_900_func.sdc
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' $< > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@

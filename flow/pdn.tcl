@@ -97,13 +97,17 @@ if {$level eq "exu_top"} {
 
 # in the horizontal channel west of exu_exec, only every second M5 strap pair reaches the rails. each pair
 # takes an M2 to M5 via stack at every rail, and these stacks bound the channel's horizontal tracks at its
-# busiest cut, east of u_thread1 and u_thread3.
+# busiest cut, east of u_thread1 and u_thread3. no pair reaches them in the first 3 um east of u_thread1's
+# west edge either, where the traffic of the vertical channel turns along the threads' first pins: the
+# stacks there cut M2 from 28 tracks a gcell to 21, and the first global route overflowed in those gcells.
 if {$level eq "exu_top"} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set channel_ly [[[$block findInst u_thread2] getBBox] yMax]
   set channel_uy [[[$block findInst u_thread0] getBBox] yMin]
   set channel_ux [[[$block findInst u_exec] getBBox] xMin]
+  set mouth_lx [[[$block findInst u_thread1] getBBox] xMin]
+  set mouth_ux [expr {$mouth_lx + round(3.0 * $units)}]
   lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
   set removed 0
   foreach net {VDD VSS} {
@@ -125,7 +129,8 @@ if {$level eq "exu_top"} {
           continue
         }
         set pair [expr {int(floor((([$box xMin] + [$box xMax]) / 2.0 / $units - $core_lx - 0.3) / 4.32 + 0.2))}]
-        if {$pair % $channel_strap_step != 0} {
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$pair % $channel_strap_step != 0 || ($middle > $mouth_lx && $middle < $mouth_ux)} {
           odb::dbSBox_destroy $box
           incr removed
         }

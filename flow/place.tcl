@@ -9,27 +9,31 @@ if {$signal_wire_layers ne ""} {
   set_wire_rc -signal -layers $signal_wire_layers
 }
 set_dont_use $dont_use
-if {$placement_opt_config ne ""} {
-  set_opt_config {*}$placement_opt_config
-}
 
 # first pass for the chain order, then the timed placement
 global_placement -skip_io -density 0.65
 scan_stitch
 global_placement -timing_driven -density 0.65 {*}$timed_placement_options
 
-# the channels' density limits steer global placement only. legalization refuses them, since fixed taps
-# stand under them.
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # a buffer at every switching port, so that the budgets see a known driver and load
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $placement_slew_margin
+
+# repair puts its buffers on the straight line of each net, which at the top runs along the channel in front
+# of the threads' pins: 608 of them stood between u_thread1 and u_thread3, on nets that could pass over the
+# partitions, and the channel's first global route overflowed there. the buffers are spread once more under
+# the channels' density limits, which steer global placement only. legalization refuses those limits, since
+# fixed taps stand under them.
+set density_limits [lmap blockage [[ord::get_db_block] getBlockages] {
+  expr {[$blockage getMaxDensity] > 0 ? $blockage : [continue]}
+}]
+if {$density_limits ne {}} {
+  global_placement -incremental -density 0.65
+  foreach blockage $density_limits {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 detailed_placement

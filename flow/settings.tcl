@@ -57,7 +57,6 @@ switch $level {
 # buffers and sizes that it chose on the first rough placement (534 um2 of 642 in release 1.3), while the
 # placement ended 78.6 ps over the target; the top leaves repair to the later stages.
 set timed_placement_options {}
-set placement_opt_config {}
 if {$level eq "exu_top"} {
   set timed_placement_options {-keep_resize_below_overflow 0}
 }
@@ -88,6 +87,7 @@ set channel_density 25
 
 # the crossings of the channels and this far beside them
 set crossing_density 10
+
 set crossing_reach 12.0
 set channel_strap_step 2
 
@@ -341,6 +341,18 @@ set route_hold_options {}
 # eco slew aim, below the cells' 320 ps because the sign-off extraction reads long nets a few percent slower
 set eco_slew 290
 
+# share of the slew limit that placement's repair keeps in hand. with none the eco stage found 68 of the
+# top's long nets over its aim on drawn wires, up to 518 ps at the pins of the far threads, and with 35% it
+# found 50. their buffers belong in placement, where they are spread under the channels' density limits.
+set placement_slew_margin 0
+if {$level eq "exu_top"} {
+  set placement_slew_margin 35
+}
+
+# nets that the eco stage's slew round may reroute at once. in release 1.4 a round of 62 nets took 272 nets
+# with it and left shorts or thousands of router markers, where rounds of up to 50 routed clean in release 1.5.
+set eco_slew_nets 50
+
 # hold that the eco stage restores on extracted wires. the route stage's margin is spent by detailed
 # routing, and the gated trees left 3.8 to 8.5 ps, below the sign-off margins of release 1.2.
 set eco_hold_margin 14
@@ -352,9 +364,11 @@ if {$level eq "exu_top"} {
 }
 
 # setup that the eco stage's hold repair keeps. the top keeps 30 ps, which no hold buffer fits into,
-# since its input paths read about 35 ps worse here than at sign-off.
+# since its input paths read about 35 ps worse here than at sign-off. exu_exec keeps 30 ps too: its 80 ps
+# aim lies above the worst setup slack at 900 MHz, which left the hold of registers on critical drivers
+# unrepaired.
 set eco_setup_margin $setup_margin
-if {$level eq "exu_top"} {
+if {$level in {exu_top exu_exec}} {
   set eco_setup_margin 30
 }
 
@@ -362,10 +376,12 @@ if {$level eq "exu_top"} {
 # the top keeps more of each layer, since every partition pin meets its wire in the channels. with its
 # logic out of the channels the top fills about a quarter of its tracks, and detailed routing needs no
 # reserve on M4 and M7: M4 carries the channel's crossings between the via stacks of the M5 straps, and
-# M7 only the long runs above the partitions.
+# M7 only the long runs above the partitions. M2 keeps 5%: with repair's buffers out of the channel, the
+# first global route's last overflows were single M2 tracks in a few gcells where the channel's traffic
+# turns, each with free tracks, and detailed routing stayed clean at 5%.
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 if {$level eq "exu_top"} {
-  set layer_adjustments {M2 0.1 M3 0.1 M4 0.0 M5 0.05 M6 0.05 M7 0.0}
+  set layer_adjustments {M2 0.05 M3 0.1 M4 0.0 M5 0.05 M6 0.05 M7 0.0}
 }
 
 # in the thread every M5 strap pair drops an M2 to M5 via stack at each rail, and the straps and stacks
