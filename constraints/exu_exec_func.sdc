@@ -30,7 +30,7 @@ set_output_delay {*}$core -min 0 $registered_out
 
 # east edge
 # these pins reach the die edge through a port buffer alone, so they take the top's port budget plus 100 ps for
-# that buffer and its wire, not the 20% share of a registered boundary
+# that buffer and its wire, not the 22% share of a registered boundary
 set east_in [get_ports -filter "direction == input" dc_*]
 set east_out [get_ports -filter "direction == output" dc_*]
 set_input_delay {*}$core -max 750 $east_in

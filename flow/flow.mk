@@ -148,6 +148,14 @@ partition-nets: $(BUILD)/exu_top/place.odb
 	@grep -E '^(unit|group|partition) ' $(BUILD)/exu_top/partition_nets.log > $(BUILD)/exu_top/partition_nets.txt
 	@grep -E '^(unit|partition) ' $(BUILD)/exu_top/partition_nets.txt
 
+# the nets that leave the channel in front of u_thread1 and u_thread3, after the tree
+.PHONY: channel-cut
+channel-cut: $(BUILD)/exu_top/cts.odb
+	LEVEL=exu_top BUILD_DIR=$(BUILD)/exu_top PART_DIR=$(BUILD) DEF=$(BUILD)/exu_top/cts.def \
+	  $(OPENROAD) -exit -no_init scripts/channel_cut.tcl > $(BUILD)/exu_top/channel_cut.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/exu_top/channel_cut.log; exit 1; }
+	@grep -E '^channel cut' $(BUILD)/exu_top/channel_cut.log
+
 # the readme shows the top in a 64-colour copy about 1000 pixels wide. the partitions' full pictures are
 # smaller than that already.
 runs/%_routed.png: $(BUILD)/%/final/done flow/picture.tcl
@@ -235,11 +243,25 @@ spares-bad: $(BUILD)/exu_exec/final/exu_exec_spares.csv
 MODES := func shift
 SIGNOFF_THREADS ?= 4
 
-.PHONY: clock-report layout-figures flat-timing ir-sum signoff $(addprefix signoff-,$(LEVELS))
+# one set of layouts signs off at two speed grades. the 800 MHz grade keeps the plain names, and the 900 MHz
+# grade adds _900 to its sign-off configurations and func constraints. scan shift runs at 100 MHz in both,
+# so they share the shift constraints.
+GRADES := 800 900
+grade_suffix = $(if $(filter-out 800,$(1)),_$(1))
+configuration = $(1)$(call grade_suffix,$(2))
+CONFIGURATIONS := $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(call configuration,$(level),$(grade))))
 
-# each takes the level and its folder under the build folder, which the shell may name
+# hand-off constraints of a level, grade, mode and corner
+handoff_sdc = $(1)$(if $(filter func,$(3)),$(call grade_suffix,$(2)))_$(3)_$(4).sdc
+
+.PHONY: clock-report layout-figures flat-timing ir-sum $(addprefix ir-sum-,$(GRADES)) signoff \
+  $(addprefix signoff-,$(CONFIGURATIONS))
+
+# the clock tree and the layout are the same at both grades, and insertion, skew and clock slew don't depend
+# on the period, so these run once. the clock report reads the 800 MHz constraints, so a limit on clock slew
+# must be set alike in both grades.
 clock_report = for mode in $(MODES); do for corner in $(CORNERS); do \
-	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) PART_DIR=$(BUILD) MODE=$$mode CORNER=$$corner \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) PART_DIR=$(BUILD) GRADE=800 MODE=$$mode CORNER=$$corner \
 	    $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(BUILD)/$(2)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -hE '^(clock|FAIL)' $(BUILD)/$(2)/clock_$${mode}_$$corner.log; \
 	done; done
@@ -254,14 +276,20 @@ layout-figures: layout
 	@status=0; for level in $(LEVELS); do $(call layout_figures,$$level,$$level); done; exit $$status
 
 # the top's netlist with each partition's netlist and parasitics under its instances, after each partition alone.
-# FLAT_TOP is the top's folder, FLAT_LOGS the folder of the logs.
+# FLAT_TOP is the top's folder, FLAT_LOGS the folder of the logs. a run is named by grade, mode and corner.
+# shift mode is the same at both grades, so it runs with the 900 MHz grade alone.
 STA ?= sta
 FLAT_TOP ?= $(BUILD)/exu_top
 FLAT_LOGS ?= $(BUILD)/exu_top
-FLAT_RUNS := func_slow func_typical func_fast shift_slow shift_typical shift_fast
-flat_timing = mkdir -p $(2); status=0; for run in $(FLAT_RUNS); do for scope in exu_thread exu_exec exu_top; do \
+FLAT_RUNS := 900_func_slow 900_func_typical 900_func_fast 900_shift_slow 900_shift_typical 900_shift_fast \
+  800_func_slow 800_func_fast
+flat_sdc = $(call handoff_sdc,exu_top,$(word 1,$(subst _, ,$(1))),$(word 2,$(subst _, ,$(1))),$(word 3,$(subst _, ,$(1))))
+flat_timing = mkdir -p $(2); status=0; for run in $(FLAT_RUNS); do \
+	  grade=$${run%%_*}; mode_corner=$${run\#*_}; \
+	  for scope in exu_thread exu_exec exu_top; do \
 	  log=$(2)/flat_timing_$${run}_$$scope.log; \
-	  PART_DIR=$(BUILD) TOP_DIR=$(1) FLAT_LOGS=$(2) MODE=$${run%_*} CORNER=$${run\#*_} SCOPE=$$scope GATE_LIB_DIR=$(GATE_LIB_DIR) \
+	  PART_DIR=$(BUILD) TOP_DIR=$(1) FLAT_LOGS=$(2) GRADE=$$grade MODE=$${mode_corner%_*} CORNER=$${mode_corner\#*_} \
+	    SCOPE=$$scope GATE_LIB_DIR=$(GATE_LIB_DIR) \
 	    $(STA) -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 && tail -n 1 $$log | grep -qx 'flat timing: PASS' || \
 	    { status=1; grep -h '^FAIL' $$log; echo "flat timing $$run $$scope: FAIL, see $$log"; }; \
 	done; sed -n '/^flat timing/,/^u_thread3/p' $(2)/flat_timing_$${run}_exu_top.log; done; exit $$status
@@ -273,18 +301,32 @@ flat-timing: layout
 .PHONY: flat-timing-excerpt
 flat-timing-excerpt:
 	python3 scripts/flat_timing_excerpt.py $(foreach run,$(FLAT_RUNS),$(FLAT_LOGS)/flat_timing_$(run)_exu_top.log) \
-	  > runs/flat_timing_boundaries.rst.new
+	  > runs/flat_timing_boundaries.rst.new || { rm -f runs/flat_timing_boundaries.rst.new; exit 1; }
 	mv runs/flat_timing_boundaries.rst.new runs/flat_timing_boundaries.rst
 
-ir-sum:
-	python3 scripts/ir_sum.py $(foreach level,exu_top exu_thread exu_exec,$(BUILD)/signoff/$(level).whole/report.json)
+# the drop follows the activity at the grade's clock, so each grade sums the drops of its own whole runs
+ir_reports = $(foreach level,exu_top exu_thread exu_exec,$(BUILD)/signoff/$(call configuration,$(level),$(1)).whole/report.json)
 
-# whole sign-off, one level at a time in this order, since a run takes most of the machine's memory
+ir-sum:
+	status=0; $(foreach grade,$(GRADES),python3 scripts/ir_sum.py $(grade) $(call ir_reports,$(grade)) || status=1;) \
+	  exit $$status
+
+$(addprefix ir-sum-,$(GRADES)): ir-sum-%:
+	python3 scripts/ir_sum.py $* $(call ir_reports,$*)
+
+# whole sign-off, one run at a time since a run takes most of the machine's memory. each grade signs off
+# the partitions before the top.
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final/gds.done $(SRAM_VIEW) $(BUMP_MAP)
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.whole
 
+$(addprefix signoff-,$(addsuffix _900,$(LEVELS))): signoff-%_900: $(BUILD)/%/final/gds.done $(SRAM_VIEW) $(BUMP_MAP)
+	signoff run signoff/$*_900.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*_900.whole
+
+# the top's 900 MHz configuration reads the partitions' runs of that grade
+signoff-exu_top_900: $(foreach part,$(PARTITIONS),$(BUILD)/signoff/$(part)_900.whole/report.json)
+
 signoff: gds views
-	@status=0; for step in $(addprefix signoff-,$(LEVELS)) ir-sum clock-report layout-figures flat-timing reset-check \
-	    scan-shift spare-list spares-bad gds-xor-bad route-overflow handoff; do \
+	@status=0; for step in $(addprefix signoff-,$(CONFIGURATIONS)) ir-sum clock-report layout-figures flat-timing \
+	    reset-check scan-shift spare-list spares-bad gds-xor-bad route-overflow handoff; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; exit $$status

@@ -1,9 +1,10 @@
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/libraries.tcl
+source [file dirname [info script]]/grade.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set sdc constraints/${level}_$mode.sdc
+set sdc constraints/[constraints_name $level $mode $grade].sdc
 read_def $build_dir/final/$level.def
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -3,6 +3,7 @@ set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "$::env(PART
 set ::env(LEVEL) exu_top
 set ::env(BUILD_DIR) $top_dir
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/grade.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -11,9 +12,9 @@ set logs $::env(FLAT_LOGS)
 set failures 0
 
 # a partition's result must come from this session, never from an earlier one
-set result $logs/own_timing_${scope}_${mode}_$corner.txt
+set result $logs/own_timing_${scope}_${grade}_${mode}_$corner.txt
 file delete $result
-puts "run: $scope, $mode mode, $corner corner, [clock format [clock seconds] -format {%Y-%m-%d %H:%M UTC} -gmt 1]"
+puts "run: $scope, $grade MHz, $mode mode, $corner corner, [clock format [clock seconds] -format {%Y-%m-%d %H:%M UTC} -gmt 1]"
 
 # a missing input ends the session at once
 proc require {path} {
@@ -74,13 +75,13 @@ proc finish {} {
 # a partition alone, with its own constraints and parasitics, for the comparison
 if {$scope ne "exu_top"} {
   link_design $scope
-  read_sdc [require constraints/${scope}_$mode.sdc]
+  read_sdc [require constraints/[constraints_name $scope $mode $grade].sdc]
   set_propagated_clock [all_clocks]
   read_spef [require [dict get $final_dirs $scope]/$scope.spef]
   set file [open $result w]
   puts $file "[worst max] [worst min]"
   close $file
-  puts "own timing $scope $mode $corner: setup [worst max] ps, hold [worst min] ps"
+  puts "own timing $scope $grade MHz $mode $corner: setup [worst max] ps, hold [worst min] ps"
   check_slack "$scope alone"
   finish
 }
@@ -89,11 +90,12 @@ if {$scope ne "exu_top"} {
 # mean arrival of its own registers, as its sign-off resolves them at this corner. the flat design's mean
 # would take the partitions' registers in, so the top's constraints are read as the hand-off resolves them.
 link_design exu_top
-read_sdc [require $top_dir/final/exu_top_${mode}_$corner.sdc]
+read_sdc [require $top_dir/final/[constraints_name exu_top $mode $grade]_$corner.sdc]
 
 # The register-file macro gets the thread's 10% derate in place of the top's 5%, because it has a typical
-# view only. The lines are read from the thread's constraints of this mode, so the two cannot drift apart.
-set thread_sdc constraints/exu_thread_$mode.sdc
+# view only. The lines are read from the thread's constraints of this grade and mode, so the two cannot
+# drift apart.
+set thread_sdc constraints/[constraints_name exu_thread $mode $grade].sdc
 if {[info exists ::env(SRAM_DERATE_SDC)]} {
   set thread_sdc $::env(SRAM_DERATE_SDC)
 }
@@ -119,7 +121,7 @@ foreach {instance master orientation} $partitions {
 }
 set own [dict create exu_top {- -}]
 foreach part {exu_thread exu_exec} {
-  set file [open [require $logs/own_timing_${part}_${mode}_$corner.txt]]
+  set file [open [require $logs/own_timing_${part}_${grade}_${mode}_$corner.txt]]
   dict set own $part [string trim [read $file]]
   close $file
 }
@@ -143,7 +145,7 @@ foreach pin [all_registers -data_pins] {
   }
 }
 
-puts "flat timing $mode $corner: setup [worst max] ps, hold [worst min] ps, tns [format %.1f [total_negative_slack -max]] ps"
+puts "flat timing $grade MHz $mode $corner: setup [worst max] ps, hold [worst min] ps, tns [format %.1f [total_negative_slack -max]] ps"
 check_slack "the flat top"
 
 # boundary groups as the partitions' constraints budget them, first match wins

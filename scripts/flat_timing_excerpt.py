@@ -18,7 +18,9 @@ CLASSES = {
 INSTANCES = {"exu_thread": ["u_thread0", "u_thread1", "u_thread2", "u_thread3"], "exu_exec": ["u_exec"]}
 OWNERS = ["exu_top", "u_exec", "u_thread0", "u_thread1", "u_thread2", "u_thread3"]
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
-RUNS = [("func", "slow"), ("func", "typical"), ("func", "fast"), ("shift", "slow"), ("shift", "typical"), ("shift", "fast")]
+GRADES = ["900", "800"]
+RUNS = [("900", "func", "slow"), ("900", "func", "typical"), ("900", "func", "fast"), ("900", "shift", "slow"),
+        ("900", "shift", "typical"), ("900", "shift", "fast"), ("800", "func", "slow"), ("800", "func", "fast")]
 
 
 def fail(message):
@@ -26,7 +28,7 @@ def fail(message):
 
 
 def title(run):
-    return f"{run[0]}, {CORNERS[run[1]]}"
+    return f"{run[0]} MHz, {run[1]}, {CORNERS[run[2]]}"
 
 
 def read(path):
@@ -34,10 +36,10 @@ def read(path):
     current = None
     lines = open(path).read().splitlines()
     for line in lines:
-        match = re.match(r"run: exu_top, (\w+) mode, (\w+) corner, (.+)$", line)
+        match = re.match(r"run: exu_top, (\d+) MHz, (\w+) mode, (\w+) corner, (.+)$", line)
         if match:
-            log["run"] = (match[1], match[2])
-            log["started"] = match[3]
+            log["run"] = (match[1], match[2], match[3])
+            log["started"] = match[4]
             continue
         match = re.match(r"input: (\S+)$", line)
         if match:
@@ -166,10 +168,12 @@ def main():
     print("===========================================")
     print()
     print("Written by ``scripts/flat_timing_excerpt.py`` from the logs of ``make flat-timing``, which times the top")
-    print("with each partition's netlist and parasitics under its instances, in both modes at SS, TT and FF,")
-    print("against the top's constraints of the mode. The register-file SRAMs keep the")
-    print("derate that exu_thread's constraints of the same mode give them. Each partition is also timed alone")
-    print("with its own constraints of the mode and corner for the comparison.")
+    print("with each partition's netlist and parasitics under its instances, against the top's constraints of the")
+    print("grade and mode. The 900 MHz grade is timed in both modes at SS, TT and FF, and the 800 MHz grade in func")
+    print("mode at SS and FF. Scan shift runs at 100 MHz in both grades, so its runs are listed under 900 MHz")
+    print("alone. The register-file SRAMs keep the derate that exu_thread's constraints of the same grade and mode")
+    print("give them. Each partition is also timed alone with its own constraints of the grade, mode and corner")
+    print("for the comparison.")
     print()
     started = sorted(log["started"] for log in logs.values())
     print(f"The runs started between {started[0]} and {started[-1]}, on these final layouts:")
@@ -188,27 +192,30 @@ def main():
     for line in derates:
         print(f"    {line}")
     print()
-    print("The first table gives the worst slack over the instances of each boundary class of the partitions'")
-    print("port budgets, with the instance where it occurs. The reports at the end give the worst setup and hold")
-    print("path of each class in the run where its margin is least, cut to the launch, every crossing of a")
-    print("partition boundary, the capture and the slack. Lines left out are marked with an ellipsis. The other")
-    print("runs' paths are in their logs and are not copied here.")
+    print("The first two tables give the worst slack over the instances of each boundary class of the partitions'")
+    print("port budgets, one table for each grade, with the instance where it occurs. The reports at the end give")
+    print("the worst setup and hold path of each class in the run where its margin is least, cut to the launch,")
+    print("every crossing of a partition boundary, the capture and the slack. Lines left out are marked with an")
+    print("ellipsis. The other runs' paths are in their logs and are not copied here.")
     print()
-    print(".. list-table:: Worst slack over the instances of each class, in ps")
-    print("   :header-rows: 1")
-    print()
-    print("   * - class")
-    for run in RUNS:
-        print(f"     - setup, {title(run)}")
-        print(f"     - hold, {title(run)}")
-    for (master, group), name in CLASSES.items():
-        print(f"   * - {name}")
-        for run in RUNS:
-            for side in (0, 1):
-                values = [(logs[run]["boundary"][(instance, group)][side], instance) for instance in INSTANCES[master]]
-                slack, instance = min(values)
-                print(f"     - {slack:.1f} ({instance})")
-    print()
+    for grade in GRADES:
+        runs = [run for run in RUNS if run[0] == grade]
+        print(f".. list-table:: Worst slack over the instances of each class at {grade} MHz, in ps")
+        print("   :header-rows: 1")
+        print()
+        print("   * - class")
+        for run in runs:
+            print(f"     - setup, {run[1]}, {CORNERS[run[2]]}")
+            print(f"     - hold, {run[1]}, {CORNERS[run[2]]}")
+        for (master, group), name in CLASSES.items():
+            print(f"   * - {name}")
+            for run in runs:
+                for side in (0, 1):
+                    values = [(logs[run]["boundary"][(instance, group)][side], instance)
+                              for instance in INSTANCES[master]]
+                    slack, instance = min(values)
+                    print(f"     - {slack:.1f} ({instance})")
+        print()
     print(".. list-table:: Worst slack at the registers of each instance, timed alone and flat, in ps")
     print("   :header-rows: 1")
     print()

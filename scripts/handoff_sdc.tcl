@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/grade.tcl
 
 # the mean clock arrival leaves out the srams and partitions, which it finds as blocks in the database,
 # so the script runs in openroad and not in plain sta
@@ -40,7 +41,7 @@ read_verilog $build_dir/final/$level.v
 link_design $level
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-set sdc constraints/${level}_$mode.sdc
+set sdc constraints/[constraints_name $level $mode $grade].sdc
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -151,7 +152,7 @@ set file [open $::env(OUT).new w]
 puts $file $text
 close $file
 file rename -force $::env(OUT).new $::env(OUT)
-puts "handoff sdc: $level $mode $corner, [dict size $arrival] reference pins, written to $::env(OUT)"
+puts "handoff sdc: $level $grade MHz $mode $corner, [dict size $arrival] reference pins, written to $::env(OUT)"
 dict for {name words} $arrival {
   puts "  $words"
 }

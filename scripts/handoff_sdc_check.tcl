@@ -58,12 +58,14 @@ if {[info commands read_liberty] ne ""} {
 }
 
 package require json
+source [file dirname [info script]]/grade.tcl
 
 set root [pwd]
 set script [file normalize [info script]]
 set handoff $::env(HANDOFF)
 set log_dir $::env(LOG_DIR)
 set levels [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : {exu_thread exu_exec exu_top}}]
+set checked_grades [expr {[info exists ::env(GRADES)] ? $::env(GRADES) : $grades}]
 set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : {func shift}}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow typical fast}}]
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
@@ -79,15 +81,32 @@ proc fail {text} {
   incr ::failures
 }
 
+# the grades, modes and corners that are checked. shift mode has one set of constraints for both grades,
+# so it is checked with the 800 MHz grade alone.
+set runs {}
+foreach grade $checked_grades {
+  foreach mode $modes {
+    if {$mode eq "shift" && $grade != 800} {
+      continue
+    }
+    foreach corner $corners {
+      lappend runs [list $grade $mode $corner]
+    }
+  }
+}
+if {![llength $runs]} {
+  fail "no grade and mode to check among grades $checked_grades and modes $modes"
+}
+
 # sessions: hand-off constraints in plain sta, and the project's own in openroad for reference
 set queue {}
 foreach level $levels {
   set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "$handoff/$level"}]
-  foreach mode $modes {
-    foreach corner $corners {
-      lappend queue [list $level $mode $corner handoff $sdc_dir/${level}_${mode}_$corner.sdc]
-      lappend queue [list $level $mode $corner own constraints/${level}_$mode.sdc]
-    }
+  foreach run $runs {
+    lassign $run grade mode corner
+    set name [constraints_name $level $mode $grade]
+    lappend queue [list $level $grade $mode $corner handoff $sdc_dir/${name}_$corner.sdc]
+    lappend queue [list $level $grade $mode $corner own constraints/$name.sdc]
   }
 }
 
@@ -122,8 +141,8 @@ set running 0
 while {[llength $queue] || $running} {
   while {[llength $queue] && $running < $jobs} {
     set queue [lassign $queue job]
-    lassign $job level mode corner kind sdc
-    set key [list $level $mode $corner $kind]
+    lassign $job level grade mode corner kind sdc
+    set key [list $level $grade $mode $corner $kind]
     set output($key) ""
     set missing {}
     foreach file [list $sdc $handoff/$level/$level.v $handoff/$level/$level.spef] {
@@ -153,60 +172,63 @@ while {[llength $queue] || $running} {
   }
 }
 
-# sign-off figures, from a run on this layout only
+# sign-off figures of each grade, from a run on this layout only
 set signoff {}
 foreach level $levels {
-  set report $signoff_dir/$level.whole/report.json
-  if {![file exists $report]} {
-    fail "$level: $report is missing"
-    continue
-  }
-  set file [open $report]
-  set data [json::json2dict [read $file]]
-  close $file
-  dict for {input digest} [dict get $data inputs] {
-    if {[string match */final/$level.def $input]} {
-      set current [lindex [exec sha256sum $input] 0]
-      if {$current ne $digest} {
-        fail "$level: $report was made on another layout than $input"
+  foreach grade [lsort -unique [lmap run $runs {lindex $run 0}]] {
+    set report $signoff_dir/[configuration $level $grade].whole/report.json
+    if {![file exists $report]} {
+      fail "$level $grade: $report is missing"
+      continue
+    }
+    set file [open $report]
+    set data [json::json2dict [read $file]]
+    close $file
+    dict for {input digest} [dict get $data inputs] {
+      if {[string match */final/$level.def $input]} {
+        set current [lindex [exec sha256sum $input] 0]
+        if {$current ne $digest} {
+          fail "$level $grade: $report was made on another layout than $input"
+        }
       }
     }
-  }
-  foreach check [dict values [dict get $data checks]] {
-    foreach item [dict get $check items] {
-      if {[regexp {^(setup|hold|output_setup|output_hold)/(\w+)/(SS|TT|FF)$} [dict get $item name] -> kind mode code] &&
-          [regexp {^(-?[0-9.eE+-]+) ns} [dict get $item text] -> value]} {
-        set corner [dict get {SS slow TT typical FF fast} $code]
-        dict set signoff $level $mode $corner $kind [expr {$value * 1000.0}]
+    foreach check [dict values [dict get $data checks]] {
+      foreach item [dict get $check items] {
+        if {[regexp {^(setup|hold|output_setup|output_hold)/(\w+)/(SS|TT|FF)$} [dict get $item name] -> kind mode code] &&
+            [regexp {^(-?[0-9.eE+-]+) ns} [dict get $item text] -> value]} {
+          set corner [dict get {SS slow TT typical FF fast} $code]
+          dict set signoff $level $grade $mode $corner $kind [expr {$value * 1000.0}]
+        }
       }
     }
   }
 }
 
-puts [format "%-10s %-5s %-7s %-12s %9s %9s %9s" level mode corner figure hand-off "own sdc" sign-off]
+puts [format "%-10s %-5s %-5s %-7s %-12s %9s %9s %9s" level grade mode corner figure hand-off "own sdc" sign-off]
 foreach level $levels {
-  foreach mode $modes {
-    foreach corner $corners {
-      foreach kind $kinds {
-        set row {}
-        foreach source {handoff own signoff} {
-          set table [expr {$source eq "signoff" ? $signoff : $figures}]
-          set path [expr {$source eq "signoff" ? [list $level $mode $corner $kind] : [list $level $mode $corner $source $kind]}]
-          lappend row [expr {[dict exists $table {*}$path] ? [dict get $table {*}$path] : ""}]
-        }
-        lassign $row handoff_value own_value signoff_value
-        puts [format "%-10s %-5s %-7s %-12s %9s %9s %9s" $level $mode $corner $kind \
-          {*}[lmap value $row {expr {$value eq "" ? "-" : [format %.2f $value]}}]]
-        if {$handoff_value eq ""} {
-          fail "$level $mode $corner $kind: no figure from the hand-off session"
-          continue
-        }
-        foreach {name value} [list "own sdc" $own_value "sign-off" $signoff_value] {
-          if {$value eq ""} {
-            fail "$level $mode $corner $kind: no $name figure"
-          } elseif {abs($handoff_value - $value) > 1.0} {
-            fail [format "%s %s %s %s: hand-off %.2f ps, %s %.2f ps" $level $mode $corner $kind $handoff_value $name $value]
-          }
+  foreach run $runs {
+    lassign $run grade mode corner
+    foreach kind $kinds {
+      set row {}
+      foreach source {handoff own signoff} {
+        set table [expr {$source eq "signoff" ? $signoff : $figures}]
+        set path [expr {$source eq "signoff" ? [list $level $grade $mode $corner $kind] :
+                        [list $level $grade $mode $corner $source $kind]}]
+        lappend row [expr {[dict exists $table {*}$path] ? [dict get $table {*}$path] : ""}]
+      }
+      lassign $row handoff_value own_value signoff_value
+      puts [format "%-10s %-5s %-5s %-7s %-12s %9s %9s %9s" $level $grade $mode $corner $kind \
+        {*}[lmap value $row {expr {$value eq "" ? "-" : [format %.2f $value]}}]]
+      if {$handoff_value eq ""} {
+        fail "$level $grade $mode $corner $kind: no figure from the hand-off session"
+        continue
+      }
+      foreach {name value} [list "own sdc" $own_value "sign-off" $signoff_value] {
+        if {$value eq ""} {
+          fail "$level $grade $mode $corner $kind: no $name figure"
+        } elseif {abs($handoff_value - $value) > 1.0} {
+          fail [format "%s %s %s %s %s: hand-off %.2f ps, %s %.2f ps" $level $grade $mode $corner $kind \
+            $handoff_value $name $value]
         }
       }
     }

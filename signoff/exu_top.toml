@@ -23,12 +23,14 @@ lib = { slow = "build/sram/fakeregfile_32x46.lib", typical = "build/sram/fakereg
 [[macro]]
 name = "exu_thread"
 lef = "build/exu_thread/final/exu_thread.lef"
+report = "build/signoff/exu_thread.whole/report.json"
 gds = "build/exu_thread/final/exu_thread.gds"
 lib = { slow = "build/exu_thread/final/exu_thread_slow.lib", typical = "build/exu_thread/final/exu_thread_typical.lib", fast = "build/exu_thread/final/exu_thread_fast.lib" }
 
 [[macro]]
 name = "exu_exec"
 lef = "build/exu_exec/final/exu_exec.lef"
+report = "build/signoff/exu_exec.whole/report.json"
 gds = "build/exu_exec/final/exu_exec.gds"
 lib = { slow = "build/exu_exec/final/exu_exec_slow.lib", typical = "build/exu_exec/final/exu_exec_typical.lib", fast = "build/exu_exec/final/exu_exec_fast.lib" }
 
