@@ -6,7 +6,9 @@ floorplan, budgets across boundaries and corners, the clock and power plans and 
 Only faults shown with a failing case are listed. Rows R1 to R13 come from that review, and rows S1 to S3
 from a later reading of the plan that held for it. Rows G1 to G5 come from the same kind of review of the
 clock gating added in release 1.3, given only the requirements and the changed plan. Rows H1 to H5 come
-from such a review of the AXI reset's capture and the channels changed in release 1.4. Rows M1 to M4 give
+from such a review of the AXI reset's capture and the channels changed in release 1.4. Rows J1 to J8 come
+from such a review of the 900 MHz speed grade of release 1.5, given the requirements, the grade's
+definition and the changed plan. Rows M1 to M4 give
 the sign-off command's mutants that survive the top's testbench, with the reason why no port of the
 cluster shows them. Each fix is in the specification. Where a run of the testbench is named, it is one of
 its twelve runs.
@@ -235,6 +237,65 @@ its twelve runs.
      - The horizontal channel keeps its 10 um, and the plan gives no gain of tracks at that cut. The
        channels' capacity is judged by the global route.
      - first global route and route-stage overflow of the release 1.4 top
+   * - J1
+     - serious
+     - The east budgets of exu_exec are absolute at both grades (750 ps in, 660 ps out), so the whole
+       138.9 ps that the shorter period removes falls on exu_exec's side, and the grade's table of the
+       release 1.4 layouts at 1.111 ns left the east classes out. Release 1.1's flat figure for the east
+       inputs, 126.0 ps, would read -12.9 ps at 1.111 ns, and no share change reaches the class.
+     - The plan gives the east classes at 1.111 ns: exu_exec's release 1.4 layout kept +42.2 ps on
+       ``dc_req_ready`` alone, and the top +89.5 ps on its east ports. The grade is closed only by flat
+       timing, which times these pins through both netlists.
+     - exu_exec and top sign-off at 900 MHz, and the flat timing's east classes at 1.111 ns in both modes
+       at SS, TT and FF
+   * - J2
+     - moderate
+     - The levels' shares do not add up to the flat path. Of the 1.111 ns issue loop the three levels
+       take 794.5 ps and the flat loop 947.0 ps, because each level counts its own uncertainty, clock
+       insertion and OCV. Three layouts that each just meet their shares could miss the flat loop.
+     - The plan states that the shares bound each level alone and that the grade is closed only when flat
+       timing passes at 1.111 ns in both modes at SS, TT and FF, and at 1.25 ns in func mode at SS and FF.
+     - flat timing in the release's make signoff, per boundary class and instance
+   * - J3
+     - serious
+     - A thread output that the top sends to a die port without a register (``fe_credit_*``) leaves a
+       register whose clock arrives about 320 ps after the die's clock port. With the thread's new 22%
+       share a thread that just meets it would put the credit on its pin 3.4 ps too late for the west
+       port's 550 ps at 900 MHz, before any wire.
+     - The plan states that such outputs (``fe_credit_*``, ``fe_redirect_*``, exu_exec's ``dc_req_*``) are
+       held by the top's port budget as well as by the partition's share. The top's sign-off times them
+       through the partitions' views, which carry their clock insertion.
+     - the top's sign-off at 900 MHz (output ports in setup, func mode, SS) and flat timing
+   * - J4
+     - moderate
+     - The 800 MHz power goal was not among the plan's targets, while the 1.111 ns repair may raise the
+       SLVT share, sizes and buffers of the layouts that also carry the 800 MHz grade.
+     - A target row gives the power at 800 MHz (typical corner, workload activity) at most 62.7 mW, and
+       the 900 MHz figure without a goal.
+     - the 800 MHz whole sign-off run of the top (goal ``power_mw``)
+   * - J5
+     - moderate
+     - The top's own cell-area goal of 2,600 um2 was neither stated nor measured in the plan.
+     - A target row gives it with release 1.4's figure.
+     - the top's sign-off goal ``cell_area_um2`` at both grades, and the layout figures
+   * - J6
+     - moderate
+     - The grade's hold floor (FF, func and shift, no lower than release 1.4) was not in the plan, and
+       sign-off holds hold only against zero.
+     - A target row gives release 1.4's figures as the floor.
+     - the whole sign-off runs at FF in both modes, compared in the run record
+   * - J7
+     - minor
+     - Figures that follow the period gave the 800 MHz value only: the ``s_axi_aresetn`` path has 1,222 ps
+       at 900 MHz, a release inside a forced divider 111 ps, and the shortest ``rst_n`` is 4.44 ns.
+     - The plan gives these figures at both grades.
+     - the top's timing of ``s_axi_aresetn`` at 2.222 ns in its 900 MHz sign-off
+   * - J8
+     - minor
+     - The plan said the ``evt_*`` inputs are registered at the pins, while ``evt_valid`` also enables the
+       event registers' clock gate, the least-margin path of the thread's registered inputs.
+     - The plan names ``evt_valid``'s clock-gate enable and its margin.
+     - the thread's class report (scripts/path_classes.tcl) and its sign-off at 900 MHz
    * - M1
      - none
      - Sign-off mutants of exu_thread that write 0 instead of 1 into the count of a short writer's

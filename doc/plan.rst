@@ -723,12 +723,12 @@ register of the cluster sees ``rst_n`` exactly three edges later than the port.
 
 ``s_axi_aresetn`` is an AXI input like the other ``s_axi_*`` ports, and from release 1.4 it is taken in by
 a register on axi_clk, ``axi_rst_q1``, so that its path from the port has the AXI period less the port's
-1,000 ps budget, 1,500 ps. The AXI logic takes its reset from a core_clk register loaded from it at
+1,000 ps budget, 1,500 ps at 800 MHz and 1,222 ps at 900 MHz. The AXI logic takes its reset from a core_clk register loaded from it at
 every core edge, ``axi_logic_rst_n``, which is a level and not a strobe, so the rule for strobes from the
 AXI domain does not apply to it. Every reset path into the AXI domain therefore still starts at a core register and is
 timed as core to AXI, and no path has an exception. Up to release 1.3 the port was registered twice on
 core_clk, and the first register had only the 250 ps from the end of the port's budget to the next core
-edge. That path was the top's worst setup path in every release, and at the fast corner in shift mode its
+edge (111 ps at 900 MHz). That path was the top's worst setup path in every release, and at the fast corner in shift mode its
 worst hold, where padding cost the setup that the window lacked.
 
 The port changes only after an AXI rising edge, so at an AXI edge ``axi_rst_q1`` takes the value that the
@@ -804,7 +804,7 @@ of consecutive edges that sample it low. The core logic is then reset at edges e
      - minimum length
      - set by
    * - ``rst_n``
-     - 4 core cycles (5 ns)
+     - 4 core cycles (5 ns at 800 MHz, 4.44 ns at 900 MHz)
      - the three-register pipeline ahead of the partitions, so that no stale credit or cache request is seen
        after the front end and the cache leave reset
    * - ``s_axi_aresetn``
@@ -820,7 +820,7 @@ cycles. Later resets, alone or together, need only their own minimum lengths. In
 ``s_axi_aresetn`` is released at least three core cycles after ``rst_n``. The force ends at the second
 edge after ``rst_n`` is sampled high, and the first free AXI edge follows two edges later, so the release
 then reaches ``axi_rst_q1`` with its AXI cycle. Released inside a forced divider, it would have only the
-250 ps from the end of its budget to the next core edge, which no timing check covers. The
+250 ps (111 ps at 900 MHz) from the end of its budget to the next core edge, which no timing check covers. The
 four-state reset check runs on the RTL with the clock gate's own model, in which the gated clock's first
 change from 0 to unknown counts as a rising edge. The argument for power-up above holds from either
 start state of ``div_en`` without it. The
@@ -1239,7 +1239,15 @@ at the top's ports. Each level's analysis applies the clock uncertainty on its o
 
 ``stop_load_error`` is in the writeback class because the thread must halt in the same cycle as the
 release of the errored load. ``wb_hold`` is in it too, because it enters the ready check ahead of the
-``cand_valid`` register. The ``evt_*`` inputs are registered at the pins.
+``cand_valid`` register. The ``evt_*`` data inputs are registered at the pins. ``evt_valid`` also
+enables the event registers' clock gate, whose enable is timed against the gate's earlier clock, and its
+path has the least margin of the registered inputs.
+
+A partition output that the top sends to a die port without a register, such as ``fe_credit_*`` and
+``fe_redirect_*`` from the threads and the ``dc_req_*`` outputs of exu_exec, is held by the top's port
+budget as well as by the partition's share. The top's sign-off times these ports through the
+partitions' timing views, which carry each partition's clock insertion, and flat timing times them
+through the partitions' netlists.
 
 The 900 MHz grade
 ~~~~~~~~~~~~~~~~~
@@ -1324,6 +1332,14 @@ shares move 2% of the period from the thread's output share and 3% from the top 
 partition. On the release 1.4 figures this leaves about +84 ps on the candidates, +128 ps at the top and
 +49 ps on the grant, +34 ps on the writeback into the thread and +160 ps out of the top, and at least
 +90 ps on the top's registered paths at 900 MHz. The 800 MHz configurations take the same shares.
+
+The shares bound each level on its own. A level's share includes its own 35 ps of setup uncertainty,
+its clock insertion and its OCV, so the three shares of a crossing path do not add up to the flat path,
+and the grade is closed only when flat timing across the levels passes at 1.111 ns in both modes at SS,
+TT and FF, and at 1.25 ns in func mode at SS and FF. The east inputs of exu_exec have absolute budgets at
+both grades (750 ps in, 660 ps out), so the whole shortening of the period falls on exu_exec's side: at
+1.111 ns its release 1.4 layout kept +42.2 ps on ``dc_req_ready`` and the top kept +89.5 ps on its
+east ports.
 
 Each level's cycle at 900 MHz goes to the clock uncertainty (35 ps setup, 70 ps on axi_clk), the OCV
 derate of 5% on the clock paths that launch and capture do not share, the register's clock-to-output and
@@ -1620,3 +1636,31 @@ Measured on the release layouts (``runs/release_1_1.rst``).
    * - static IR drop
      - 0.7% in each partition, 1.8% at the top
      - 0.18% (exu_thread), 0.21% (exu_exec), 0.88% (top)
+
+The release 1.5 layouts carry both grades and are held to these as well. Their figures are in the
+release 1.5 run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.4
+   * - setup at SS, func mode, both grades and every level
+     - 0 or more with the specification's uncertainty
+     - 800 MHz only: +25.5, +77.2 and +208.5 ps
+   * - hold at FF, func and shift mode (exu_thread, exu_exec, exu_top)
+     - no lower than release 1.4
+     - +11.9, +10.0 and +14.1 ps
+   * - power at 800 MHz, typical corner, workload activity, 2 mW for each SRAM
+     - 62.7 mW or less (the 900 MHz figure is recorded without a goal)
+     - 58.5 mW
+   * - the top's own cell area
+     - 2,600 um2 or less
+     - 2,468.0 um2
+   * - SLVT share of each level's cells
+     - 32% or less
+     - 12.9%, 10.9% and 5.5%
+   * - hold buffers added by the top's route stage
+     - 400 or fewer, and no overflow after its repair
+     - 76, none
