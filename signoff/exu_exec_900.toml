@@ -56,3 +56,8 @@ reason = "responses return in request order, so the queue knows the thread of ea
 top = "exu_exec_tb"
 files = ["model/exu_reference_model.sv", "tb/exu_tb_pkg.sv", "tb/exu_exec_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# the workload runs the bench's clock at this grade's period, which it reads before the 1.25 ns that
+# sign-off appends for the design's first clock
+[power]
+workload = "test=workload +period_ns=1.111"

@@ -66,3 +66,8 @@ load_ff = 10.0
 what = "unread_input"
 names = ["evt_pc[0]", "evt_pc[1]"]
 reason = "mepc holds a word address, so the two low bits of a trapping op's address are never stored"
+
+# the workload runs the bench's clock at this grade's period, which it reads before the 1.25 ns that
+# sign-off appends for the design's first clock
+[power]
+workload = "test=workload +period_ns=1.111"

@@ -50,3 +50,8 @@ reason = "the registers are 32-bit words that every master may access alike, so 
 [[goal]]
 figure = "cell_area_um2"
 max = 2600
+
+# the workload runs the bench's clock at this grade's period, which it reads before the 1.25 ns that
+# sign-off appends for the design's first clock
+[power]
+workload = "test=workload +period_ns=1.111"
