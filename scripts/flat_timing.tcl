@@ -305,4 +305,8 @@ foreach master {exu_thread exu_exec} {
   }
 }
 
+# the worst issue loop with its clock paths, whose common part carries no derate
+puts "issue loop path: setup, with the clock paths"
+report_checks -through [get_pins {u_thread*/grant[*]}] -path_delay max -format full_clock_expanded -digits 1
+
 finish

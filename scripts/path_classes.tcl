@@ -39,6 +39,16 @@ set_propagated_clock [all_clocks]
 proc registers {pattern} {
   return [get_pins -quiet -hierarchical $pattern]
 }
+# a pipe's result register by bit: data is bits 78 to 109, the rest are the event and release fields
+proc result_bits {low high} {
+  set pins {}
+  foreach pin [registers result_q*/D] {
+    if {[regexp {result_q\[\d+\]\[(\d+)\]} [get_full_name $pin] -> bit] && $bit >= $low && $bit <= $high} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
 set ports_in [all_inputs -no_clocks]
 set ports_out [all_outputs]
 set classes {}
@@ -68,7 +78,7 @@ switch $level {
       "request queue"        [list -from [registers u_request_queue.*/CLK]] \
       "address generation"   [list -to [registers u_request_queue.*/D]] \
       "load align"           [list -to [registers u_load_align.*/D]] \
-      "alu result"           [list -to [registers {result_q[*][1[01][0-9]]*/D result_q[*][[7-9][0-9]]*/D}]] \
+      "alu result"           [list -to [result_bits 78 109]] \
       "branch and events"    [list -to [registers result_q*/D]]
   }
   exu_top {
@@ -121,5 +131,7 @@ foreach {name selection} $classes {
 
 # the worst setup path in full, with the clock paths and their common part
 report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
-report_checks -path_delay max -through [get_pins {u_thread*/grant[*]}] -format full_clock_expanded -digits 1
+if {$level eq "exu_top"} {
+  report_checks -path_delay max -through [get_pins {u_thread*/grant[*]}] -format full_clock_expanded -digits 1
+}
 report_clock_skew -digits 1
