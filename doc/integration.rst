@@ -8,14 +8,16 @@ resets and scan on its north edge. Its ports and their protocols are specified i
 Clocks
 ------
 
-``clk`` is the only clock input. It runs at 800 MHz in func mode and at 100 MHz in shift mode. The AXI
-clock (400 MHz) is divided from it inside the block by a clock gate. The AXI master must therefore run on
-``clk`` and move only in cycles in which ``axi_phase`` is high, with its outputs changing after the
-following rising edge. There are no asynchronous crossings. The block's clock tree is balanced against
+``clk`` is the only clock input. It runs at 800 MHz in func mode, or at 900 MHz in the block's 900 MHz
+speed grade, and at 100 MHz in shift mode. One layout serves both grades, and both are signed off on it.
+The AXI clock is divided by two from ``clk`` inside the block by a clock gate, so it runs at 400 MHz, or at
+450 MHz in the 900 MHz grade. The AXI master must therefore run on ``clk`` and move only in cycles in
+which ``axi_phase`` is high, with its outputs changing after the following rising edge. There are no asynchronous crossings. The block's clock tree is balanced against
 its partitions and the AXI domain, and its insertion delay is given in the Liberty view.
 
 The table gives the insertion delay from each level's ``clk`` pin to its registers' clock pins and the
-skew between them in func mode, as ``make clock-report`` measured them on the release layouts. A
+skew between them in func mode, as ``make clock-report`` measured them on the release 1.5 layouts. The
+tree is the same at both grades. A
 partition's figures start at its own ``clk`` pin, and the flat timing across the levels includes the
 top's tree up to that pin.
 
@@ -27,21 +29,21 @@ top's tree up to that pin.
      - TT
      - FF
    * - exu_top, ``core_clk``
-     - 317.4 to 350.4, skew 33.0
-     - 241.7 to 267.4, skew 25.6
-     - 198.7 to 220.3, skew 21.6
+     - 304.2 to 338.0, skew 33.8
+     - 233.5 to 257.7, skew 24.2
+     - 186.7 to 215.3, skew 28.6
    * - exu_top, ``axi_clk``
-     - 324.8 to 327.8, skew 3.0
-     - 245.9 to 248.4, skew 2.5
-     - 201.4 to 203.7, skew 2.3
+     - 326.0 to 328.0, skew 2.0
+     - 241.7 to 243.3, skew 1.7
+     - 194.3 to 195.8, skew 1.5
    * - exu_thread, ``core_clk``
-     - 169.9 to 202.3, skew 32.4
-     - 126.4 to 149.0, skew 22.6
-     - 100.7 to 118.4, skew 17.7
+     - 170.7 to 200.9, skew 30.1
+     - 128.9 to 150.9, skew 22.0
+     - 104.4 to 123.3, skew 18.9
    * - exu_exec, ``core_clk``
-     - 137.6 to 152.5, skew 14.8
-     - 101.4 to 113.9, skew 12.6
-     - 81.0 to 93.8, skew 12.8
+     - 133.6 to 152.4, skew 18.7
+     - 99.3 to 113.4, skew 14.1
+     - 79.1 to 92.4, skew 13.3
 
 Resets
 ------
@@ -107,10 +109,11 @@ well as by their registered enable, so they fall right after the first AXI edge 
 In a joint reset ``s_axi_aresetn`` must be released at least three cycles of ``clk`` after ``rst_n``
 (design review, row H1). While both resets hold the divider forced, every ``clk`` edge is an AXI edge and
 ``axi_rst_q1`` samples the port at each of them. A release launched at a forced edge with the port's
-budget of 1,000 ps would then reach ``axi_rst_q1`` 250 ps before the next edge, while timing analysis
-gives the path the 1,500 ps of a free AXI cycle, and no timing check covers that case. The force ends at
-the second edge after the first edge that samples ``rst_n`` high, and the first free AXI edge follows two
-edges later, so a release three cycles after ``rst_n`` has its full AXI cycle. A release of
+budget of 1,000 ps would then reach ``axi_rst_q1`` 250 ps before the next edge (111 ps at 900 MHz), while
+timing analysis gives the path the 1,500 ps of a free AXI cycle (1,222 ps at 900 MHz), and no timing
+check covers that case. The force ends at the second edge after the first edge that samples ``rst_n``
+high, and the first free AXI edge follows two edges later, so a release three cycles after ``rst_n`` has
+its full AXI cycle. A release of
 ``s_axi_aresetn`` alone never meets a forced divider.
 
 The power-up sequence is as follows.
@@ -135,7 +138,8 @@ Port budgets
 ------------
 
 Budgets are delays outside the block in func mode, against the mean clock arrival at the block's
-registers.
+registers. They are the same at both grades, so at 900 MHz the block keeps 611 ps of the cycle on its west
+inputs and 461 ps on its east inputs.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +170,8 @@ registers.
      - 4 ns
 
 Inputs are taken as driven by BUFx4_ASAP7_75t_L and outputs as loaded with 10 fF. ``s_axi_aresetn`` is
-taken in at the next AXI edge, 2.5 ns after the AXI edge that launched it, like the other ``s_axi_*``
-inputs.
+taken in at the next AXI edge, 2.5 ns (2.222 ns at 900 MHz) after the AXI edge that launched it, like the
+other ``s_axi_*`` inputs.
 
 Pin sides
 ---------
@@ -385,18 +389,18 @@ chip's own grid and bumps comes on top of it.
 Power is counted at the typical corner with the activity of the testbench's workload. Each register-file
 SRAM counts 2 mW in all, the figure of the specification. The kit's Liberty view of the SRAM states its
 own clock energy and leakage, so sign-off reads a copy that the build writes without them
-(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the sign-off runs of release 1.4, as
-its run record gives them, the thread partition draws 11.9 mW, of which 8.0 mW are its four SRAMs,
-exu_exec 4.4 mW, and the whole block 58.5 mW, about 84 mA in each rail. Release 1.2, without the clock
-gates of the idle register banks, drew 66.1 mW. These figures rest on the SRAM estimate.
+(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the sign-off runs of release 1.5, as
+its run record gives them, the thread partition draws 12.0 mW at 800 MHz, of which 8.0 mW are its four
+SRAMs, exu_exec 4.5 mW, and the whole block 59.0 mW, about 84 mA in each rail. At 900 MHz the block draws
+62.3 mW, of which each thread partition 12.5 mW and exu_exec 5.0 mW. Release 1.2, without the clock gates of the idle register banks, drew 66.1 mW at 800 MHz. These
+figures rest on the SRAM estimate.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every level from a clean checkout and copies its views into
 ``build/handoff/<level>/``, one folder each for ``exu_thread``, ``exu_exec`` and ``exu_top``. In release
-1.4 the partitions' layouts are those of release 1.3, whose inputs did not change in effect, and
-``exu_top`` is the new top with the AXI reset's capture on the AXI clock and the wider channels.
+1.5 every level is built for 900 MHz, and the same layouts are signed off at 800 MHz as well.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +423,12 @@ Hand-off views
      - parasitics of the level's own nets as sign-off extracted them, which serve every corner
    * - ``<level>_func_slow.sdc`` and the five other pairs of mode (``func``, ``shift``) and corner
        (``slow``, ``typical``, ``fast``)
-     - constraints of the level in one mode at one corner, which for a partition are its budget, given as
-       the input and output delays of its pins
+     - constraints of the level at 800 MHz in one mode at one corner, which for a partition are its
+       budget, given as the input and output delays of its pins
+   * - ``<level>_900_func_slow.sdc``, ``<level>_900_func_typical.sdc``, ``<level>_900_func_fast.sdc``
+     - func-mode constraints of the level at 900 MHz at each corner. Shift mode runs at 100 MHz in both
+       grades, so its files serve both. The partitions' budgets are the same shares of the period at both
+       grades (``doc/plan.rst``, partition budgets)
    * - ``<level>_pins.csv``
      - pin order, with side, layer, position and width of every pin
    * - ``<level>_spares.csv``
@@ -445,6 +453,6 @@ mode, and the paths of the gated registers are then left untimed. The build writ
 line of sed (see ``flow/handoff.mk``), and the hand-off folder does not carry them.
 
 ``make handoff`` checks every file this way (``scripts/handoff_sdc_check.tcl``). The worst setup and hold
-slack of each level, mode and corner from the hand-off folder must equal those of the level's own
-constraints and of its sign-off run within 1 ps. The check is seen to fail on a copy of the thread's
-func constraints at SS with the input delay of ``grant[*]`` raised by 10 ps.
+slack of each level, grade, mode and corner from the hand-off folder must equal those of the level's own
+constraints and of its sign-off run of that grade within 1 ps. The check is seen to fail on a copy of the
+thread's 800 MHz func constraints at SS with the input delay of ``grant[*]`` raised by 50 ps.

@@ -650,7 +650,7 @@ Minimum lengths and the effect of each reset are given in the specification. The
 
 ``s_axi_aresetn`` must change only after an AXI rising edge, like the other ``s_axi_*`` inputs. In a joint
 reset it must be released at least three cycles of ``clk`` after ``rst_n``, once the divider runs free,
-since while the divider is forced the port would have only 250 ps of its cycle. When both
+since while the divider is forced the port would have only 250 ps of its cycle (111 ps at 900 MHz). When both
 resets are sampled low from core edge e on, the divider is forced and ``axi_phase`` is high in every
 cycle from edge e + 7 at the latest. It falls at the second edge after the first edge that samples
 ``rst_n`` high, or at the first edge after the first edge that samples ``s_axi_aresetn`` high (while the

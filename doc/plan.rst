@@ -1343,11 +1343,12 @@ east ports.
 
 Each level's cycle at 900 MHz goes to the clock uncertainty (35 ps setup, 70 ps on axi_clk), the OCV
 derate of 5% on the clock paths that launch and capture do not share, the register's clock-to-output and
-setup (about 45 ps and 15 to 25 ps at SS for the scan flops), and the logic. The thread's registers see
+setup (about 75 ps and 15 to 25 ps at SS for the scan flops), and the logic. The thread's registers see
 their clock about 170 to 200 ps after the thread's clock pin at SS and about 320 ps after the top's clock
 port, the top's own registers about 320 to 350 ps after it and those of exu_exec about 140 to 150 ps after
-its pin (release 1.4 clock reports). Within a level the shared trunk carries no derate, so OCV costs about
-5% of each leaf branch on either side, some 10 to 15 ps on a register-to-register path.
+its pin (release 1.4 clock reports). The shared trunk carries no derate, so OCV costs 5% of each branch
+below it on either side. On the flat issue loop of release 1.5 these branches take 186 ps late and 157 ps
+early below the top's last shared buffer, and the derates cost 17 ps.
 
 Inside the partitions the worst release 1.4 paths at 1.111 ns were exu_exec's pipe 0 result
 (``op_q`` to ``result_q``, -3.0 ps), its multiplier's last stage (+0.4 ps) and its divider step (+14.5 ps),
