@@ -74,3 +74,22 @@ routed,exu_top,,,,68,,,,second clean make signoff of 0eac005: the top's first gl
 signoff,exu_top,208.5,,12.5,1,0,2443.7,16307,third clean make signoff of c3c15c9: SIGNOFF PASS at every level; top hold +12.5 ps func FF under the 13.5 of release 1.3 (release_1_4.rst)
 signoff,exu_top,208.5,,14.1,1,0,2468.0,16630,make signoff of dc0fd92: SIGNOFF PASS at every level; every own check passes; cluster 58.5 mW (release_1_4.rst)
 flat,exu_top,128.4,,14.0,,,,,flat timing in make signoff of dc0fd92: both modes at SS/TT/FF pass (release_1_4.rst)
+timing,exu_thread,-21.9,,11.9,,,,,release 1.4 layout timed at 1.111 ns with the old shares: writeback rel_rd into cand_valid; grant -6.5 (release_1_5.rst)
+timing,exu_exec,-3.0,,10.0,,,,,release 1.4 layout timed at 1.111 ns: pipe 0 op_q to result_q; top min_period on u_exec/clk -12.0 (release_1_5.rst)
+timing,exu_top,69.5,,14.1,,,,,release 1.4 layout timed at 1.111 ns: top registers retired[64] to retired[95] (release_1_5.rst)
+timing,exu_thread,28.5,,13.1,,,,,first 900 MHz thread layout with the new shares; 800 MHz +59.1 (release_1_5.rst)
+timing,exu_exec,71.9,,6.6,,,,,first 900 MHz exec layout: eco hold repair held back by its 80 ps setup aim (release_1_5.rst)
+timing,exu_exec,53.6,,13.2,,,,,exec eco setup margin 30 ps: 800 MHz +84.2 (release_1_5.rst)
+routed,exu_top,,,,,,,,900 MHz top with release 1.4 placement: trial global route failed; 2446 nets out of the channel before u_thread1/3 across 2414 tracks (release_1_5.rst)
+timing,exu_top,153.0,,15.1,4,,2511.2,16256,repair buffers spread under the channel density limits: first global route and repaired route stage 4 tracks over (release_1_5.rst)
+routed,exu_top,,,,4,,,,crossing density 5%: first global route 4 tracks over, moved elsewhere (release_1_5.rst)
+routed,exu_top,,,,9,,,,crossing reach 18 um: first global route 9 tracks over (release_1_5.rst)
+routed,exu_top,,,,8,,,,channel before u_thread1/3 at 10% density: first global route 8 tracks over; with routability-driven spreading the same (release_1_5.rst)
+routed,exu_top,,,,3,,,,no strap via stacks 3 um east of u_thread1: first global route 3, repaired route stage 2 tracks over (release_1_5.rst)
+routed,exu_top,,,,,,,,route-stage repair_design for slew: 7580 buffers in 5475 nets; route stage failed (release_1_5.rst)
+timing,exu_top,113.3,,14.7,2,,2553.4,,route-stage slew repair of the 70 nets over 261 ps: first global route 2, repaired 0 (release_1_5.rst)
+routed,exu_top,,,,2,,,,route-stage slew repair with 100 rounds of the first global route: still 2 tracks over (release_1_5.rst)
+routed,exu_top,,,,,,,,route-stage slew repair with M2 reserve 5%: the repair's 366 buffers failed the channel again (release_1_5.rst)
+routed,exu_top,,,,0,,,,M2 reserve 5% without the route-stage repair: first global route 0; eco stopped at 68 slew nets over its bound of 50 (release_1_5.rst)
+routed,exu_top,,,,1,,,,placement repair with 20% slew margin: first global route 1 track over; eco 40 slew nets (release_1_5.rst)
+timing,exu_top,125.1,,15.1,0,,2581.0,,placement repair with 35% slew margin: first global route 0, repaired 0; eco 50 slew nets routed clean (release_1_5.rst)
