@@ -1366,9 +1366,9 @@ carry the derate of the thread's own constraints of the mode. The tables give, f
 budgets above, the worst slack of the paths through the class's pins over all instances of the
 partition. A flat slack covers the whole path, so it is the margin left over both shares together. The
 figures come from the final layouts of release 1.1 (``runs/release_1_1.rst``), under the shares of that
-release. Those of release 1.4,
-timed in both modes at SS, TT and FF, and the worst path of each class are listed in
-``runs/flat_timing_boundaries.rst``.
+release. Those of release 1.5,
+timed at 900 MHz in both modes at SS, TT and FF and at 800 MHz in func mode at SS and FF, and the worst
+path of each class are listed in ``runs/flat_timing_boundaries.rst``.
 
 .. list-table:: Worst flat slack of each boundary class in func mode, in ps
    :header-rows: 1

@@ -93,3 +93,6 @@ routed,exu_top,,,,,,,,route-stage slew repair with M2 reserve 5%: the repair's 3
 routed,exu_top,,,,0,,,,M2 reserve 5% without the route-stage repair: first global route 0; eco stopped at 68 slew nets over its bound of 50 (release_1_5.rst)
 routed,exu_top,,,,1,,,,placement repair with 20% slew margin: first global route 1 track over; eco 40 slew nets (release_1_5.rst)
 timing,exu_top,125.1,,15.1,0,,2581.0,,placement repair with 35% slew margin: first global route 0, repaired 0; eco 50 slew nets routed clean (release_1_5.rst)
+signoff,exu_top,125.1,,15.1,0,,2581.0,16743,first clean make signoff of both grades (0f2930c): every 800 MHz run passes; the 900 MHz power and ir runs failed on the workload's 1.25 ns period (release_1_5.rst)
+signoff,exu_top,125.1,,15.1,0,0,2581.0,16743,make signoff of 5a1829e: SIGNOFF PASS in all six configurations; every own check passes; 59.0 mW at 800 MHz and 62.3 mW at 900 MHz (release_1_5.rst)
+flat,exu_top,97.7,,14.0,,,,,flat timing in make signoff of 5a1829e: 900 MHz both modes at SS/TT/FF and 800 MHz func at SS/FF pass (release_1_5.rst)

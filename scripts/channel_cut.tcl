@@ -18,7 +18,6 @@ set units [$block getDbUnitsPerMicron]
 set north [[$block findInst u_thread1] getBBox]
 set south [[$block findInst u_thread3] getBBox]
 set pins_lx {}
-set pins_ux {}
 foreach iterm [[$block findInst u_thread1] getITerms] {
   if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
     continue
