@@ -164,8 +164,13 @@ its twelve runs.
        operands while it still retires.
      - ``access_valid`` and ``data_valid`` follow the grant and are cleared only by ``rst_n``, and the plan
        says so.
-     - load_error run, in which the ops picked up to the error retire with their values. A grant in exactly
-       the cycle of the error is not forced, and the testbench is locked for release 1.3
+     - load_error run: twelve load errors whose response the data-cache model aims at the store stream of
+       their thread, while a second thread fills the other pipe. Every store picked up to the error
+       cycle must show with its value, none picked later may, and RETIRED must count exactly these. The run
+       prints how many errors met a grant of their thread with both pipes busy in the error cycle and in the
+       cycle before, and fails if either is zero (12 and 9 of the 12 in the sign-off command's run, 7 and 8
+       in ``make sim``).
+       ``make bench-bad-halt-clears-operands`` clears both valid bits on a halt and fails the run
    * - G3
      - minor
      - The claim that every gated bank is idle in most cycles is wrong for slot a of the operand path and

@@ -1610,6 +1610,128 @@ lengths are those of the design without spares. ``scripts/spare_list.tcl`` lists
 with their positions and fails when a group is incomplete or a region of the grid holds no complete
 group. ``make spares-bad`` removes one group from a copy of the exu_exec layout and expects that failure.
 
+Verification
+------------
+
+The top's testbench drives the ports with models of the front end, the data cache and an AXI4-Lite
+master, and checks every data-cache request, redirect and register read against the reference model. It
+has twelve runs, named after their ``+test`` plusarg. Every run starts with both resets asserted together
+for 9 cycles, and the resets run for 8. The sign-off command runs the bench on the RTL from zero register
+contents and, for its gate-level check, on the synthesized and the final netlist from three random start
+states and from all ones. ``make sim`` runs one run in the four-state simulator, where every register
+starts unknown.
+
+Resets are tested as the following table gives. Edge e and length L are those of the section on resets.
+Edge a is the AXI edge after which the AXI master presents a transfer. With BREADY or RREADY high, the
+transfer is accepted at edge a + 2, the core register is written or read in the core cycle that ends at
+a + 4, and the response ends at a + 6. ``s_axi_aresetn`` changes only after an AXI edge, so it meets a
+transfer at each AXI edge rather than at each core edge.
+
+.. list-table:: Reset tests
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - test
+     - ``rst_n``
+     - ``s_axi_aresetn``
+   * - each reset alone
+     - resets run: 18 resets in its reset cases and 24 in its transfer sweep. One reset in each of the
+       first_reads, axi and ecc runs, and one before each of the 12 load-error cases of the load_error run,
+       which also ends the halt of the thread that the case before stopped
+     - resets run: 9 resets in its reset cases and 24 in its transfer sweep
+   * - in mid-traffic
+     - resets run: each reset case waits up to 200 cycles for ops in flight and an outstanding load or
+       store. The run counts the resets of each kind that began with ops in flight, with data-cache
+       traffic and with an AXI transfer, and fails unless all three occur. first_reads run: one reset while
+       its threads run
+     - resets run: as for ``rst_n``, without the data-cache traffic. The model is not reset, so every
+       request and redirect of the threads stays checked through the reset
+   * - an access in the first cycle after the reset ends
+     - resets run: a read of ID presented from the first AXI edge at or after e + L, once with e + L on an
+       AXI edge and once off it, must be accepted exactly at the third AXI edge after e + L. No access is
+       possible on the west and east edges before the first credits, which are checked as given below
+     - resets run: after each of its 27 resets of ``s_axi_aresetn``, alone and together, a read of ID is
+       presented at the first AXI edge that samples it high and must end with OKAY and the ID value
+   * - at the minimum length, alone
+     - 4 cycles in every reset of ``rst_n`` alone after power-up. ``make bench-bad-short-core-reset`` fails
+       the resets run with 3
+     - 4 core cycles in every reset of ``s_axi_aresetn`` alone. ``make bench-bad-short-axi-reset`` fails
+       the resets run with 2
+   * - at the minimum length, together
+     - resets run: the power-up reset of 8 cycles with both released together. 9 reset cases with
+       ``rst_n`` for 4 cycles and ``s_axi_aresetn`` for 8, and 9 with ``rst_n`` for the 8 cycles that force
+       the divider and ``s_axi_aresetn`` released at the first AXI edge at least 3 cycles later. The transfer
+       sweep's 24 resets of both for 4 cycles, released together, and 7 of both for 12 cycles, released up
+       to 3 cycles apart in either order. ``make bench-bad-divider-force-late`` fails the power-up
+     - the same resets
+   * - from a random start state
+     - gate-level check of the sign-off command: every run on both netlists from three random start
+       states and from all ones, which in the resets run meets the 8-cycle power-up reset
+     - the same
+   * - from an unknown start state
+     - four-state reset check (``make reset-check``) on the RTL, with no traffic: both resets for 8 cycles
+       from unknown contents, released about 4 or 1 cycles apart in either order or together, then ``rst_n``
+       alone for 4 cycles. Every control output must be known in each cycle, every thread must return its
+       clear credits, and ``axi_phase`` must alternate
+     - the same check, with ``s_axi_aresetn`` alone for 4 cycles and up to the next AXI edge
+   * - in each cycle of a transfer between the clocks
+     - resets run: a reset starting at each edge from a to a + 7 of an AXI write of INJECT_MASK_LO
+       (AXI to core) and of an AXI read of it (core to AXI), alone and in both joint resets above at the
+       odd edges. The transfer sweep starts its resets 0 to 11 cycles after a write of INJECT_MASK_LO or
+       a read of ID is handed to the master, at a random AXI phase
+     - resets run: a reset first sampled at AXI edge a + 2, a + 4, a + 6 and a + 8 of the same write and
+       read, alone and in both joint resets. The transfer sweep as for ``rst_n``, with ``s_axi_aresetn``
+       changing after any core edge
+
+Whenever checks are on, every run holds each reset to the port rules of the interface document:
+
+* From edge e + 4 of ``rst_n`` until its first credits, a thread returns no credit, and no redirect or
+  data-cache request leaves. Each thread's first credits, ``IBUF_DEPTH`` of them, come 32 to 40 cycles
+  after edge e + L.
+* No AXI ready output is high at an AXI edge from the second after edge e of ``rst_n`` to the second after
+  edge e + L, nor from the first after the AXI edge that first samples ``s_axi_aresetn`` low to the second
+  at or after the first core edge that samples it high.
+* After ``s_axi_aresetn``, no write or read response comes before a new write or read is accepted.
+
+The reset cases also check what each reset alone does. An AXI transfer under way during ``rst_n`` alone
+ends with OKAY or SLVERR, and INJECT_MASK_LO holds its reset value after the reset. After
+``s_axi_aresetn`` alone INJECT_MASK_LO keeps its old value, or the new one if the write was answered. A read
+answered with OKAY returns the old value, or the reset value when ``rst_n`` took part.
+
+``make bench-bad`` runs one bench run on each of the following faults, and fails unless that run stops with
+the finding of the check that the fault is aimed at. Each patch is in ``tests/cases``.
+
+.. list-table:: Faults that the bench must catch
+   :header-rows: 1
+
+   * - target
+     - fault
+     - run and finding
+   * - ``bench-bad-halt-clears-operands``
+     - a halt clears ``access_valid`` and ``data_valid`` (review row G2)
+     - load_error: a store of an op picked up to the error shows the operands of an older op
+   * - ``bench-bad-thread-reset-late``
+     - the threads register ``rst_n`` once more
+     - resets: a credit at edge e + 4
+   * - ``bench-bad-ready-in-core-reset``
+     - the AXI ready outputs ignore ``rst_n``
+     - resets: a ready output high in the core reset
+   * - ``bench-bad-mask-axi-reset``
+     - ``s_axi_aresetn`` also resets the control registers
+     - resets: INJECT_MASK_LO reads 0 after ``s_axi_aresetn`` alone
+   * - ``bench-bad-ready-rise-late``
+     - the ready outputs rise one AXI edge late after a reset
+     - resets: the first read after ``rst_n`` is accepted late
+   * - ``bench-bad-divider-force-late``
+     - the divider is forced only after six cycles of the AXI logic's reset
+     - resets: a valid output unknown after the 8-cycle power-up reset
+   * - ``bench-bad-short-axi-reset``
+     - ``s_axi_aresetn`` for 2 core cycles (``+reset_axi_cycles=1``)
+     - resets: a write response after the reset for an abandoned write
+   * - ``bench-bad-short-core-reset``
+     - ``rst_n`` for 3 cycles (``+reset_core_cycles=3``)
+     - resets: a stale credit at edge e + L
+
 Targets
 -------
 
