@@ -8,10 +8,10 @@ from a later reading of the plan that held for it. Rows G1 to G5 come from the s
 clock gating added in release 1.3, given only the requirements and the changed plan. Rows H1 to H5 come
 from such a review of the AXI reset's capture and the channels changed in release 1.4. Rows J1 to J8 come
 from such a review of the 900 MHz speed grade of release 1.5, given the requirements, the grade's
-definition and the changed plan. Rows M1 to M4 give
-the sign-off command's mutants that survive the top's testbench, with the reason why no port of the
-cluster shows them. Each fix is in the specification. Where a run of the testbench is named, it is one of
-its twelve runs.
+definition and the changed plan. Rows M1 to M4 give the sign-off command's mutants that survive the top's
+testbench, with the reason why no port of the cluster shows them and, where a port of the partition does,
+the bench of that partition alone which catches them. Each fix is in the specification. Where a run of the
+testbench is named, it is one of its twelve runs, and a run of a partition bench is named with its bench.
 
 .. list-table::
    :header-rows: 1
@@ -303,14 +303,20 @@ its twelve runs.
      - the thread's class report (scripts/path_classes.tcl) and its sign-off at 900 MHz
    * - M1
      - none
-     - Sign-off mutants of exu_thread that write 0 instead of 1 into the count of a short writer's
-       destination (``count_next`` in exu_scoreboard, for one register and one grant value) survive. A
-       short writer is granted only while its destination has count 0, and a count of 1 is read like 0,
-       because the ready check looks only at bit 1 of the count and both values decrement to 0. The
-       partition's proof finds a difference only for a grant that the top never gives, a writer granted
-       while its destination is blocked.
-     - None. The count keeps the value in the specification.
-     - none possible, since no port of the cluster differs
+     - Sign-off mutants of exu_thread that drop the short writer's term of ``count_next`` in exu_scoreboard
+       for one register and one grant value (x6 with slot A alone, x20 with a pair) survive the top's
+       testbench. The grant of a short writer then lets the count of its destination decrement instead of
+       setting it to 1. The ready check reads only bit 1 of the count, so the two differ only when the count
+       was 3, for a short writer granted in the cycle after a long writer of the same register. The top
+       never gives that grant, because the destination is blocked and the slot is not offered.
+     - None in the design. The interface states that the thread takes a grant of a slot that was not
+       offered like any other grant, and that the count restarts from the class of the later writer.
+     - ``exu_thread_tb``, the bench of exu_thread alone (run test=grants): for every register, a short
+       writer granted alone, in slot A of a pair and in slot B of a pair in the cycle after a long writer
+       of that register, and one granted over a load's busy bit, besides a short and a long writer alone.
+       The first offer of a dependent op is checked to the cycle. Both mutants fail it in the mutant runs of
+       exu_thread and exu_thread_900, and so does each one patched into a copy of the RTL
+       (``make partition-bad``)
    * - M2
      - none
      - Sign-off mutants of exu_exec that hold the divider's clock gate open (the enable, or its ``start``
@@ -324,18 +330,23 @@ its twelve runs.
    * - M3
      - none
      - A sign-off mutant of exu_exec that kills the younger op in pipe 1 without checking that both ops
-       are live (``killed`` in exu_pipe) survives. An op in pipe 1 marked younger is always slot B of the
-       thread whose slot A is in pipe 0 in the same cycle, picked with it and carrying the same epoch, so
-       the two are live together and the kill is unchanged. The partition's proof finds a difference only
-       for a younger op without a live partner, which the top never sends.
-     - None.
-     - none possible, since no port of the cluster differs
+       are live (``killed`` in exu_pipe) survives the top's testbench. An op in pipe 1 marked younger is
+       always slot B of the thread whose slot A is in pipe 0 in the same cycle, picked with it and carrying
+       the same epoch, so the two are live together. The mutant differs only for a younger op whose
+       cancelling partner is not valid or is dropped, which the top never sends.
+     - None in the design. The interface states that only a valid, live and cancelling op of the same thread
+       kills a younger op, and that a dropped op kills nothing.
+     - ``exu_exec_pair_tb``, a second bench of exu_exec alone (run seed=1): for every thread and both pipe
+       orders, each cancelling event with its partner live, dropped by its epoch, not valid or of another
+       thread, and an ALU op, a store or a multiply as the younger op. The results, requests and late
+       results of both ops are checked. The mutant fails it in the mutant runs of exu_exec and exu_exec_900,
+       and so does the same change patched into a copy of the RTL for either pipe (``make partition-bad``)
    * - M4
      - none
      - A sign-off mutant drawn at the top level, in ``u_thread2``, that inverts the clock at the gate of one
-       instruction-buffer entry survives. The entry then loads in the middle of the cycle in which it is written instead of at its
-       end. An entry is never used in the cycle in which it is written, since it is free then or the ring
-       is empty, so in zero-delay simulation every register and port holds the same value at every rising
-       edge.
+       instruction-buffer entry survives. The entry then loads in the middle of the cycle in which it is
+       written instead of at its end. An entry is never used in the cycle in which it is written, since it is
+       free then or the ring is empty, so in zero-delay simulation every register and port holds the same
+       value at every rising edge.
      - None.
      - none in simulation, since the testbench does not reach inside the design to watch a gated clock

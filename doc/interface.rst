@@ -319,6 +319,14 @@ classes are those of the specification.
      - 1,000 ps
      - status for the STATUS register
 
+The thread does not check a grant against its offer. A granted slot that holds an op is popped and issued
+like an offered one, and the scoreboard is set from that op's class at the end of the cycle. The count of a
+writer's destination is set to 1 for a short op and to 3 for a long op, whatever it held, and a busy bit
+stays set until its release arrives on ``rel_valid``. A writer granted while its destination is still
+counted down therefore restarts the count, and a dependent op is first offered as the specification's
+table of first pick cycles gives it, counted from the later grant. The top never gives such a grant,
+because the earlier writer's result could then be written after the later one.
+
 Ports of exu_exec
 -----------------
 
@@ -329,6 +337,13 @@ The ``valid`` bit of ``ex_result`` is set for every op that was in EX in that pi
 killed ops, so that their releases (``var_release``, ``mrq_release``, ``div_cancel``) reach the top. What
 the op did is given by ``retire``, ``write`` and ``evt_valid``, which are set only for an op that reached
 EX with the live epoch and was not killed. ``ecc_corr`` and ``ecc_fatal`` are zero for the others.
+
+The ``younger`` bit marks the later op of a pair of one thread. A younger op is killed only when the op in
+the other pipe has ``valid`` set, belongs to the same thread, reaches EX with that thread's live epoch and
+raises a cancelling event. A younger op whose partner is not valid, dropped or of another thread executes
+as if it were alone. A dropped op kills nothing and leaves the live epoch as it is, whatever its fields
+hold. The top sends a younger op only together with its partner of the same pick, so these cases do not
+arise in the cluster.
 
 .. list-table::
    :header-rows: 1

@@ -57,6 +57,13 @@ top = "exu_exec_tb"
 files = ["model/exu_reference_model.sv", "tb/exu_tb_pkg.sv", "tb/exu_exec_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# a second bench of the partition alone, which pairs a younger op with a partner that is dropped, empty or of
+# another thread, and checks which op is killed
+[[extra_bench]]
+top = "exu_exec_pair_tb"
+files = ["model/exu_reference_model.sv", "tb/exu_tb_pkg.sv", "tb/exu_exec_pair_tb.sv"]
+plusargs = ["+seed=1"]
+
 # the workload runs the bench's clock at this grade's period, which it reads before the 1.25 ns that
 # sign-off appends for the design's first clock
 [power]

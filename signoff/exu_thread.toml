@@ -65,3 +65,10 @@ load_ff = 10.0
 what = "unread_input"
 names = ["evt_pc[0]", "evt_pc[1]"]
 reason = "mepc holds a word address, so the two low bits of a trapping op's address are never stored"
+
+# a bench of the thread alone, which also grants slots that were not offered and checks the count that each
+# grant sets through the first offer of a dependent op
+[[extra_bench]]
+top = "exu_thread_tb"
+files = ["model/exu_reference_model.sv", "tb/exu_tb_pkg.sv", "tb/exu_thread_tb.sv"]
+plusargs = ["+test=grants"]
