@@ -215,9 +215,16 @@ testbench is named, it is one of its twelve runs, and a run of a partition bench
        clock from 0 to unknown as a rising edge. A netlist model that keeps an unknown output on such an
        edge would leave ``div_en`` unknown after the joint reset.
      - The plan gives the argument from both start states of ``div_en``, which holds in hardware, and
-       states that the four-state check runs on the RTL with the clock gate's own model.
-     - reset check (RTL, five release gaps, joint reset of 8 cycles; 7 also passes, 6 fails one gap). No
-       four-state run of the netlist was made
+       states where the four-state check runs and what the netlist's all-unknown start leaves unknown. No
+       design change.
+     - reset check (RTL, five release gaps, joint reset of 8 cycles; 7 also passes, 6 fails one gap) and
+       its run on the routed netlists (``make reset-netlist``). Every level's netlist passes from four
+       seeded scan states, with ``div_en`` at 0 in seeds 1 to 3 and at 1 in seed 4, the top's in all five
+       release gaps. From the all-unknown start both partitions pass and the top fails in every gap with
+       the AXI ready outputs and ``axi_phase`` unknown. There ``u_clock_reset.axi_rst_q1`` (SDFHx1) stays
+       unknown. On a clock change from 0 to unknown the kit's flop model keeps its state where D equals it
+       and is unknown otherwise, where the RTL takes D, and the gated clock from ``u_axi_clock_gate``
+       (ICGx8DC) makes only such changes while ``div_en`` is unknown. That failure is kept as a known miss
    * - H3
      - minor
      - The reset text still described the AXI reset as a pipeline of three core_clk registers. Read with

@@ -821,9 +821,13 @@ cycles. Later resets, alone or together, need only their own minimum lengths. In
 edge after ``rst_n`` is sampled high, and the first free AXI edge follows two edges later, so the release
 then reaches ``axi_rst_q1`` with its AXI cycle. Released inside a forced divider, it would have only the
 250 ps (111 ps at 900 MHz) from the end of its budget to the next core edge, which no timing check covers. The
-four-state reset check runs on the RTL with the clock gate's own model, in which the gated clock's first
-change from 0 to unknown counts as a rising edge. The argument for power-up above holds from either
-start state of ``div_en`` without it. The
+four-state reset check runs on the RTL from an all-unknown start, with the clock gate's own model, in which
+the gated clock's first change from 0 to unknown counts as a rising edge. It also runs on the routed
+netlist of every level with the kit's cell models, from an all-unknown start and from two-state starts set
+up by shifting a seeded pattern through every scan chain. From the all-unknown start the top's netlist
+never defines ``div_en``, because the kit's flop model leaves ``axi_rst_q1`` unknown on a clock change
+from 0 to unknown. Hardware holds 0 or 1 there, and the argument for power-up above holds from either
+start state of ``div_en``. The top's netlist passes from seeded starts with ``div_en`` at 0 and at 1. The
 first credits of each thread appear at least 32 and at most 40 cycles after the first edge that samples
 ``rst_n`` high.
 
