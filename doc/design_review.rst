@@ -206,8 +206,11 @@ testbench is named, it is one of its twelve runs, and a run of a partition bench
      - In a joint reset ``s_axi_aresetn`` is released at least three cycles after ``rst_n``, when the
        divider runs free again and the port has its AXI cycle. The interface and the integration notes
        state the rule. A release of ``s_axi_aresetn`` alone never meets a forced divider.
-     - the integration rule. No timing run covers a release inside a forced divider, and the four-state
-       reset check, which releases the resets up to four cycles apart in either order, has no delays
+     - the integration rule, and flat timing of the release at SS on sign-off's parasitics
+       (``make axi-reset-timing``). A release with its AXI cycle has +1,259.2 ps of setup at 800 MHz and
+       +981.2 ps at 900 MHz. Inside a forced divider it has +9.2 ps and -129.8 ps, which is reported
+       without failing the check, since the rule excludes that release. The four-state reset check, which
+       releases the resets up to four cycles apart in either order, has no delays
    * - H2
      - minor
      - The force that defines ``div_en`` reads ``axi_rst_q1``, whose clock passes the gate that ``div_en``

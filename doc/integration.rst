@@ -109,12 +109,79 @@ well as by their registered enable, so they fall right after the first AXI edge 
 In a joint reset ``s_axi_aresetn`` must be released at least three cycles of ``clk`` after ``rst_n``
 (design review, row H1). While both resets hold the divider forced, every ``clk`` edge is an AXI edge and
 ``axi_rst_q1`` samples the port at each of them. A release launched at a forced edge with the port's
-budget of 1,000 ps would then reach ``axi_rst_q1`` 250 ps before the next edge (111 ps at 900 MHz), while
-timing analysis gives the path the 1,500 ps of a free AXI cycle (1,222 ps at 900 MHz), and no timing
-check covers that case. The force ends at the second edge after the first edge that samples ``rst_n``
-high, and the first free AXI edge follows two edges later, so a release three cycles after ``rst_n`` has
-its full AXI cycle. A release of
-``s_axi_aresetn`` alone never meets a forced divider.
+budget of 1,000 ps is then captured one ``clk`` period later, which leaves 250 ps after the budget
+(111 ps at 900 MHz) instead of the 1,500 ps of a free AXI cycle (1,222 ps at 900 MHz). The force ends at
+the second edge after the first edge that samples ``rst_n`` high, and the first free AXI edge follows two
+edges later. A release three cycles after ``rst_n`` is therefore launched at the last forced edge at the
+earliest and has its full AXI cycle. A release of ``s_axi_aresetn`` alone never meets a forced divider.
+
+``make axi-reset-timing`` times the path from the port to ``axi_rst_q1`` in both cases at the slow corner,
+on the flat netlists of the release 1.5 layouts with sign-off's parasitics. The free case reads the
+grade's own constraints. For the forced case the AXI clock is defined again on the gate's output with the
+period of ``clk``, and it keeps its uncertainty of 70 ps. The launch counts from the AXI clock at the
+register that the port budgets refer to, taken on the late path, and the capture from the AXI clock at
+``axi_rst_q1``, taken on the early path, with the common part of the two clock paths credited. The margin
+is the capture edge, the capture clock and the credit, less the uncertainty, the setup, the launch clock,
+the budget and the path delay. Five hold buffers make up 124 ps of the path delay.
+
+.. list-table:: Setup of the ``s_axi_aresetn`` release at SS (ps)
+   :header-rows: 1
+
+   * - term
+     - free, 800 MHz
+     - forced, 800 MHz
+     - free, 900 MHz
+     - forced, 900 MHz
+   * - AXI clock at the budget's reference register, launch edge at 0
+     - 327.3
+     - 327.3
+     - 327.3
+     - 327.3
+   * - input budget
+     - 1,000.0
+     - 1,000.0
+     - 1,000.0
+     - 1,000.0
+   * - port to the D pin of ``axi_rst_q1``
+     - 147.9
+     - 147.9
+     - 147.9
+     - 147.9
+   * - capture edge
+     - 2,500.0
+     - 1,250.0
+     - 2,222.0
+     - 1,111.0
+   * - AXI clock at ``axi_rst_q1``
+     - 282.1
+     - 282.1
+     - 282.1
+     - 282.1
+   * - common clock path credited
+     - 39.5
+     - 39.5
+     - 39.5
+     - 39.5
+   * - uncertainty
+     - 70.0
+     - 70.0
+     - 70.0
+     - 70.0
+   * - setup of ``axi_rst_q1``
+     - 17.2
+     - 17.2
+     - 17.2
+     - 17.2
+   * - margin
+     - +1,259.2
+     - +9.2
+     - +981.2
+     - -129.8
+
+A release inside the forced divider therefore misses setup by 129.8 ps at 900 MHz and keeps 9.2 ps at
+800 MHz, and the rule holds at both grades. ``make axi-reset-timing`` fails when a release with its AXI
+cycle misses setup at either grade. It reports the forced case without judging it, since the rule
+excludes that release.
 
 The power-up sequence is as follows.
 

@@ -820,7 +820,8 @@ cycles. Later resets, alone or together, need only their own minimum lengths. In
 ``s_axi_aresetn`` is released at least three core cycles after ``rst_n``. The force ends at the second
 edge after ``rst_n`` is sampled high, and the first free AXI edge follows two edges later, so the release
 then reaches ``axi_rst_q1`` with its AXI cycle. Released inside a forced divider, it would have only the
-250 ps (111 ps at 900 MHz) from the end of its budget to the next core edge, which no timing check covers. The
+250 ps (111 ps at 900 MHz) from the end of its budget to the next core edge. Flat timing at SS gives
+that release 9.2 ps of setup at 800 MHz and misses it by 129.8 ps at 900 MHz (integration notes, resets). The
 four-state reset check runs on the RTL from an all-unknown start, with the clock gate's own model, in which
 the gated clock's first change from 0 to unknown counts as a rising edge. It also runs on the routed
 netlist of every level with the kit's cell models, from an all-unknown start and from two-state starts set
@@ -1670,13 +1671,18 @@ transfer at each AXI edge rather than at each core edge.
      - the same resets
    * - from a random start state
      - gate-level check of the sign-off command: every run on both netlists from three random start
-       states and from all ones, which in the resets run meets the 8-cycle power-up reset
+       states and from all ones, which in the resets run meets the 8-cycle power-up reset. Four-state
+       reset check on the routed netlists (``make reset-netlist``): every scan flop of every level set by
+       shifting a seeded pattern (seeds 1 to 4), then the resets as in the row below, each level alone and
+       the top with its partitions
      - the same
    * - from an unknown start state
      - four-state reset check (``make reset-check``) on the RTL, with no traffic: both resets for 8 cycles
        from unknown contents, released about 4 or 1 cycles apart in either order or together, then ``rst_n``
        alone for 4 cycles. Every control output must be known in each cycle, every thread must return its
-       clear credits, and ``axi_phase`` must alternate
+       clear credits, and ``axi_phase`` must alternate. ``make reset-netlist`` runs the same sequence on
+       each level's RTL and routed netlist from unknown contents. The top's netlist fails there, as the
+       section on resets explains, and is listed as a known miss
      - the same check, with ``s_axi_aresetn`` alone for 4 cycles and up to the next AXI edge
    * - in each cycle of a transfer between the clocks
      - resets run: a reset starting at each edge from a to a + 7 of an AXI write of INJECT_MASK_LO
