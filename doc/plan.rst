@@ -861,6 +861,25 @@ after placement by location. In the RTL all ``scan_out`` pins are tied low.
    * - ``scan_in[11:10]``, ``scan_out[11:10]``
      - top
 
+The chains are checked in simulation with the kit's cell models. The placed netlists are shifted without
+delays. The final routed netlists are shifted without delays and with the delays of an SDF that sta writes
+at SS and at FF from all three final netlists, each partition under its instance with the parasitics of its
+sign-off run, read with the top's shift constraints. The slow corner is simulated with its maximum delays
+and the fast corner with its minimum ones. Spare flops are tied off and belong to no chain, so the chains of
+a level share its other scan flops evenly, the first chain taking the odd one. A chain passes when a
+pseudo-random stream leaves it after exactly its length, inverted when the length is odd, and its output
+stays unknown until then.
+
+Shift runs at the 10 ns period of scan_clk. Inputs change a quarter period after the rising edge at the
+``clk`` port and ``scan_out`` is read at three quarters, inside the 40% of the period that the shift
+constraints give each side. The capture test loads every chain, lowers ``scan_en`` a quarter period after
+the last shift edge and gives a launch edge one shift period later and a capture edge one functional period
+after that (1.25 ns or 1.111 ns). ``scan_en`` then rises and the chains are shifted out. Because
+``scan_en`` is timed in neither mode, it never changes near an edge. The state that leaves the chains must
+equal that of the same sequence without delays, and the cell models must report no timing-check
+violation. The SDF carries neither the OCV derates nor the clock uncertainty, so these runs do not replace
+sign-off's timing.
+
 Floorplan
 ---------
 
