@@ -9,10 +9,16 @@ SIGNOFF_JOBS := 8
 all: synth
 
 include tools/tools.mk
+include tools/timed_simulation.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include flow/gds_xor.mk
 -include tests/tests.mk
+-include tests/bench.mk
+-include tests/partition.mk
+-include tests/reset_netlist.mk
+-include tests/axi_reset_timing.mk
+-include tests/scan_final.mk
 
 # synthesis
 synth: $(addprefix synth-,$(LEVELS))
@@ -51,7 +57,8 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/place.odb
 ci:
 	@passed=0; failed=0; \
 	for step in $(addprefix function-,$(LEVELS)) synth place-exu_thread counts-placed-exu_thread equiv-placed-exu_thread \
-			$(addprefix early-,$(LEVELS)) check-floorplan-exu_thread check-floorplan-bad check-pin-order-bad reset-check reset-check-bad; do \
+			$(addprefix early-,$(LEVELS)) check-floorplan-exu_thread check-floorplan-bad check-pin-order-bad reset-check reset-check-bad \
+			bench-bad partition-bad; do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
