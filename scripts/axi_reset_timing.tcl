@@ -46,12 +46,18 @@ foreach {instance master orientation} $partitions {
   read_spef -path $instance [signoff_spef $master]
 }
 
+source [file dirname [info script]]/parasitics_check.tcl
+if {![check_annotation]} {
+  puts "axi reset timing: FAIL"
+  exit 1
+}
+
 if {$budget_sdc ne ""} {
   read_sdc [require $budget_sdc]
 }
 
 set port [get_ports s_axi_aresetn]
-set capture [get_pins -quiet {u_clock_reset.axi_rst_q1$_DFF_P_/D}]
+set capture [get_pins -quiet {u_clock_reset.axi_rst_q1*/D}]
 if {[llength $capture] != 1} {
   puts "FAIL: no capture register u_clock_reset.axi_rst_q1 in the top's netlist"
   puts "axi reset timing: FAIL"

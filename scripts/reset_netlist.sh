@@ -151,4 +151,5 @@ for level in $levels; do
 done
 
 echo "reset check: $passed passed, $missed known misses, $failed failed"
+[ $((passed + missed + failed)) -gt 0 ] || { echo "reset check: FAIL, no run"; exit 1; }
 test $failed -eq 0

@@ -38,15 +38,15 @@ def main():
             failed += 1
             continue
         differ = [index for index, (left, right) in enumerate(zip(expected, seen)) if left != right]
-        unknown = expected.count("x") + expected.count("z")
-        print(f"scan compare: chain {chain}: {len(seen)} bits, {unknown} unknown in the reference, {len(differ)} differ")
+        unknown = sum(bits.count("x") + bits.count("z") for bits in (expected, seen))
+        print(f"scan compare: chain {chain}: {len(seen)} bits, {unknown} unknown in either run, {len(differ)} differ")
         for index in differ[:3]:
             print(f"scan compare: chain {chain}: bit {index} is {seen[index]}, {expected[index]} without delays")
-        if differ:
+        if differ or unknown:
             failed += 1
 
     if failed:
-        print(f"SCAN COMPARE FAIL: {failed} chains differ from {sys.argv[1]}")
+        print(f"SCAN COMPARE FAIL: {failed} chains differ from {sys.argv[1]} or hold unknown bits")
         sys.exit(1)
     print(f"SCAN COMPARE PASS: {CHAINS} chains equal to {sys.argv[1]}")
 

@@ -90,9 +90,12 @@ else
   [ -s "$work/captured.txt" ] || verdict=""
 fi
 
-# a timed run leaves the timing-check violations of the cell models, and none may be left
+# a timed run must take the sdf whole and leaves the timing-check violations of the cell models, of which
+# none may be left
 checks=0
 if [ -n "${TIMING_REPORT:-}" ]; then
+  [ -n "${SDF_TAKEN:-}" ] || fail "SDF_TAKEN is not set"
+  grep -qE "$SDF_TAKEN" "$log" || fail "the sdf was not taken whole, $log"
   python3 scripts/scan_timing_checks.py "$run=$TIMING_REPORT"
   checks=$?
 fi

@@ -35,14 +35,18 @@ link_design $level
 read_sdc [require constraints/${level}_shift.sdc]
 set_propagated_clock [all_clocks]
 
-read_spef [require $build/signoff/$level.whole/parasitics/$corner.spef]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/signoff/$level.whole/parasitics/$corner.spef"}]
+read_spef [require $spef]
 if {$level eq "exu_top"} {
   foreach {instance master} {u_thread0 exu_thread u_thread1 exu_thread u_thread2 exu_thread u_thread3 exu_thread
                              u_exec exu_exec} {
     read_spef -path $instance [require $build/signoff/$master.whole/parasitics/$corner.spef]
   }
 }
-report_parasitic_annotation
+source [file dirname [info script]]/parasitics_check.tcl
+if {![check_annotation]} {
+  exit 1
+}
 
 write_sdf -digits 3 -no_timestamp $sdf
 puts "sdf: $sdf"

@@ -10,6 +10,7 @@ axi_reset_timing = PART_DIR=$(BUILD) SIGNOFF_RUNS=$(SIGNOFF_RUNS) GATE_LIB_DIR=$
 	  && tail -n 1 $(2) | grep -qx 'axi reset timing: PASS'
 
 axi-reset-timing:
+	@test -n "$(GRADES)" || { echo "axi reset timing: FAIL, no grade"; exit 1; }
 	@mkdir -p $(AXI_RESET_LOGS); status=0; for grade in $(GRADES); do \
 	  log=$(AXI_RESET_LOGS)/axi_reset_$$grade.log; \
 	  $(call axi_reset_timing,$$grade,$$log) || { status=1; echo "axi reset timing $$grade MHz: FAIL, see $$log"; }; \

@@ -36,7 +36,8 @@ scan_delays.SS := max
 scan_delays.FF := min
 scan_timed = $(call SIMULATE_TIMED,$(scan_delays.$(1)),$(SCAN_SCOPE),$(SCAN_FINAL)/sdf/exu_top_$(1).sdf,\
   fakeregfile_32x46,$(SCAN_FINAL)/$(2)/timing_checks.tsv)
-scan_report = TIMING_REPORT=$(SCAN_FINAL)/$(1)/timing_checks.tsv
+scan_report_path = $(SCAN_FINAL)/$(1)/timing_checks.tsv
+scan_report = TIMING_REPORT=$(call scan_report_path,$(1)) SDF_TAKEN='$(SDF_TAKEN)'
 scan_run = BUILD=$(BUILD) SIMULATE="$(2)" $(3) scripts/scan_final.sh $(1)
 
 .PHONY: scan-final scan-final-shift $(addprefix scan-final-shift-,$(SCAN_CORNERS)) $(addprefix scan-final-capture-,$(SCAN_GRADES))
@@ -64,7 +65,54 @@ scan-final: scan-final-shift $(addprefix scan-final-shift-,$(SCAN_CORNERS)) $(ad
 	python3 scripts/scan_timing_checks.py $(foreach corner,$(SCAN_CORNERS),shift_$(corner)=$(SCAN_FINAL)/shift_$(corner)/timing_checks.tsv \
 	  $(foreach grade,$(SCAN_GRADES),capture_$(grade)_$(corner)=$(SCAN_FINAL)/capture_$(grade)_$(corner)/timing_checks.tsv))
 
-.PHONY: scan-final-cut-bad scan-final-capture-bad scan-final-timing-bad
+# the simulator loosens some negative setup and hold limits where one net serves several checks, so the
+# capture at 900 MHz runs once more with every negative limit raised to 0
+$(SCAN_FINAL)/sdf/exu_top_%_strict.sdf: $(SCAN_FINAL)/sdf/exu_top_%.sdf
+	perl -pe 's/-\d+(\.\d+)?/0/g if /^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM) /' $< > $@.new
+	@grep -qE '^\s*\((SETUP|HOLD) ' $@.new || { echo "scan sdf: no setup or hold check in $@.new"; exit 1; }
+	@! grep -E '^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM) ' $@.new | grep -q -- '-[0-9]' \
+	  || { echo "scan sdf: a negative limit is left in $@.new"; exit 1; }
+	mv $@.new $@
+
+scan_strict_sdf = $(SCAN_FINAL)/sdf/exu_top_$(1)_strict.sdf
+scan_strict_report = $(SCAN_FINAL)/capture_900_$(1)_strict/timing_checks.tsv
+scan_strict = $(call scan_run,capture_900_$(1)_strict capture 900,$(call SIMULATE_TIMED,$(scan_delays.$(1)),$(SCAN_SCOPE),$(call \
+	  scan_strict_sdf,$(1)),fakeregfile_32x46,$(call scan_strict_report,$(1))),$(call scan_report,capture_900_$(1)_strict)) \
+	  || status=1; \
+	python3 scripts/scan_compare.py $(SCAN_FINAL)/capture_900_none/captured.txt \
+	  $(SCAN_FINAL)/capture_900_$(1)_strict/captured.txt || status=1;
+
+.PHONY: scan-final-strict
+scan-final-strict: $(scan_netlists) $(foreach corner,$(SCAN_CORNERS),$(SCAN_FINAL)/sdf/exu_top_$(corner)_strict.sdf)
+	@$(call scan_run,capture_900_none capture 900,$(SIMULATE_CELLS)) || exit 1; \
+	status=0; $(foreach corner,$(SCAN_CORNERS),$(call scan_strict,$(corner))) exit $$status
+
+.PHONY: scan-final-cut-bad scan-final-capture-bad scan-final-timing-bad scan-final-sdf-bad scan-sdf-bad
+
+# the fast corner's sdf with one cell under an instance that the netlist does not have, which the simulator
+# can take only in part
+scan-final-sdf-bad: $(scan_netlists) $(SCAN_FINAL)/sdf/exu_top_FF.sdf
+	perl -pe 's/^(\s*\(INSTANCE )\S+\)/$${1}missing_instance)/ if /^\s*\(INSTANCE \S+\)/ && !$$done++' \
+	  $(SCAN_FINAL)/sdf/exu_top_FF.sdf > $(SCAN_FINAL)/sdf/exu_top_FF_bad.sdf
+	grep -q '(INSTANCE missing_instance)' $(SCAN_FINAL)/sdf/exu_top_FF_bad.sdf
+	$(call scan_run,sdf_bad shift,$(call SIMULATE_TIMED,min,$(SCAN_SCOPE),$(SCAN_FINAL)/sdf/exu_top_FF_bad.sdf,fakeregfile_32x46,$(call \
+	  scan_report_path,sdf_bad)),$(call scan_report,sdf_bad)) > $(SCAN_FINAL)/sdf_bad.log 2>&1; \
+	status=$$?; tail -n 1 $(SCAN_FINAL)/sdf_bad.log; head -c 300 $(SCAN_FINAL)/sdf_bad/simulation.log; echo; \
+	test $$status -ne 0 && grep -q 'FAIL (the sdf was not taken whole' $(SCAN_FINAL)/sdf_bad.log \
+	  && grep -q '^\[sdf\] .* (1 not found' $(SCAN_FINAL)/sdf_bad/simulation.log \
+	  || { echo "scan final: an sdf taken in part was not caught"; exit 1; }
+
+# fifty nets of exu_exec's parasitics left out, so their drivers have loads and no wires
+scan-sdf-bad: $(call scan_netlist,exu_exec) $(call scan_spef,exu_exec,SS)
+	@mkdir -p $(SCAN_FINAL)/sdf_bad
+	awk '/^\*D_NET/ { net++ } !(net >= 100 && net < 150)' $(call scan_spef,exu_exec,SS) > $(SCAN_FINAL)/sdf_bad/exu_exec_cut.spef
+	BUILD=$(BUILD) LEVEL=exu_exec CORNER=SS SDF=$(SCAN_FINAL)/sdf_bad/exu_exec_SS.sdf GATE_LIB_DIR=$(GATE_LIB_DIR) \
+	  SRAM_VIEW=$(SRAM_VIEW) SPEF=$(SCAN_FINAL)/sdf_bad/exu_exec_cut.spef $(STA) -no_init -exit scripts/scan_sdf.tcl \
+	  > $(SCAN_FINAL)/sdf_bad/exu_exec_SS.log 2>&1; \
+	status=$$?; grep -h '^FAIL: parasitics' $(SCAN_FINAL)/sdf_bad/exu_exec_SS.log; \
+	test $$status -ne 0 && grep -q '^FAIL: parasitics: .* [1-9][0-9]* with loads' $(SCAN_FINAL)/sdf_bad/exu_exec_SS.log \
+	  && test ! -s $(SCAN_FINAL)/sdf_bad/exu_exec_SS.sdf \
+	  || { echo "scan sdf: parasitics with missing nets were not caught"; exit 1; }
 
 # one link of an execution-partition chain cut in the final netlist, which only chain 8 or 9 may report
 scan-final-cut-bad: $(scan_netlists)

@@ -15,11 +15,10 @@ reset-check-bad:
 	test $$status -ne 0 && grep -q 'axi_phase is unknown' $(VERIF)/reset_check/joint4_gap0.log \
 	  || { echo "reset check: the short joint reset was not caught"; exit 1; }
 
-# shift through all twelve chains of the placed netlists, then the checks on the final netlists and on
-# sign-off's parasitics. make signoff runs this step after the whole sign-off runs, whose parasitics these
-# checks read, and its step list is held as release 1.5 built it, so the final-netlist checks join here.
-LAYOUT_CHECKS := scan-final scan-final-cut-bad scan-final-capture-bad scan-final-timing-bad reset-netlist reset-netlist-bad \
-	axi-reset-timing axi-reset-timing-bad
+# shift through all twelve chains of the placed netlists, then the final-netlist checks, which read
+# sign-off's parasitics and so run after it
+LAYOUT_CHECKS := scan-final scan-final-strict scan-final-cut-bad scan-final-capture-bad scan-final-timing-bad scan-final-sdf-bad scan-sdf-bad \
+	reset-netlist reset-netlist-bad axi-reset-timing axi-reset-timing-bad
 
 scan-shift: $(PLACED_LEVELS)
 	@status=0; BUILD=$(BUILD) SIMULATE_CELLS="$(SIMULATE_CELLS)" scripts/scan_shift.sh || status=1; \
