@@ -877,8 +877,10 @@ the last shift edge and gives a launch edge one shift period later and a capture
 after that (1.25 ns or 1.111 ns). ``scan_en`` then rises and the chains are shifted out. Because
 ``scan_en`` is timed in neither mode, it never changes near an edge. The state that leaves the chains must
 equal that of the same sequence without delays, and the cell models must report no timing-check
-violation. The SDF carries neither the OCV derates nor the clock uncertainty, so these runs do not replace
-sign-off's timing.
+violation. Where one net serves several checks with negative limits, the simulator moves the delayed nets
+so that some checks end looser than their own limit, so the capture at 1.111 ns runs once more at each
+corner with every negative setup and hold limit of the SDF raised to 0. The SDF carries neither the OCV
+derates nor the clock uncertainty, so these runs do not replace sign-off's timing.
 
 Floorplan
 ---------
@@ -1659,22 +1661,23 @@ transfer at each AXI edge rather than at each core edge.
      - ``rst_n``
      - ``s_axi_aresetn``
    * - each reset alone
-     - resets run: 18 resets in its reset cases and 24 in its transfer sweep. One reset in each of the
-       first_reads, axi and ecc runs, and one before each of the 12 load-error cases of the load_error run,
-       which also ends the halt of the thread that the case before stopped
-     - resets run: 9 resets in its reset cases and 24 in its transfer sweep
+     - The resets run has 18 in its reset cases and 24 in its transfer sweep. The first_reads, axi and
+       ecc runs have one each, and the load_error run one before each of its 12 cases, which also ends
+       the halt of the thread that the case before stopped
+     - The resets run has 9 in its reset cases and 24 in its transfer sweep
    * - in mid-traffic
-     - resets run: each reset case waits up to 200 cycles for ops in flight and an outstanding load or
-       store. The run counts the resets of each kind that began with ops in flight, with data-cache
-       traffic and with an AXI transfer, and fails unless all three occur. first_reads run: one reset while
-       its threads run
-     - resets run: as for ``rst_n``, without the data-cache traffic. The model is not reset, so every
-       request and redirect of the threads stays checked through the reset
+     - Each reset case of the resets run waits up to 200 cycles for ops in flight and an outstanding
+       load or store. The run counts the resets of each kind that began with ops in flight, with
+       data-cache traffic and with an AXI transfer, and fails unless all three occur. The first_reads run
+       resets once while its threads run
+     - As for ``rst_n``, without the data-cache traffic. The model is not reset, so every request and
+       redirect of the threads stays checked through the reset
    * - an access in the first cycle after the reset ends
-     - resets run: a read of ID presented from the first AXI edge at or after e + L, once with e + L on an
-       AXI edge and once off it, must be accepted exactly at the third AXI edge after e + L. No access is
-       possible on the west and east edges before the first credits, which are checked as given below
-     - resets run: after each of its 27 resets of ``s_axi_aresetn``, alone and together, a read of ID is
+     - In the resets run a read of ID presented from the first AXI edge at or after e + L, once with
+       e + L on an AXI edge and once off it, must be accepted exactly at the third AXI edge after e + L.
+       No access is possible on the west and east edges before the first credits, which are checked as
+       given below
+     - After each of the resets run's 27 resets of ``s_axi_aresetn``, alone and together, a read of ID is
        presented at the first AXI edge that samples it high and must end with OKAY and the ID value
    * - at the minimum length, alone
      - 4 cycles in every reset of ``rst_n`` alone after power-up. ``make bench-bad-short-core-reset`` fails
@@ -1682,35 +1685,36 @@ transfer at each AXI edge rather than at each core edge.
      - 4 core cycles in every reset of ``s_axi_aresetn`` alone. ``make bench-bad-short-axi-reset`` fails
        the resets run with 2
    * - at the minimum length, together
-     - resets run: the power-up reset of 8 cycles with both released together. 9 reset cases with
-       ``rst_n`` for 4 cycles and ``s_axi_aresetn`` for 8, and 9 with ``rst_n`` for the 8 cycles that force
-       the divider and ``s_axi_aresetn`` released at the first AXI edge at least 3 cycles later. The transfer
-       sweep's 24 resets of both for 4 cycles, released together, and 7 of both for 12 cycles, released up
-       to 3 cycles apart in either order. ``make bench-bad-divider-force-late`` fails the power-up
+     - The resets run starts with a power-up reset of 8 cycles with both released together. It has 9
+       reset cases with ``rst_n`` for 4 cycles and ``s_axi_aresetn`` for 8, and 9 with ``rst_n`` for the
+       8 cycles that force the divider and ``s_axi_aresetn`` released at the first AXI edge at least 3
+       cycles later. Its transfer sweep has 24 resets of both for 4 cycles, released together, and 7 of
+       both for 12 cycles, released up to 3 cycles apart in either order.
+       ``make bench-bad-divider-force-late`` fails the power-up
      - the same resets
    * - from a random start state
-     - gate-level check of the sign-off command: every run on both netlists from three random start
-       states and from all ones, which in the resets run meets the 8-cycle power-up reset. Four-state
-       reset check on the routed netlists (``make reset-netlist``): every scan flop of every level set by
-       shifting a seeded pattern (seeds 1 to 4), then the resets as in the row below, each level alone and
-       the top with its partitions
+     - The sign-off command's gate-level check runs every run on both netlists from three random start
+       states and from all ones, which in the resets run meet the 8-cycle power-up reset. The four-state
+       reset check on the routed netlists (``make reset-netlist``) first sets every scan flop of every
+       level by shifting a seeded pattern (seeds 1 to 4) and then applies the resets as in the row below,
+       to each level alone and to the top with its partitions
      - the same
    * - from an unknown start state
-     - four-state reset check (``make reset-check``) on the RTL, with no traffic: both resets for 8 cycles
-       from unknown contents, released about 4 or 1 cycles apart in either order or together, then ``rst_n``
-       alone for 4 cycles. Every control output must be known in each cycle, every thread must return its
+     - The four-state reset check (``make reset-check``) runs the RTL with no traffic from unknown
+       contents. Both resets are asserted for 8 cycles and released 4 or 1 cycles apart in either order or
+       together, then ``rst_n`` alone for 4 cycles. Every control output must be known in each cycle, every thread must return its
        clear credits, and ``axi_phase`` must alternate. ``make reset-netlist`` runs the same sequence on
        each level's RTL and routed netlist from unknown contents. The top's netlist fails there, as the
        section on resets explains, and is listed as a known miss
      - the same check, with ``s_axi_aresetn`` alone for 4 cycles and up to the next AXI edge
    * - in each cycle of a transfer between the clocks
-     - resets run: a reset starting at each edge from a to a + 7 of an AXI write of INJECT_MASK_LO
+     - The resets run starts a reset at each edge from a to a + 7 of an AXI write of INJECT_MASK_LO
        (AXI to core) and of an AXI read of it (core to AXI), alone and in both joint resets above at the
        odd edges. The transfer sweep starts its resets 0 to 11 cycles after a write of INJECT_MASK_LO or
        a read of ID is handed to the master, at a random AXI phase
-     - resets run: a reset first sampled at AXI edge a + 2, a + 4, a + 6 and a + 8 of the same write and
-       read, alone and in both joint resets. The transfer sweep as for ``rst_n``, with ``s_axi_aresetn``
-       changing after any core edge
+     - The resets run has a reset first sampled at AXI edge a + 2, a + 4, a + 6 and a + 8 of the same
+       write and read, alone and in both joint resets. The transfer sweep is as for ``rst_n``, with
+       ``s_axi_aresetn`` changing after any core edge
 
 Whenever checks are on, every run holds each reset to the port rules of the interface document:
 
@@ -1724,7 +1728,8 @@ Whenever checks are on, every run holds each reset to the port rules of the inte
 
 The reset cases also check what each reset alone does. An AXI transfer under way during ``rst_n`` alone
 ends with OKAY or SLVERR, and INJECT_MASK_LO holds its reset value after the reset. After
-``s_axi_aresetn`` alone INJECT_MASK_LO keeps its old value, or the new one if the write was answered. A read
+``s_axi_aresetn`` alone INJECT_MASK_LO keeps its old value, or the new one if the write was answered
+or taken before the reset. A read
 answered with OKAY returns the old value, or the reset value when ``rst_n`` took part.
 
 ``make bench-bad`` runs one bench run on each of the following faults, and fails unless that run stops with
