@@ -58,7 +58,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(addprefix function-,$(LEVELS)) synth place-exu_thread counts-placed-exu_thread equiv-placed-exu_thread \
 			$(addprefix early-,$(LEVELS)) check-floorplan-exu_thread check-floorplan-bad check-pin-order-bad reset-check reset-check-bad \
-			bench-bad partition-bad; do \
+			bench-bad partition-bad partition-bad-checks; do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \

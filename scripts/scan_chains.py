@@ -18,8 +18,8 @@ class TraceError(Exception):
     pass
 
 
+# nets of a connection, msb first
 def bits(connection):
-    """Nets of a pin connection, most significant first."""
     connection = connection.strip()
     if connection.startswith("{"):
         return [net.strip() for net in connection[1:-1].split(",")]
@@ -59,8 +59,8 @@ class Netlist:
     def of_type(self, pattern):
         return sorted(name for name, (cell, _) in self.cells.items() if re.match(pattern, cell))
 
+    # back through buffers and inverters
     def source(self, net):
-        """Follow a net back through buffers and inverters to a flop output, a port or a tie."""
         seen = 0
         while True:
             seen += 1
@@ -82,8 +82,8 @@ class Netlist:
             raise TraceError(f"{self.name}: scan path through {cell} {instance}")
 
 
+# both chains of a level, and the tied flops
 def trace(netlist, first):
-    """Return the ordered flops of the level's two chains and the scan flops on no chain."""
     flops = netlist.of_type(r"SDF")
     following = {}
     tied = []
@@ -119,8 +119,8 @@ def trace(netlist, first):
     return result, tied
 
 
+# partition chains to the top's ports
 def check_partition_links(top):
-    """Each partition's chains start and end at the top's ports of the plan's numbering."""
     for instance, module, first in PARTITIONS:
         if instance not in top.cells or top.cells[instance][0] != module:
             raise TraceError(f"exu_top: no {module} instance {instance}")

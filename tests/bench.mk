@@ -7,8 +7,7 @@ BENCH_BAD_CASES := halt_clears_operands thread_reset_late ready_in_core_reset ma
 # every case must make its run of the top's bench fail with its own finding
 bench-bad: $(addprefix bench-bad-,$(BENCH_BAD_CASES))
 
-# case, run, the finding that must stop it, and the plusargs of a bad input. a case with a patch in
-# tests/cases runs on a patched copy of the rtl, the others on the rtl with a reset shorter than its minimum
+# case, run, finding, plusargs
 define bench_bad_case
 bench-bad-$(1):
 	rm -rf $(BENCH_BAD)/$(1)

@@ -4,11 +4,12 @@ module exu_exec_reset_tb;
 
   import exu_pkg::*;
 
-  // minimum reset lengths in core cycles, the first one at power-up
+  // minimum reset lengths
   localparam int JOINT_RESET_CYCLES = 8;
   localparam int CORE_RESET_CYCLES = 4;
 
   localparam int CHECK_CYCLES = 200;
+  localparam int RESULT_LATENCY = 2;
   localparam real PERIOD_NS = 1.25;
   localparam real SHIFT_PERIOD_NS = 10.0;
 
@@ -32,6 +33,10 @@ module exu_exec_reset_tb;
   logic [3:0]   dc_req_be;
   logic [1:0]   dc_req_tid;
 
+  logic        live_valid;
+  ex_op_t      live_op;
+  int          live_sent;
+
   logic [2:0]  top_reset;
   logic        top_idle;
   logic [1:0]  top_state;
@@ -43,7 +48,7 @@ module exu_exec_reset_tb;
   int          checked;
   int          cycle;
 
-  // the cache ports are driven as the top's bench drives them, and every field of an op but its valid is unknown
+  // cache ports as the top drives them
   exu_exec dut (
     .clk          (clk),
     .rst_n        (partition_rst_n),
@@ -84,8 +89,8 @@ module exu_exec_reset_tb;
     return state;
   endfunction
 
-  // the top's rst_q1, rst_q2 and core_rst_n, and its pipe slot valids, which hold their start state until
-  // core_rst_n resets them. all are scan flops of the top, so a shift leaves them random
+  // top reset flops and slot valids
+  // these are scan flops of the top, so a shift leaves them random like the partition's own
   always @(posedge clk) begin
     if (scan_en === 1'b1) begin
       top_reset <= next_random(top_random);
@@ -106,6 +111,7 @@ module exu_exec_reset_tb;
       pipe_op[p] = 'x;
       pipe_op[p].valid = top_idle ? 1'b0 : top_state[p];
     end
+    if (live_valid) pipe_op[0] = live_op;
   end
 
   initial cycle = 0;
@@ -121,8 +127,8 @@ module exu_exec_reset_tb;
     if (errors <= 20) $display("reset check: %s is high in cycle %0d with no op sent", name, cycle);
   endfunction
 
-  // control outputs, and the fields that their valids qualify. the top reads the flags of a result as
-  // enables of their own, so each must be known and not only the valid
+  // control outputs
+  // the top uses every result flag as an enable of its own, so each flag must be known, not only the valid
   task automatic check_outputs();
     for (int p = 0; p < 2; p++) begin
       logic [6:0] flags;
@@ -151,6 +157,43 @@ module exu_exec_reset_tb;
     end
   endtask
 
+  // one live ALU op after reset
+  // a partition held in reset shows no unknown flag, so the op must come back as a written, retired result
+  task automatic send_live_op(string name);
+    logic [31:0] sum;
+    live_op = '0;
+    live_op.valid = 1'b1;
+    live_op.tid = 2'(live_sent);
+    live_op.op_class = CLASS_ALU;
+    live_op.func = ALU_ADD;
+    live_op.writes_rd = 1'b1;
+    live_op.rd = 5'(5 + live_sent);
+    live_op.pc = 32'h0000_1000 + 32'(4 * live_sent);
+    live_op.src1 = next_random(pattern_random);
+    live_op.src2 = next_random(pattern_random);
+    sum = live_op.src1 + live_op.src2;
+    live_sent++;
+
+    @(negedge clk);
+    live_valid = 1'b1;
+    for (int c = 1; c <= RESULT_LATENCY + 1; c++) begin
+      @(negedge clk);
+      live_valid = 1'b0;
+      checked++;
+      if (c != RESULT_LATENCY) begin
+        check_outputs();
+      end else if (result[0].valid !== 1'b1 || result[0].retire !== 1'b1 || result[0].write !== 1'b1
+                   || result[0].evt_valid !== 1'b0 || result[0].tid !== live_op.tid || result[0].rd !== live_op.rd
+                   || result[0].data !== sum) begin
+        errors++;
+        $display("reset check: after %s pipe 0 gave valid, retire, write, event %b%b%b%b, thread %0d, rd %0d, %s",
+                 name, result[0].valid, result[0].retire, result[0].write, result[0].evt_valid, result[0].tid,
+                 result[0].rd, $sformatf("data %h for a live ALU op, expected 1110, thread %0d, rd %0d, data %h",
+                                         result[0].data, live_op.tid, live_op.rd, sum));
+      end
+    end
+  endtask
+
   task automatic report_state(string when);
     int total;
     int low;
@@ -168,7 +211,7 @@ module exu_exec_reset_tb;
     $display("reset check: %s: scan_out %b", when, scan_out);
   endtask
 
-  // a seeded pattern through both chains until every chain flop has taken a bit of it
+  // random chain contents
   task automatic shift_random_state();
     int longest;
     int total;
@@ -207,6 +250,8 @@ module exu_exec_reset_tb;
     scan_in = 2'b00;
     errors = 0;
     checked = 0;
+    live_valid = 1'b0;
+    live_sent = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 0;
     unknown_start = seed == 0;
     pattern_random = 32'h9E37_79B9 ^ 32'(seed);
@@ -223,10 +268,12 @@ module exu_exec_reset_tb;
     repeat (JOINT_RESET_CYCLES) @(posedge clk);
     rst_n <= 1'b1;
     watch(CHECK_CYCLES);
+    send_live_op("the power-up reset");
     rst_n <= 1'b0;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     rst_n <= 1'b1;
     watch(CHECK_CYCLES);
+    send_live_op("rst_n");
     report_state("end");
 
     if (errors == 0) begin

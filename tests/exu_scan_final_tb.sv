@@ -74,9 +74,7 @@ module exu_scan_final_tb;
     if (errors[chain] <= 3) $display("scan final: chain %0d: %s", chain, message);
   endfunction
 
-  // Inputs change a quarter period after the rising edge and scan_out is strobed at three quarters. The
-  // shift constraints let inputs change up to 40% of the period after the clock reaches the registers
-  // and ask outputs to be valid from 60%, so both points lie inside the windows that sign-off timed.
+  // shift edge, inputs at a quarter period
   task automatic shift_edge(input logic [CHAINS-1:0] next_in, input logic next_enable);
     clk = 1'b1;
     #(shift_period / 4.0);
@@ -97,8 +95,8 @@ module exu_scan_final_tb;
     return bits;
   endfunction
 
-  // bit k is driven ahead of edge k + 1 and leaves the chain after edge k + length, inverted by each
-  // flop, since the scan flops have QN only; before that the output still shows the unknown start
+  // pattern through the chains
+  // the scan flops have only QN, so a chain of odd length inverts the pattern
   task automatic shift_test();
     int cycles;
     cycles = longest + PATTERN_BITS;
@@ -134,9 +132,9 @@ module exu_scan_final_tb;
     end
   endtask
 
-  // Launch on capture: scan_en falls a quarter shift period after the last shift edge, the launch edge
-  // follows a whole shift period later and the capture edge one functional period after it. scan_en
-  // therefore never changes close to an edge, since the constraints time it in neither mode.
+  // launch on capture
+  // scan_en changes at least a quarter shift period away from every edge because the constraints time it
+  // in neither mode
   task automatic capture_test();
     string captured [CHAINS];
     int file;

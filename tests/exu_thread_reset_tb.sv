@@ -4,7 +4,7 @@ module exu_thread_reset_tb;
 
   import exu_pkg::*;
 
-  // minimum reset lengths in core cycles, the first one at power-up
+  // minimum reset lengths
   localparam int JOINT_RESET_CYCLES = 8;
   localparam int CORE_RESET_CYCLES = 4;
 
@@ -50,8 +50,7 @@ module exu_thread_reset_tb;
   int          checked;
   int          cycle;
 
-  // the top's fe_valid is fe_valid && fe_tid == t, low from the start since the port is low. every data
-  // input is unknown, since no valid qualifies it
+  // front end port, data unknown
   exu_thread dut (
     .clk             (clk),
     .rst_n           (partition_rst_n),
@@ -107,8 +106,8 @@ module exu_thread_reset_tb;
     return state;
   endfunction
 
-  // the top's rst_q1, rst_q2 and core_rst_n, and its registers that drive this thread, which hold their
-  // start state until core_rst_n resets them. all are scan flops of the top, so a shift leaves them random
+  // top reset flops and thread inputs
+  // these are scan flops of the top, so a shift leaves them random like the partition's own
   always @(posedge clk) begin
     if (scan_en === 1'b1) begin
       top_reset <= next_random(top_random);
@@ -124,7 +123,7 @@ module exu_thread_reset_tb;
 
   initial top_idle = 1'b0;
 
-  // the pick grants a lone thread its slot a, and slot b where the pipes fit, once the top is reset
+  // pick of a lone thread
   assign grant[0] = cand_valid[0] && (top_idle ? 1'b1 : top_state[0]);
   assign grant[1] = cand_valid[0] && cand_valid[1] &&
                     (top_idle ? ((cand_pipe0[0] && cand_pipe1[1]) || (cand_pipe1[0] && cand_pipe0[1])) : top_state[1]);
@@ -147,7 +146,7 @@ module exu_thread_reset_tb;
     if (errors <= 20) $display("reset check: %s is high in cycle %0d with no op sent", name, cycle);
   endfunction
 
-  // control outputs, and the fields that their valids qualify
+  // control outputs
   task automatic check_outputs();
     if ($isunknown(credit_valid)) unknown("credit_valid");
     if (credit_valid === 1'b1 && $isunknown(credit_count)) unknown("credit_count");
@@ -167,7 +166,8 @@ module exu_thread_reset_tb;
     if (halted === 1'b1) unexpected("halted");
   endtask
 
-  // a thread stuck in reset would show nothing unknown, so the clear's credits and rf_ready are required
+  // outputs and liveness
+  // a thread held in reset shows nothing unknown, so the clear's credits and rf_ready are required
   task automatic watch(string name, int cycles);
     int credits;
     credits = 0;
@@ -207,7 +207,7 @@ module exu_thread_reset_tb;
     $display("reset check: %s: scan_out %b", when, scan_out);
   endtask
 
-  // a seeded pattern through both chains until every chain flop has taken a bit of it
+  // random chain contents
   task automatic shift_random_state();
     int longest;
     int total;

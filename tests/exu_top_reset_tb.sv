@@ -4,7 +4,7 @@ module exu_top_reset_tb;
 
   import exu_pkg::*;
 
-  // minimum reset lengths in core cycles
+  // minimum reset lengths
   localparam int JOINT_RESET_CYCLES = 8;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int AXI_RESET_CYCLES = 4;
@@ -51,8 +51,7 @@ module exu_top_reset_tb;
   int          checked;
   int          cycle;
 
-  // ports as the rtl's reset check drives them: data inputs stay unknown, as they may while their valid
-  // is low
+  // ports, data unknown
   exu_top dut (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -130,8 +129,8 @@ module exu_top_reset_tb;
     if (errors <= 20) $display("reset check: %s is unknown in cycle %0d", name, cycle);
   endfunction
 
-  // control outputs, and the fields that their valids qualify. scan_out shows the last flop of each chain,
-  // which may be a data register, and counts only in shift mode
+  // control outputs
+  // scan_out is checked only in shift mode because the last flop of a chain may be a data register
   task automatic check_outputs();
     if ($isunknown(fe_credit_valid)) unknown("fe_credit_valid");
     for (int t = 0; t < NUM_THREADS; t++) begin
@@ -153,8 +152,9 @@ module exu_top_reset_tb;
     if ($isunknown(axi_phase)) unknown("axi_phase");
   endtask
 
-  // a design stuck in reset would show nothing unknown, so the credits of the register-file clear and the
-  // divider's toggling are required as well
+  // outputs and liveness
+  // a design held in reset shows nothing unknown, so the clear's credits and the divider's toggling are
+  // required
   task automatic watch(string name, int cycles, logic credits_expected);
     int credits [NUM_THREADS];
     int phase_changes;
@@ -185,7 +185,7 @@ module exu_top_reset_tb;
     end
   endtask
 
-  // s_axi_aresetn changes only after an axi_clk edge, which ends a core cycle with axi_phase high
+  // next axi_clk edge
   task automatic wait_axi_edge();
     for (int c = 0; c < 4; c++) begin
       @(posedge clk);
@@ -215,7 +215,7 @@ module exu_top_reset_tb;
     $display("reset check: %s: scan_out %b, div_en %b", when, scan_out, probe.divider_enable());
   endtask
 
-  // a seeded pattern through all twelve chains until every chain flop has taken a bit of it
+  // random chain contents
   task automatic shift_random_state();
     int longest;
     int total;
@@ -270,7 +270,7 @@ module exu_top_reset_tb;
     $display("reset check: exu_top, %s start, joint reset of %0d cycles, release gap %0d",
              unknown_start ? "all-X" : $sformatf("seed %0d", seed), JOINT_RESET_CYCLES, release_gap);
 
-    // power-up joint reset, released in the order that the gap gives
+    // power-up joint reset
     repeat (JOINT_RESET_CYCLES) @(posedge clk);
     if (release_gap == 0) begin
       rst_n <= 1'b1;
@@ -287,7 +287,7 @@ module exu_top_reset_tb;
     end
     watch("the joint reset", CHECK_CYCLES, 1'b1);
 
-    // later resets alone, at their own minimum lengths
+    // later resets alone
     rst_n <= 1'b0;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     rst_n <= 1'b1;

@@ -1,6 +1,6 @@
 PARTITION_DIR := $(BUILD)/partition
 PARTITION_BAD_DIR := $(BUILD)/partition_bad
-PARTITION_CASES := $(patsubst tests/cases/partition_%.patch,%,$(wildcard tests/cases/partition_*.patch))
+PARTITION_CASES := thread_short_count_x6 thread_short_count_x20_pair exec_kill_pipe0 exec_kill_pipe1
 
 # verilator as the sign-off bench runs it, with random initial values
 VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
@@ -12,6 +12,12 @@ partition_models_exu_thread := model/ICGx1_ASAP7_75t_L.sv model/fakeregfile_32x4
 partition_models_exu_exec := model/ICGx1_ASAP7_75t_L.sv
 partition_plusargs_exu_thread := +test=grants
 partition_plusargs_exu_exec := +seed=1
+
+# the finding that each case must stop its bench with
+partition_finding_thread_short_count_x6 := first offered .* expected
+partition_finding_thread_short_count_x20_pair := first offered .* expected
+partition_finding_exec_kill_pipe0 := gave valid, retire, write, event and queue release
+partition_finding_exec_kill_pipe1 := gave valid, retire, write, event and queue release
 
 # a case name starts with the level it patches
 partition_level = exu_$(word 1,$(subst _, ,$(1)))
@@ -40,7 +46,7 @@ $(addprefix partition-bench-,exu_thread exu_exec): partition-bench-%:
 	  && grep -q '^exit status 0$$' $(PARTITION_DIR)/$*/run.log \
 	  || { echo "$(partition_bench_$*): no pass on the rtl"; exit 1; }
 
-# each mutant patched into a copy of the rtl must fail the bench on one of its own checks
+# each mutant patched into a copy of the rtl must fail the bench with its own finding
 partition-bad: $(addprefix partition-bad-,$(PARTITION_CASES))
 
 $(addprefix partition-bad-,$(PARTITION_CASES)): partition-bad-%: partition-bench-$$(call partition_level,$$*)
@@ -50,6 +56,33 @@ $(addprefix partition-bad-,$(PARTITION_CASES)): partition-bad-%: partition-bench
 	patch -s -p1 -d $(PARTITION_BAD_DIR)/$* < tests/cases/partition_$*.patch
 	$(call partition_run,$(call partition_level,$*),$(PARTITION_BAD_DIR)/$*/rtl,$(PARTITION_BAD_DIR)/$*/run)
 	@grep -h 'BENCH' $(PARTITION_BAD_DIR)/$*/run/run.log || true
-	@grep -q '^BENCH FAIL' $(PARTITION_BAD_DIR)/$*/run/run.log \
+	@test -n '$(partition_finding_$*)' || { echo "$*: no finding given for the case"; exit 1; }
+	@grep -m 1 '^BENCH FAIL' $(PARTITION_BAD_DIR)/$*/run/run.log | grep -qE '$(partition_finding_$*)' \
 	  && ! grep -q '^BENCH PASS' $(PARTITION_BAD_DIR)/$*/run/run.log \
-	  || { echo "$*: the partition bench did not fail on its own check"; exit 1; }
+	  || { echo "$*: the partition bench did not fail with its own finding"; exit 1; }
+
+.PHONY: partition-bad-checks partition-bad-test-name partition-bad-finding partition-bad-missing
+
+# the checks of partition-bad and of the thread bench, each given an input it must refuse
+partition-bad-checks: partition-bad-test-name partition-bad-finding partition-bad-missing
+
+# the thread bench under a test name that it does not run
+partition-bad-test-name: partition_plusargs_exu_thread := +test=workload
+partition-bad-test-name:
+	$(call partition_run,exu_thread,rtl,$(PARTITION_BAD_DIR)/test_name)
+	@grep -h 'BENCH' $(PARTITION_BAD_DIR)/test_name/run.log || true
+	@grep -q '^BENCH FAIL test=workload is not a test of this bench' $(PARTITION_BAD_DIR)/test_name/run.log \
+	  && ! grep -q '^BENCH PASS\|^exit status 0$$' $(PARTITION_BAD_DIR)/test_name/run.log \
+	  || { echo "exu_thread_tb: an unknown test name was not refused"; exit 1; }
+
+# an exec case held to a thread finding must fail
+partition-bad-finding:
+	! $(MAKE) --no-print-directory partition-bad-exec_kill_pipe0 \
+		partition_finding_exec_kill_pipe0='first offered .* expected' > $(PARTITION_BAD_DIR)/finding.log 2>&1
+	@grep 'did not fail with its own finding' $(PARTITION_BAD_DIR)/finding.log
+
+# a listed case without its patch must fail
+partition-bad-missing:
+	! $(MAKE) --no-print-directory partition-bad-thread_missing PARTITION_CASES=thread_missing \
+		partition_finding_thread_missing='first offered .* expected' > $(PARTITION_BAD_DIR)/missing.log 2>&1
+	@grep 'partition_thread_missing.patch: No such file' $(PARTITION_BAD_DIR)/missing.log

@@ -5,20 +5,20 @@ FINAL_EXEC := $(BUILD)/exu_exec/final/exu_exec.v
 FINAL_TOP := $(BUILD)/exu_top/final/exu_top.v
 reset_netlist = BUILD=$(BUILD) SIMULATE="$(SIMULATE)" SIMULATE_CELLS="$(SIMULATE_CELLS)" scripts/reset_netlist.sh
 
-.PHONY: reset-netlist reset-netlist-bad reset-netlist-bad-thread reset-netlist-bad-exec reset-netlist-bad-top \
-	reset-netlist-bad-shift reset-netlist-bad-chain reset-netlist-bad-miss
+.PHONY: reset-netlist reset-netlist-bad reset-netlist-bad-thread reset-netlist-bad-exec reset-netlist-bad-exec-held \
+	reset-netlist-bad-top reset-netlist-bad-shift reset-netlist-bad-chain reset-netlist-bad-miss
 
 # four-state reset of each level's rtl from all-X and of its routed netlist from all-X and from seeded scan states
 reset-netlist: $(FINAL_THREAD) $(FINAL_EXEC) $(FINAL_TOP)
 	SEEDS="$(RESET_SEEDS)" $(reset_netlist)
 
-reset-netlist-bad: reset-netlist-bad-thread reset-netlist-bad-exec reset-netlist-bad-top reset-netlist-bad-shift \
-	reset-netlist-bad-chain reset-netlist-bad-miss
+reset-netlist-bad: reset-netlist-bad-thread reset-netlist-bad-exec reset-netlist-bad-exec-held reset-netlist-bad-top \
+	reset-netlist-bad-shift reset-netlist-bad-chain reset-netlist-bad-miss
 
 # the thread's reset register takes a constant high instead of rst_n
 reset-netlist-bad-thread: $(FINAL_THREAD)
 	@mkdir -p $(RESET_WORK)
-	perl -0pe 's/(\\u_control\.reset_n\$$_DFF_P_\s*\([^;]*?\.D\()[^)]*\)/$${1}1\x27b1)/ or die "no reset register\n"' \
+	perl -0pe 's/(\\u_control\.reset_n\S*\s*\([^;]*?\.D\()[^)]*\)/$${1}1\x27b1)/ or die "no reset register\n"' \
 		$< > $(RESET_WORK)/exu_thread_reset_tied.v
 	LEVELS=exu_thread STARTS=x TAG=bad_thread THREAD_NETLIST=$(RESET_WORK)/exu_thread_reset_tied.v $(reset_netlist) \
 		> $(RESET_WORK)/reset_netlist_bad_thread.log 2>&1; \
@@ -29,13 +29,27 @@ reset-netlist-bad-thread: $(FINAL_THREAD)
 # the execution partition's reset register takes a constant high instead of rst_n
 reset-netlist-bad-exec: $(FINAL_EXEC)
 	@mkdir -p $(RESET_WORK)
-	perl -0pe 's/(\\rst_n_q\$$_DFF_P_\s*\([^;]*?\.D\()[^)]*\)/$${1}1\x27b1)/ or die "no reset register\n"' \
+	perl -0pe 's/(\\rst_n_q\S*\s*\([^;]*?\.D\()[^)]*\)/$${1}1\x27b1)/ or die "no reset register\n"' \
 		$< > $(RESET_WORK)/exu_exec_reset_tied.v
 	LEVELS=exu_exec STARTS=x TAG=bad_exec EXEC_NETLIST=$(RESET_WORK)/exu_exec_reset_tied.v $(reset_netlist) \
 		> $(RESET_WORK)/reset_netlist_bad_exec.log 2>&1; \
 	status=$$?; cat $(RESET_WORK)/reset_netlist_bad_exec.log; \
 	test $$status -ne 0 && grep -q '^reset check: dc_req_valid is unknown' $(RESET_WORK)/reset_netlist_bad_exec/exu_exec_x.log \
 	  || { echo "reset check: the execution partition's held reset was not caught"; exit 1; }
+
+# the execution partition's reset register takes a constant low, so the partition stays in reset with every
+# flag known and low, and only the live op sent after each reset can catch it
+reset-netlist-bad-exec-held: $(FINAL_EXEC)
+	@mkdir -p $(RESET_WORK)
+	perl -0pe 's/(\\rst_n_q\S*\s*\([^;]*?\.D\()[^)]*\)/$${1}1\x27b0)/ or die "no reset register\n"' \
+		$< > $(RESET_WORK)/exu_exec_reset_held.v
+	LEVELS=exu_exec STARTS=x TAG=bad_exec_held EXEC_NETLIST=$(RESET_WORK)/exu_exec_reset_held.v $(reset_netlist) \
+		> $(RESET_WORK)/reset_netlist_bad_exec_held.log 2>&1; \
+	status=$$?; cat $(RESET_WORK)/reset_netlist_bad_exec_held.log; \
+	log=$(RESET_WORK)/reset_netlist_bad_exec_held/exu_exec_x.log; \
+	test $$status -ne 0 && grep -q '^reset check: after the power-up reset pipe 0 gave valid, retire, write, event 0' $$log \
+	  && ! grep -q '^reset check: .* is \(unknown\|high\) in cycle' $$log \
+	  || { echo "reset check: the execution partition held in reset was not caught by the live op"; exit 1; }
 
 # rst_n held high at u_thread2 alone, from a seeded start, where the top's netlist otherwise passes
 reset-netlist-bad-top: $(FINAL_THREAD) $(FINAL_EXEC) $(FINAL_TOP)
