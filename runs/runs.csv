@@ -96,3 +96,5 @@ timing,exu_top,125.1,,15.1,0,,2581.0,,placement repair with 35% slew margin: fir
 signoff,exu_top,125.1,,15.1,0,,2581.0,16743,first clean make signoff of both grades (0f2930c): every 800 MHz run passes; the 900 MHz power and ir runs failed on the workload's 1.25 ns period (release_1_5.rst)
 signoff,exu_top,125.1,,15.1,0,0,2581.0,16743,make signoff of 5a1829e: SIGNOFF PASS in all six configurations; every own check passes; 59.0 mW at 800 MHz and 62.3 mW at 900 MHz (release_1_5.rst)
 flat,exu_top,97.7,,14.0,,,,,flat timing in make signoff of 5a1829e: 900 MHz both modes at SS/TT/FF and 800 MHz func at SS/FF pass (release_1_5.rst)
+signoff,exu_top,125.1,,15.1,0,0,2581.0,16743,make signoff of db4d575 (release 1.6): layouts byte-equal to 5a1829e's; SIGNOFF PASS in all six configurations with the partition benches; mutants 30/30 and 20/20 at every level (release_1_6.rst)
+flat,exu_top,97.7,,14.0,,,,,flat timing in make signoff of db4d575: every report equal to release 1.5's (release_1_6.rst)
