@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/limits.tcl
 
 read_db $build_dir/spares.odb
 read_sdc $::env(SDC)
@@ -8,6 +9,9 @@ if {$signal_wire_layers ne ""} {
   set_wire_rc -signal -layers $signal_wire_layers
 }
 set_wire_rc -clock -layer $clock_layer
+if {$estimate_from_rules} {
+  set_extraction_rules_file $extraction_rules
+}
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -112,11 +116,14 @@ estimate_parasitics -placement
 
 report_clock_skew -digits 1
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# hold on the placement's estimate, where a level aims there at all (settings.tcl)
+if {$tree_hold_margin ne ""} {
+  repair_timing -hold -hold_margin $tree_hold_margin
+}
 detailed_placement
 
-# at the top, long clock nets read slower on global routes than on the placement's estimate, and hold is
-# repaired once more on a trial global route, so that these buffers are placed before the route stage
+# at the top, hold is repaired on a trial global route, whose estimate follows the extraction far closer
+# than the placement's, so that its buffers are placed before the route stage
 if {$cts_route_hold} {
   set_routing_layers -signal $signal_layers -clock $clock_route_layers
   foreach {layer adjustment} $layer_adjustments {
@@ -124,6 +131,7 @@ if {$cts_route_hold} {
       set_global_routing_layer_adjustment $layer $adjustment
     }
   }
+  keep_long_nets_up
   global_route
   estimate_parasitics -global_routing
   report_worst_slack -min -digits 1

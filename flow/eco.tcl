@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/limits.tcl
 
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
@@ -29,6 +30,9 @@ if {[info exists ::env(SHIFT_SDC)]} {
   set_propagated_clock [all_clocks]
 }
 source $platform_dir/setRC.tcl
+if {$estimate_from_rules} {
+  set_extraction_rules_file $extraction_rules
+}
 set_dont_use $dont_use
 
 extract_parasitics -ext_model_file $extraction_rules
@@ -46,26 +50,9 @@ proc report_scenes {} {
 }
 report_scenes
 
-# nets over the slew aim or the load limit on extracted wires. only these are buffered, since a repair
-# of the whole design would also buffer every long net that crosses a partition. a rerouted net can
-# come out over the aim again, so the round is repeated, up to three times.
+# nets over the slew aim or the load limit on extracted wires. a rerouted net can come out over the aim
+# again, so the round is repeated, up to three times.
 set_max_transition $eco_slew [current_design]
-proc limit_nets {report} {
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set file [open $report]
-  set nets {}
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line found pin_name]} {
-      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-      if {$net ne "" && [lsearch -exact $nets [get_full_name $net]] < 0} {
-        lappend nets [get_full_name $net]
-      }
-    }
-  }
-  close $file
-  return $nets
-}
-
 for {set round 0} {$round < 3} {incr round} {
   set limit_nets [limit_nets $build_dir/eco_limits.rpt]
   puts "eco: [llength $limit_nets] nets over the slew aim of $eco_slew ps or the load limit"
@@ -75,16 +62,12 @@ for {set round 0} {$round < 3} {incr round} {
   if {[llength $limit_nets] > $eco_slew_nets} {
     error "eco: [llength $limit_nets] nets over the slew aim, more than the $eco_slew_nets that a round may reroute"
   }
-  set kept [get_nets *]
-  set_dont_touch $kept
-  unset_dont_touch [get_nets $limit_nets]
+  set kept [hold_nets_but $limit_nets]
   global_route -start_incremental
   repair_design
   detailed_placement
   global_route -end_incremental
-  unset_dont_touch $kept
-  # the spare cells' tie nets stay held, as the spare stage left them
-  set_dont_touch [get_nets -quiet spare_*_low_*]
+  release_nets $kept
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 
   extract_parasitics -ext_model_file $extraction_rules

@@ -22,9 +22,9 @@ FORCE:
 stage_inputs.floorplan = flow/floorplan.tcl $(FLOW_SCRIPTS)
 stage_inputs.place = flow/place.tcl $(FLOW_SCRIPTS)
 stage_inputs.spares = flow/spares.tcl $(FLOW_SCRIPTS)
-stage_inputs.cts = flow/cts.tcl $(LAYOUT_HOOKS)
-stage_inputs.route = flow/route.tcl
-stage_inputs.eco = flow/eco.tcl $(LAYOUT_HOOKS)
+stage_inputs.cts = flow/cts.tcl flow/limits.tcl $(LAYOUT_HOOKS)
+stage_inputs.route = flow/route.tcl flow/limits.tcl
+stage_inputs.eco = flow/eco.tcl flow/limits.tcl $(LAYOUT_HOOKS)
 stage_inputs.finish = flow/finish.tcl $(LAYOUT_HOOKS)
 stage_inputs.gds = flow/gds.py
 stage_inputs.views = flow/views.tcl
@@ -43,18 +43,14 @@ $(BUILD)/%/flow.sdc: constraints/%_900_func.sdc
 	@mkdir -p $(@D)
 	sed -e '/set_case_analysis .*scan_en/d' $< > $@.new
 	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@.new
-	$(if $(filter exu_top,$*),cat flow/top_input_credit.sdc >> $@.new)
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# the eco stage times the top's inputs without that credit, as sign-off does, so that it restores their
-# hold on extracted wires
+# the eco stage reads the same functional constraints
 $(BUILD)/%/eco.sdc: constraints/%_900_func.sdc
 	@mkdir -p $(@D)
 	sed -e '/set_case_analysis .*scan_en/d' $< > $@.new
 	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(BUILD)/exu_top/flow.sdc: flow/top_input_credit.sdc
 
 # and the shift mode's constraints as sign-off reads them, for the eco stage's scene at the fast corner
 $(BUILD)/%/eco_shift.sdc: constraints/%_shift.sdc
