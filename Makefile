@@ -19,6 +19,7 @@ include tools/timed_simulation.mk
 -include tests/reset_netlist.mk
 -include tests/axi_reset_timing.mk
 -include tests/scan_final.mk
+-include flow/measure.mk
 
 # synthesis
 synth: $(addprefix synth-,$(LEVELS))

@@ -1,0 +1,230 @@
+# Hold buffers of the top and the ends that they pad, for the measurement of the hold repair.
+#
+# Reads the top's database (DB) with the flow's libraries at one corner (CORNER) and its constraints
+# (SDC), and writes two tab-separated files into OUT:
+#   buffers.tsv  one row per hold buffer: name, master, area in um2, and the end of the worst hold path
+#                through it, which is the end that it pads
+#   ends.tsv     one row per padded end: pin, class, start and origin of its worst hold path, its hold
+#                slack in ps under the parasitics that PARASITICS names, the delay that the hold buffers
+#                on that path add (padding), and the clock arrivals at its launch and capture
+# PARASITICS is "placement" (the tree stage's estimate), "global_route" (the route stage's estimate on
+# a new global route of the same database) or a SPEF file (the eco stage's extraction, or sign-off's).
+# An end that no class fits, or a hold buffer with no hold path, ends the run with an error.
+source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/libraries.tcl
+
+set out $::env(OUT)
+file mkdir $out
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+if {$signal_wire_layers ne ""} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
+set_wire_rc -clock -layer $clock_layer
+# ESTIMATE_FROM_RULES, where given, overrides the level's setting, to read a stage as either flow had it
+if {[info exists ::env(ESTIMATE_FROM_RULES)]} {
+  set estimate_from_rules $::env(ESTIMATE_FROM_RULES)
+}
+if {[info exists estimate_from_rules] && $estimate_from_rules} {
+  set_extraction_rules_file $extraction_rules
+}
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set parasitics $::env(PARASITICS)
+switch $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_route {
+    set_routing_layers -signal $signal_layers -clock $clock_route_layers
+    foreach {layer adjustment} $layer_adjustments {
+      if {[string range $layer 1 end] <= [string range $top_layer 1 end]} {
+        set_global_routing_layer_adjustment $layer $adjustment
+      }
+    }
+    global_route
+    estimate_parasitics -global_routing
+  }
+  default {
+    read_spef $parasitics
+  }
+}
+
+proc is_hold {inst} {
+  return [regexp {^hold[0-9]+$} [$inst getName]]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list iterm $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  return {none {}}
+}
+
+# registers behind the axi clock gate: the clock net traced back through the tree's buffers
+proc axi_clocked {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [driver_of $net] kind object
+    if {$kind ne "iterm"} {
+      return 0
+    }
+    set driver [$object getInst]
+    if {[string match *u_axi_clock_gate* [$driver getName]]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc end_class {kind object origin} {
+  if {$kind eq "port"} {
+    return "top output port"
+  }
+  set inst [$object getInst]
+  set pin [[$object getMTerm] getName]
+  set master [$inst getMaster]
+  set from_partition [string match "partition *" $origin]
+  if {[$master isBlock]} {
+    if {[string match scan_in* $pin]} {
+      return "scan-in of a chain hop"
+    }
+    if {$from_partition} {
+      return "partition input from another partition"
+    }
+    if {[string match "top input *" $origin]} {
+      return "partition input from a top input port"
+    }
+    return "partition input from the top's logic"
+  }
+  set name [$master getName]
+  if {![regexp {^(SDF|DFF|ASYNC)} $name]} {
+    error "hold_ends: end [$inst getName]/$pin of master $name is of no class"
+  }
+  if {$pin eq "SI"} {
+    return "scan-in of a chain hop"
+  }
+  if {[string match u_clock_reset* [$inst getName]]} {
+    return "reset pipeline"
+  }
+  if {[axi_clocked $inst]} {
+    return "AXI domain"
+  }
+  if {$from_partition} {
+    return "top register fed from a partition output"
+  }
+  return "other top register"
+}
+
+proc area {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+}
+
+proc ps {value} {
+  if {$value eq "" || $value eq "INF" || abs($value) > 1e20} {
+    return NA
+  }
+  return [format %.2f [expr {$value * 1e12}]]
+}
+
+# the end that a hold buffer pads is the end of the worst hold path through its output, and the path's
+# start is the origin of the data
+set ends {}
+set buffers [open $out/buffers.tsv w]
+puts $buffers "buffer\tmaster\tarea_um2\tend"
+foreach inst [$block getInsts] {
+  if {![is_hold $inst]} {
+    continue
+  }
+  set path_ends [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $path_ends] != 1} {
+    error "hold_ends: no hold path through [$inst getName]"
+  }
+  set path_end [lindex $path_ends 0]
+  set end [get_full_name [[$path_end path] pin]]
+  if {![dict exists $ends $end]} {
+    dict set ends $end $path_end
+  }
+  puts $buffers [format "%s\t%s\t%.4f\t%s" [$inst getName] [[$inst getMaster] getName] [area $inst] $end]
+}
+close $buffers
+
+# the class of an end, from its pin and the start of its worst hold path
+proc start_origin {pin} {
+  if {[get_property $pin is_port]} {
+    return "top input [get_full_name $pin]"
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    return "partition [$inst getName]"
+  }
+  if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+    return "top register"
+  }
+  return "top logic"
+}
+
+set file [open $out/ends.tsv w]
+puts $file "end\tclass\tstart\torigin\tslack_ps\tpadding_ps\tlaunch_clock_ps\tcapture_clock_ps"
+foreach name [lsort [dict keys $ends]] {
+  set path_end [dict get $ends $name]
+  set pin [[$path_end path] pin]
+  foreach path [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set path_end $path
+  }
+  set start [get_property $path_end startpoint]
+  set origin [start_origin $start]
+  if {[get_property $pin is_port]} {
+    set class [end_class port {} $origin]
+  } else {
+    set db_pin [sta::sta_to_db_pin $pin]
+    set class [end_class iterm $db_pin $origin]
+  }
+  # the padding is the delay from the input of the first hold buffer on the path to the pin after the
+  # last: their cells and the wires behind them
+  set points [get_property $path_end points]
+  set padding 0.0
+  set previous {}
+  foreach point $points {
+    set arrival [get_property $point arrival]
+    if {$previous ne {}} {
+      lassign $previous previous_pin previous_arrival
+      if {[regexp {^hold[0-9]+/} $previous_pin]} {
+        set padding [expr {$padding + $arrival - $previous_arrival}]
+      }
+    }
+    set previous [list [get_full_name [get_property $point pin]] $arrival]
+  }
+  set launch [format %.2f [get_property [lindex $points 0] arrival]]
+  puts $file [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%s\t%s" $name $class [get_full_name $start] $origin \
+    [ps [$path_end slack]] $padding $launch [ps [$path_end target_clk_arrival]]]
+}
+close $file
+puts "hold_ends: [llength [dict keys $ends]] ends of the hold buffers written to $out"
