@@ -1549,6 +1549,80 @@ Floorplan, scan, power grid, placement, clock tree, routing and ECO stages are t
 scripts, and layouts pass between tools as DEF. The register-file macro has no GDS and stays a black box
 in DRC and LVS. The tools that run each step are listed in ``tools/README.rst``.
 
+Hold repair
+-----------
+
+Sign-off times hold with the 8 ps uncertainty of the constraints, so an end meets hold at 0 ps of slack.
+Each stage of the flow pads hold by its own reading of the layout: the tree stage on the placement's
+estimate, the tree stage's trial global route and the route stage on global routes, and the eco stage on
+extracted wires. A stage's aim is the slack that it leaves at every end, and it has to cover what that
+reading may show above sign-off. The aims of the top are derived here from the ends that release 1.6
+padded (``make hold-measure`` on the release 1.6 build, figures in ``runs/release_1_7.rst``). For each end,
+each stage's reading is set against the lower of sign-off's figure and that of the flat run on the full
+netlists with sign-off's parasitics, at FF in both modes.
+
+.. list-table:: stage reading less the lower of sign-off and flat, top, 1,402 padded ends not fed from a port, ps
+   :header-rows: 1
+
+   * - reading
+     - mean
+     - 99th percentile
+     - most
+   * - placement estimate, the kit's layer values (release 1.6)
+     - +0.2
+     - +8.2
+     - +18.3
+   * - placement estimate with the extraction rules
+     - +0.8
+     - +10.5
+     - +23.8
+   * - global route, the kit's layer values (release 1.6)
+     - -2.0
+     - +11.0
+     - +15.4
+   * - global route with the extraction rules
+     - +0.5
+     - +4.0
+     - +7.1
+   * - extraction (eco stage), the lower of its func and shift readings
+     - +0.6
+     - +2.1
+     - +3.1
+
+The readings below the figures differ too: with the kit's layer values the global route read the registers
+behind one clock trunk of the top 34 to 53 ps under sign-off, since it took that trunk's stage at 60.1 ps
+where the extraction took 29.8 ps, and the tree stage's trial route padded them with 177 buffers that
+sign-off did not need. With the extraction rules named, the estimates of the top's tree, route and eco
+stages follow the extraction, and the same ends read 10.4 ps below to 0.3 ps above sign-off.
+
+The aims of the top follow:
+
+* Tree stage, on the placement's estimate: none. Its reading spreads 24 ps above sign-off, so an aim there
+  either misses ends or pads most of them. The top pads hold on the trial global route instead.
+* Trial global route and route stage: 5 ps, the 99th percentile of 4.0 ps and 1 ps of guard. The ends
+  above it are left to the eco stage.
+* Eco stage: 5 ps, the most of 3.1 ps and 2 ps of guard, since it is the last stage. Its reading of these
+  ends does not differ between the modes (+3.1 ps most and +2.1 ps 99th percentile in each), so one aim
+  serves both.
+
+The 88 ends fed from a port read 10.0 to 17.6 ps above the lower figure on global routes with the
+extraction rules. That is the credit of 15 ps that the flow's constraints of release 1.6 gave the
+minimum input delays, for a clock path that the router once left out. The eco stage, which read the
+constraints as written, took these ends 2.4 to 4.4 ps below the lower figure, so the credit is taken
+out and every stage reads the constraints as written.
+
+The partitions keep their aims of release 1.6 (12 ps after the tree and on global routes, 14 ps at the
+eco stage), and their layouts are those of release 1.6. The partitions' timing views add nothing of
+their own at the top: the ends fed from a partition read 0.6 to 8.5 ps more at sign-off than flat, and
+that is inside the lower figure that the aims are measured against.
+
+The eco stage's slew round is fixed where its nets arise. In release 1.6 the route stage repaired no
+slew, and 31 of the round's 50 nets were over its 290 ps aim on the route stage's global route already;
+20 of the 50 ran 30 to 133 um on M2 and M3. The top's route stage now keeps nets whose pins span more
+than 100 um to M4 to M7 and repairs the nets over 220 ps on its global route. On trial layouts the
+extraction read nets over 180 ps at a median of 1.10 and a 90th percentile of 1.80 times their
+global-route slew, and an aim of 220 ps left 1 to 6 nets to the eco stage, against 21 at 290 ps.
+
 Spare cells
 -----------
 

@@ -52,7 +52,7 @@ hold-measure:
 	  $(if $(filter-out 0,$(MEASURE_TREE_SPLIT)),--split tree=$(MEASURE_TREE_SPLIT)) \
 	  --compare "placement estimate=place" --compare "placement estimate with rules=place_rules" \
 	  --compare "global route=route" --compare "global route with rules=route_rules" \
-	  --compare "extraction (eco)=eco_func,eco_shift" \
+	  --compare "extraction (eco)=eco_func,eco_shift" --combine eco=eco_func,eco_shift \
 	  --title "Hold buffers of exu_top in $(MEASURE_BUILD)" > $(MEASURE_OUT)/hold_table.rst
 	@echo "hold-measure: $(MEASURE_OUT)/hold_table.rst"
 

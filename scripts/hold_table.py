@@ -15,6 +15,8 @@ write, and the DEF files of the stages:
   --split      STAGE=COUNT, the first COUNT buffers of STAGE (by number) were made on the placement's
                estimate, the rest on its trial global route
   --compare    STAGE=VIEW[,VIEW], the view or views (worst of them) that stand for the stage's own figure
+  --combine    NAME=VIEW,VIEW, a further row of the last table: the worst of the views, as a stage that
+               times both modes reads an end
 
 It fails on an end that has no slack in a view or at sign-off, and on a buffer of no stage.
 """
@@ -92,6 +94,7 @@ def main():
     parser.add_argument("--stage", action="append")
     parser.add_argument("--split", action="append")
     parser.add_argument("--compare", action="append")
+    parser.add_argument("--combine", action="append")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
@@ -203,6 +206,43 @@ def main():
         cells.append(stats([signoff_slack(e) - flat_slack(e) if flat_slack(e) is not None else None for e in ends]))
         rows.append([cls] + cells)
     table(header, rows)
+
+    # each view against the lower of sign-off's and the flat run's figure, by the origin of the data
+    print("Each view less the lower of sign-off's and the flat figure, ps: mean / 99th percentile / most / least")
+    print()
+    header = ["view", "ends not fed from a port", "ends fed from a port"]
+    rows = []
+    combined = {name: names.split(",") for name, names in pairs(args.combine, "combine")}
+    for name in list(views) + list(combined):
+        cells = []
+        for from_port in (False, True):
+            diffs = []
+            for end, row in base.items():
+                if row["origin"].startswith("top input") != from_port:
+                    continue
+                if name in combined:
+                    values = [view_slack(n, end) for n in combined[name]]
+                    values = [v for v in values if v is not None]
+                    value = min(values) if values else None
+                else:
+                    value = view_slack(name, end)
+                reference = signoff_slack(end)
+                if flat and flat_slack(end) is not None:
+                    reference = min(reference, flat_slack(end))
+                if value is not None:
+                    diffs.append(value - reference)
+            cells.append(percentiles(diffs))
+        rows.append([name] + cells)
+    table(header, rows)
+
+
+def percentiles(values):
+    if not values:
+        return "-"
+    values = sorted(values)
+    p99 = values[max(0, int(0.99 * len(values)) - 1)]
+    return (f"{statistics.mean(values):+.1f} / {p99:+.1f} / {values[-1]:+.1f} / {values[0]:+.1f} "
+            f"({len(values)} ends)")
 
 
 def table(header, rows):
