@@ -14,4 +14,14 @@ proc check_routed_drc {report} {
   detailed_route -check_only -output_drc $report
 }
 
+# estimates of placement and global routes that foretell the extraction from its rules
+proc estimate_from_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# the routers and repairs keep the given nets, and the nets behind new buffers on them, to the layers
+proc keep_nets_on_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
+
 source [file join [file dirname [info script]] route_overflow.tcl]
