@@ -1617,7 +1617,7 @@ their own at the top: the ends fed from a partition read 0.6 to 8.5 ps more at s
 that is inside the lower figure that the aims are measured against.
 
 The eco stage's slew round is fixed where its nets arise. In release 1.6 the route stage repaired no
-slew, and 31 of the round's 50 nets were over its 290 ps aim on the route stage's global route already;
+slew, and 33 of the round's 50 nets were over its 290 ps aim on the route stage's global route already;
 20 of the 50 ran 30 to 133 um on M2 and M3. The top's route stage now keeps nets whose pins span more
 than 100 um to M4 to M7 and repairs the nets over 220 ps on its global route. On trial layouts the
 extraction read nets over 180 ps at a median of 1.10 and a 90th percentile of 1.80 times their

@@ -10,7 +10,7 @@ if {$signal_wire_layers ne ""} {
 }
 set_wire_rc -clock -layer $clock_layer
 if {$estimate_from_rules} {
-  set_extraction_rules_file $extraction_rules
+  estimate_from_rules $extraction_rules
 }
 set_dont_use $dont_use
 set block [ord::get_db_block]

@@ -31,7 +31,7 @@ if {[info exists ::env(SHIFT_SDC)]} {
 }
 source $platform_dir/setRC.tcl
 if {$estimate_from_rules} {
-  set_extraction_rules_file $extraction_rules
+  estimate_from_rules $extraction_rules
 }
 set_dont_use $dont_use
 

@@ -69,6 +69,6 @@ proc keep_long_nets_up {} {
   }
   puts "long nets: [llength $long] over $long_net_length um kept to $long_net_layers"
   if {[llength $long]} {
-    set_net_routing -layers $long_net_layers [get_nets $long]
+    keep_nets_on_layers $long $long_net_layers
   }
 }

@@ -8,8 +8,11 @@ MEASURE_OUT ?= $(MEASURE_BUILD)/measure
 # trial global route; 0 where the tree stage pads on the trial global route alone
 MEASURE_TREE_SPLIT ?= 0
 MEASURE_CORES ?= 4
+# the route stage's estimate in the slew measurement: 1 with the extraction rules, 0 without, empty as the
+# flow's settings have it
+MEASURE_RULES ?=
 
-measure_top = LEVEL=exu_top BUILD_DIR=$(MEASURE_BUILD)/exu_top PART_DIR=$(MEASURE_BUILD) CORNER=fast \
+measure_top = LAYOUT_HOOKS=$(LAYOUT_HOOKS) LEVEL=exu_top BUILD_DIR=$(MEASURE_BUILD)/exu_top PART_DIR=$(MEASURE_BUILD) CORNER=fast \
   DB=$(MEASURE_BUILD)/exu_top/final/exu_top.odb
 measure_signoff = $(MEASURE_BUILD)/signoff/$(1)_900.whole
 measure_flat = PART_DIR=$(MEASURE_BUILD) CORNER=fast GATE_LIB_DIR=$(MEASURE_BUILD)/handoff_liberty \
@@ -60,15 +63,16 @@ hold-measure:
 # global-route estimate of the same nets at the slow corner
 slew-measure:
 	@mkdir -p $(MEASURE_OUT)
-	LEVEL=exu_top BUILD_DIR=$(MEASURE_BUILD)/exu_top PART_DIR=$(MEASURE_BUILD) CORNER=slow \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) LEVEL=exu_top BUILD_DIR=$(MEASURE_BUILD)/exu_top PART_DIR=$(MEASURE_BUILD) CORNER=slow \
 	  DB=$(MEASURE_BUILD)/exu_top/route.odb SDC=$(MEASURE_BUILD)/exu_top/eco.sdc \
 	  PARASITICS=$(MEASURE_BUILD)/exu_top/eco_before.spef SLEW=290 OUT=$(MEASURE_OUT)/slew_extracted.tsv \
 	  $(PNR) $(PNR_FLAGS) -threads $(MEASURE_CORES) -exit scripts/slew_nets.tcl > $(MEASURE_OUT)/slew_extracted.log 2>&1 \
 	  || { tail -n 5 $(MEASURE_OUT)/slew_extracted.log; exit 1; }
 	tail -n +2 $(MEASURE_OUT)/slew_extracted.tsv | cut -f1 > $(MEASURE_OUT)/slew_nets.txt
-	LEVEL=exu_top BUILD_DIR=$(MEASURE_BUILD)/exu_top PART_DIR=$(MEASURE_BUILD) CORNER=slow \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) LEVEL=exu_top BUILD_DIR=$(MEASURE_BUILD)/exu_top PART_DIR=$(MEASURE_BUILD) CORNER=slow \
 	  DB=$(MEASURE_BUILD)/exu_top/global_route.odb SDC=$(MEASURE_BUILD)/exu_top/flow.sdc PARASITICS=global_route \
 	  NETS=$(MEASURE_OUT)/slew_nets.txt SLEW=290 OUT=$(MEASURE_OUT)/slew_global_route.tsv \
+	  $(if $(MEASURE_RULES),ESTIMATE_FROM_RULES=$(MEASURE_RULES)) \
 	  $(PNR) $(PNR_FLAGS) -threads $(MEASURE_CORES) -exit scripts/slew_nets.tcl > $(MEASURE_OUT)/slew_global_route.log 2>&1 \
 	  || { tail -n 5 $(MEASURE_OUT)/slew_global_route.log; exit 1; }
 	python3 scripts/slew_table.py $(MEASURE_OUT)/slew_extracted.tsv $(MEASURE_OUT)/slew_global_route.tsv \

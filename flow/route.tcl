@@ -11,7 +11,7 @@ if {$signal_wire_layers ne ""} {
   set_wire_rc -signal -layers $signal_wire_layers
 }
 if {$estimate_from_rules} {
-  set_extraction_rules_file $extraction_rules
+  estimate_from_rules $extraction_rules
 }
 set_dont_use $dont_use
 

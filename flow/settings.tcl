@@ -388,7 +388,7 @@ if {$level eq "exu_top"} {
 }
 
 # long nets of the top keep to M4 to M7. of the eco stage's 50 nets over its slew aim in release 1.6, 20
-# ran 30 to 133 um on M2 and M3, and the extraction read 0.58 to 2.48 times the slew of the route stage's
+# ran 30 to 133 um on M2 and M3, and the extraction read 0.60 to 2.65 times the slew of the route stage's
 # global route. a net counts as long when its pins span more than long_net_length um.
 set long_net_length {}
 set long_net_layers {}
@@ -398,7 +398,7 @@ if {$level eq "exu_top"} {
 }
 
 # slew repair of the route stage, on its global routes, of the nets over route_slew ps alone. in release 1.6
-# the route stage repaired no slew, and 31 of the eco stage's 50 nets were over 290 ps on its global
+# the route stage repaired no slew, and 33 of the eco stage's 50 nets were over 290 ps on its global
 # route already. on a trial layout of this flow the extraction read the nets over 180 ps at a median of
 # 1.10 and a 90th percentile of 1.80 times their global-route slew; an aim of 220 ps left 1 to 6 nets to the
 # eco stage's 290 ps, against 21 at 290 ps (doc/plan.rst, hold repair).
@@ -446,6 +446,18 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # routed wires checked in place
 proc check_routed_drc {report} {
   drt::check_drc -output_file $report
+}
+
+# estimates that foretell the extraction from its rules. OpenROAD's estimates know only the layer values,
+# so without the hooks they stay as they are.
+proc estimate_from_rules {rules} {
+  puts "estimates: the layer values alone, without the router's hooks"
+}
+
+# a range of routing layers for given nets. OpenROAD has no such range for single nets, so without the
+# hooks the nets route on the signal layers.
+proc keep_nets_on_layers {nets layers} {
+  puts "routing layers: [llength $nets] nets keep the signal layers, without the router's hooks"
 }
 
 # the router's own commands and options, where the tool include names them

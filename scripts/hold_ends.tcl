@@ -29,7 +29,7 @@ if {[info exists ::env(ESTIMATE_FROM_RULES)]} {
   set estimate_from_rules $::env(ESTIMATE_FROM_RULES)
 }
 if {[info exists estimate_from_rules] && $estimate_from_rules} {
-  set_extraction_rules_file $extraction_rules
+  estimate_from_rules $extraction_rules
 }
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -2,9 +2,9 @@
 #
 # Reads a level's database (DB) at one corner (CORNER) with its constraints (SDC) and the parasitics that
 # PARASITICS names ("placement" for the placement estimate, "global_route" for the route stage's
-# estimate on a new global route, else a SPEF file). Without NETS it lists the nets whose pins are over SLEW ps or their load limit, as the eco stage
-# finds them; with NETS (a file of net names) it reports those nets. OUT gets one row a net: name,
-# driver cell, fanout, worst slew at any of its pins in ps, load in fF.
+# estimate on a new global route, else a SPEF file). Without NETS it lists the nets whose pins are over
+# SLEW ps or their load limit, as the eco stage finds them; with NETS (a file of net names) it reports
+# those nets. OUT gets one row a net: name, driver cell, fanout, worst slew at any of its pins in ps.
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/libraries.tcl
 
@@ -16,8 +16,12 @@ source $platform_dir/setRC.tcl
 if {$signal_wire_layers ne ""} {
   set_wire_rc -signal -layers $signal_wire_layers
 }
+# ESTIMATE_FROM_RULES, where given, overrides the level's setting, to read a stage as either flow had it
+if {[info exists ::env(ESTIMATE_FROM_RULES)]} {
+  set estimate_from_rules $::env(ESTIMATE_FROM_RULES)
+}
 if {[info exists estimate_from_rules] && $estimate_from_rules} {
-  set_extraction_rules_file $extraction_rules
+  estimate_from_rules $extraction_rules
 }
 if {$::env(PARASITICS) eq "placement"} {
   estimate_parasitics -placement
@@ -56,7 +60,7 @@ if {[info exists ::env(NETS)]} {
 }
 
 set out [open $::env(OUT) w]
-puts $out "net\tdriver\tfanout\tslew_ps\tload_ff"
+puts $out "net\tdriver\tfanout\tslew_ps"
 foreach name $nets {
   set net [get_nets $name]
   set driver -
@@ -77,8 +81,7 @@ foreach name $nets {
       incr fanout
     }
   }
-  set load [get_property $net capacitance]
-  puts $out [format "%s\t%s\t%d\t%.1f\t%.2f" $name $driver $fanout $slew $load]
+  puts $out [format "%s\t%s\t%d\t%.1f" $name $driver $fanout $slew]
 }
 close $out
 puts "slew_nets: [llength $nets] nets written to $::env(OUT)"

@@ -68,14 +68,14 @@ def main():
     print("   :header-rows: 1")
     print()
     header = ["net", "driver", "fanout", "length, um", "by layer, um", "slew on global route, ps",
-              "slew extracted, ps", "load on global route / extracted, fF"]
+              "slew extracted, ps"]
     for index, cell in enumerate(header):
         print(f"   {'* -' if index == 0 else '  -'} {cell}")
     for name, row in extracted.items():
         layers = wires[name]
         cells = [name.replace("_", r"\_"), row["driver"], row["fanout"], f"{sum(layers.values()):.0f}",
                  " ".join(f"{layer} {value:.0f}" for layer, value in sorted(layers.items()) if value >= 0.5),
-                 routed[name]["slew_ps"], row["slew_ps"], f"{routed[name]['load_ff']} / {row['load_ff']}"]
+                 routed[name]["slew_ps"], row["slew_ps"]]
         for index, cell in enumerate(cells):
             print(f"   {'* -' if index == 0 else '  -'} {cell}")
     print()
