@@ -329,12 +329,9 @@ if {$level eq "exu_top"} {
   set signal_wire_layers {M6 M7}
 }
 
-# wire estimates of the top's tree, route and eco stages. with the kit's layer values alone, the release 1.6
-# top's global-route estimate read a clock trunk stage 60.1 ps where its extraction read 29.8 ps at FF, and
-# the registers behind it 34 to 53 ps less hold than sign-off: 177 hold buffers of the tree stage's trial
-# global route padded them. with the extraction rules named, estimates foretell extraction, and the same
-# ends read within 10.4 ps below to 0.3 ps above sign-off (doc/plan.rst, hold repair). placement keeps
-# the layer values, since its layout is the one that the channels were sized on.
+# the top's tree, route and eco stages estimate wires from the extraction rules. on the kit's layer values
+# a global route read one clock trunk stage at 60.1 ps against 29.8 ps extracted, and padded 62 registers
+# behind it that sign-off read at +64 ps. placement keeps the layer values that its channels were sized on.
 set estimate_from_rules 0
 if {$level eq "exu_top"} {
   set estimate_from_rules 1
@@ -347,13 +344,9 @@ if {$level eq "exu_exec"} {
   set setup_margin 80
 }
 
-# hold aims: tree_hold_margin on the placement's estimate after the tree, hold_margin on global routes (the
-# tree stage's trial route at the top, and the route stage). the top's aims come from the release 1.6
-# ends that were padded, each stage's figure against the lower of sign-off's and the flat run's at FF
-# (doc/plan.rst, hold repair): the placement's estimate read up to 23.8 ps more than those (1% of the
-# ends over 10.5 ps), too wide a spread to aim on, so the top pads on global routes alone; global routes
-# read up to 7.1 ps more, 1% of the ends over 4.0 ps, and aim that plus 1 ps, leaving the last 1% to the
-# eco stage. the specification's 8 ps of uncertainty are in the constraints, under every aim.
+# hold aims on the placement's estimate (tree_hold_margin) and on global routes (hold_margin). the top's
+# placement estimate read padded ends up to 23.8 ps above sign-off, so the top pads on global routes only,
+# which read 1% of them over 4.0 ps. the eco stage takes that last 1%.
 set hold_margin 12
 set tree_hold_margin 12
 set route_hold_options {}
@@ -381,15 +374,13 @@ set eco_slew_nets 50
 # routing, and the gated trees left 3.8 to 8.5 ps, below the sign-off margins of release 1.2.
 set eco_hold_margin 14
 
-# the top's eco stage read its padded ends of release 1.6 at most 3.1 ps above the lower of sign-off's and
-# the flat run's figure, in both modes alike, and aims that plus 2 ps, since it is the last stage
+# the top's eco stage read its padded ends at most 3.1 ps above sign-off or flat timing, in both modes
 if {$level eq "exu_top"} {
   set eco_hold_margin 5
 }
 
-# long nets of the top keep to M4 to M7. of the eco stage's 50 nets over its slew aim in release 1.6, 20
-# ran 30 to 133 um on M2 and M3, and the extraction read 0.60 to 2.65 times the slew of the route stage's
-# global route. a net counts as long when its pins span more than long_net_length um.
+# long nets of the top keep to M4 to M7. 20 of the eco stage's 50 slew nets in release 1.6 ran 30 to 133 um
+# on M2 and M3, where the extraction read up to 2.65 times the global route's slew.
 set long_net_length {}
 set long_net_layers {}
 if {$level eq "exu_top"} {
@@ -397,11 +388,8 @@ if {$level eq "exu_top"} {
   set long_net_layers M4-M7
 }
 
-# slew repair of the route stage, on its global routes, of the nets over route_slew ps alone. in release 1.6
-# the route stage repaired no slew, and 33 of the eco stage's 50 nets were over 290 ps on its global
-# route already. on a trial layout of this flow the extraction read the nets over 180 ps at a median of
-# 1.10 and a 90th percentile of 1.80 times their global-route slew; an aim of 220 ps left 1 to 6 nets to the
-# eco stage's 290 ps, against 21 at 290 ps (doc/plan.rst, hold repair).
+# slew repair of the route stage, on the nets over route_slew ps alone. the extraction read 1 net in 10 at
+# 1.8 times its global-route slew or more, and 220 ps left 1 to 6 nets to the eco stage, 290 ps left 21.
 set route_slew {}
 if {$level eq "exu_top"} {
   set route_slew 220

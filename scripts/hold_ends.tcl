@@ -1,15 +1,6 @@
-# Hold buffers of the top and the ends that they pad, for the measurement of the hold repair.
-#
-# Reads the top's database (DB) with the flow's libraries at one corner (CORNER) and its constraints
-# (SDC), and writes two tab-separated files into OUT:
-#   buffers.tsv  one row per hold buffer: name, master, area in um2, and the end of the worst hold path
-#                through it, which is the end that it pads
-#   ends.tsv     one row per padded end: pin, class, start and origin of its worst hold path, its hold
-#                slack in ps under the parasitics that PARASITICS names, the delay that the hold buffers
-#                on that path add (padding), and the clock arrivals at its launch and capture
-# PARASITICS is "placement" (the tree stage's estimate), "global_route" (the route stage's estimate on
-# a new global route of the same database) or a SPEF file (the eco stage's extraction, or sign-off's).
-# An end that no class fits, or a hold buffer with no hold path, ends the run with an error.
+# the top's hold buffers, the ends that they pad and those ends' hold slack in one view of the layout.
+# DB, CORNER and SDC give the layout and its timing, PARASITICS the view: placement, global_route or a
+# SPEF file. OUT gets buffers.tsv and ends.tsv.
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/libraries.tcl
 

@@ -1,11 +1,6 @@
-# Hold slack of given ends of the top, timed flat on the full netlists of every level, for the
-# measurement of the hold repair. An end on a partition's pin gets the worst hold path through that pin,
-# an end on a top register or port its own slack.
-#
-# PART_DIR holds each level's final netlist; SPEF_exu_top, SPEF_exu_thread and SPEF_exu_exec name the
-# parasitics (sign-off's). MODE and CORNER pick the top's constraints as the hand-off resolves them
-# (TOP_SDC), GATE_LIB_DIR holds the sequential libraries that the hand-off reads. ENDS is a file of one
-# end a line, OUT the tab-separated result. A missing input or an end not found ends the run with an error.
+# hold slack of given ends of the top, timed flat on the final netlists of every level. an end on a
+# partition's pin takes the worst hold path through that pin. SPEF_<level> name the parasitics, TOP_SDC
+# the top's constraints as the hand-off resolves them, ENDS the ends, OUT the result.
 set ::env(LEVEL) exu_top
 set ::env(BUILD_DIR) $::env(PART_DIR)/exu_top
 source [file dirname [info script]]/../flow/settings.tcl

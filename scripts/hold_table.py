@@ -171,6 +171,28 @@ def main():
         rows.append([cls, str(ends)] + cells)
     table(header, rows)
 
+    # the mode that asked for the eco stage's buffers: the lower of its two readings of each end it padded
+    if "eco_func" in views and "eco_shift" in views:
+        eco_ends = {row["end"] for row in buffers if stage_of[row["buffer"]] == "eco"}
+        print("Ends padded by the eco stage, by the mode whose reading at FF was the lower (equal: within 0.1 ps)")
+        print()
+        header = ["class", "func", "shift", "equal"]
+        rows = []
+        for cls in classes + ["all"]:
+            tally = collections.Counter()
+            for end in eco_ends:
+                if cls not in ("all", base[end]["class"]):
+                    continue
+                func, shift = view_slack("eco_func", end), view_slack("eco_shift", end)
+                if func is None or shift is None:
+                    tally["func" if shift is None else "shift"] += 1
+                elif abs(func - shift) <= 0.1:
+                    tally["equal"] += 1
+                else:
+                    tally["func" if func < shift else "shift"] += 1
+            rows.append([cls, str(tally["func"]), str(tally["shift"]), str(tally["equal"])])
+        table(header, rows)
+
     # slack of the ends in each view; before padding is sign-off's figure less the padding on the path
     print("Hold slack of the padded ends at FF, ps: mean / spread (standard deviation) / most / least")
     print()

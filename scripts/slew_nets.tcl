@@ -1,10 +1,5 @@
-# Nets over the eco stage's slew aim, for the measurement of its slew round.
-#
-# Reads a level's database (DB) at one corner (CORNER) with its constraints (SDC) and the parasitics that
-# PARASITICS names ("placement" for the placement estimate, "global_route" for the route stage's
-# estimate on a new global route, else a SPEF file). Without NETS it lists the nets whose pins are over
-# SLEW ps or their load limit, as the eco stage finds them; with NETS (a file of net names) it reports
-# those nets. OUT gets one row a net: name, driver cell, fanout, worst slew at any of its pins in ps.
+# nets over a slew aim (SLEW) or their load limit in one view of the layout, or the nets of NETS, with
+# their driver, fanout and worst slew. PARASITICS is placement, global_route or a SPEF file.
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/libraries.tcl
 
