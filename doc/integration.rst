@@ -16,7 +16,7 @@ which ``axi_phase`` is high, with its outputs changing after the following risin
 its partitions and the AXI domain, and its insertion delay is given in the Liberty view.
 
 The table gives the insertion delay from each level's ``clk`` pin to its registers' clock pins and the
-skew between them in func mode, as ``make clock-report`` measured them on the release 1.5 layouts. The
+skew between them in func mode, as ``make clock-report`` measured them on the release 1.7 layouts. The
 tree is the same at both grades. A
 partition's figures start at its own ``clk`` pin, and the flat timing across the levels includes the
 top's tree up to that pin.
@@ -29,13 +29,13 @@ top's tree up to that pin.
      - TT
      - FF
    * - exu_top, ``core_clk``
-     - 304.2 to 338.0, skew 33.8
-     - 233.5 to 257.7, skew 24.2
-     - 186.7 to 215.3, skew 28.6
+     - 320.0 to 339.3, skew 19.3
+     - 239.8 to 257.0, skew 17.2
+     - 194.7 to 211.6, skew 16.9
    * - exu_top, ``axi_clk``
-     - 326.0 to 328.0, skew 2.0
-     - 241.7 to 243.3, skew 1.7
-     - 194.3 to 195.8, skew 1.5
+     - 335.4 to 337.4, skew 2.1
+     - 254.8 to 257.0, skew 2.2
+     - 209.3 to 211.6, skew 2.3
    * - exu_thread, ``core_clk``
      - 170.7 to 200.9, skew 30.1
      - 128.9 to 150.9, skew 22.0
@@ -44,6 +44,12 @@ top's tree up to that pin.
      - 133.6 to 152.4, skew 18.7
      - 99.3 to 113.4, skew 14.1
      - 79.1 to 92.4, skew 13.3
+
+Hold is met with the constraints' 8 ps of uncertainty at every corner. The smallest hold slack at FF is
++13.1 ps in exu_thread, +13.2 ps in exu_exec and +3.2 ps at the top, whose layout pads only to what the
+router's reading needs to meet sign-off (``doc/plan.rst``, hold repair). The top's tightest ends are the
+AXI registers' inputs in shift mode, whose minimum input delay of 0 counts from the reference register of
+the port budgets. Flat timing across the levels reads +4.0 ps at FF in shift mode and +5.2 ps in func mode.
 
 Resets
 ------
@@ -116,13 +122,13 @@ edges later. A release three cycles after ``rst_n`` is therefore launched at the
 earliest and has its full AXI cycle. A release of ``s_axi_aresetn`` alone never meets a forced divider.
 
 ``make axi-reset-timing`` times the path from the port to ``axi_rst_q1`` in both cases at the slow corner,
-on the flat netlists of the release 1.5 layouts with sign-off's parasitics. The free case reads the
+on the flat netlists of the release 1.7 layouts with sign-off's parasitics. The free case reads the
 grade's own constraints. For the forced case the AXI clock is defined again on the gate's output with the
 period of ``clk``, and it keeps its uncertainty of 70 ps. The launch counts from the AXI clock at the
 register that the port budgets refer to, taken on the late path, and the capture from the AXI clock at
 ``axi_rst_q1``, taken on the early path, with the common part of the two clock paths credited. The margin
 is the capture edge, the capture clock and the credit, less the uncertainty, the setup, the launch clock,
-the budget and the path delay. Five hold buffers make up 124 ps of the path delay.
+the budget and the path delay. Four hold buffers make up 103.3 ps of the path delay.
 
 .. list-table:: Setup of the ``s_axi_aresetn`` release at SS (ps)
    :header-rows: 1
@@ -133,52 +139,52 @@ the budget and the path delay. Five hold buffers make up 124 ps of the path dela
      - free, 900 MHz
      - forced, 900 MHz
    * - AXI clock at the budget's reference register, launch edge at 0
-     - 327.3
-     - 327.3
-     - 327.3
-     - 327.3
+     - 338.2
+     - 338.2
+     - 338.2
+     - 338.2
    * - input budget
      - 1,000.0
      - 1,000.0
      - 1,000.0
      - 1,000.0
    * - port to the D pin of ``axi_rst_q1``
-     - 147.9
-     - 147.9
-     - 147.9
-     - 147.9
+     - 127.2
+     - 127.2
+     - 127.2
+     - 127.2
    * - capture edge
      - 2,500.0
      - 1,250.0
      - 2,222.0
      - 1,111.0
    * - AXI clock at ``axi_rst_q1``
-     - 282.1
-     - 282.1
-     - 282.1
-     - 282.1
+     - 292.5
+     - 292.5
+     - 292.5
+     - 292.5
    * - common clock path credited
-     - 39.5
-     - 39.5
-     - 39.5
-     - 39.5
+     - 39.4
+     - 39.4
+     - 39.4
+     - 39.4
    * - uncertainty
      - 70.0
      - 70.0
      - 70.0
      - 70.0
    * - setup of ``axi_rst_q1``
-     - 17.2
-     - 17.2
-     - 17.2
-     - 17.2
+     - 16.2
+     - 16.2
+     - 16.2
+     - 16.2
    * - margin
-     - +1,259.2
-     - +9.2
-     - +981.2
-     - -129.8
+     - +1,280.3
+     - +30.3
+     - +1,002.3
+     - -108.7
 
-A release inside the forced divider therefore misses setup by 129.8 ps at 900 MHz and keeps 9.2 ps at
+A release inside the forced divider therefore misses setup by 108.7 ps at 900 MHz and keeps 30.3 ps at
 800 MHz, and the rule holds at both grades. ``make axi-reset-timing`` fails when a release with its AXI
 cycle misses setup at either grade. It reports the forced case without judging it, since the rule
 excludes that release.
@@ -456,11 +462,13 @@ chip's own grid and bumps comes on top of it.
 Power is counted at the typical corner with the activity of the testbench's workload. Each register-file
 SRAM counts 2 mW in all, the figure of the specification. The kit's Liberty view of the SRAM states its
 own clock energy and leakage, so sign-off reads a copy that the build writes without them
-(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the sign-off runs of release 1.5, as
+(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the sign-off runs of release 1.7, as
 its run record gives them, the thread partition draws 12.0 mW at 800 MHz, of which 8.0 mW are its four
-SRAMs, exu_exec 4.5 mW, and the whole block 59.0 mW, about 84 mA in each rail. At 900 MHz the block draws
-62.3 mW, of which each thread partition 12.5 mW and exu_exec 5.0 mW. Release 1.2, without the clock gates of the idle register banks, drew 66.1 mW at 800 MHz. These
-figures rest on the SRAM estimate.
+SRAMs, exu_exec 4.5 mW, and the whole block 58.7 mW, about 84 mA in each rail. At 900 MHz the block draws
+61.9 mW, of which each thread partition 12.5 mW and exu_exec 5.0 mW. The hold buffers of all levels draw
+1.5 mW at 800 MHz, nearly all of it in the partitions. Release 1.6 drew 59.0 and 62.3 mW, and release
+1.2, without the clock gates of the idle register banks, 66.1 mW at 800 MHz. These figures rest on the
+SRAM estimate.
 
 Hand-off views
 --------------

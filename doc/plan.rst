@@ -1553,8 +1553,8 @@ Hold repair
 -----------
 
 Sign-off times hold with the 8 ps uncertainty of the constraints, so an end meets hold at 0 ps of slack.
-Each stage of the flow pads hold by its own reading of the layout: the tree stage on the placement's
-estimate, the tree stage's trial global route and the route stage on global routes, and the eco stage on
+Each stage of the flow pads hold by its own reading of the layout. The tree stage reads the placement's
+estimate, its trial global route and the route stage read global routes, and the eco stage reads
 extracted wires. A stage's aim is the slack that it leaves at every end, and it has to cover what that
 reading may show above sign-off. The aims of the top are derived here from the ends that release 1.6
 padded (``make hold-measure`` on the release 1.6 build, figures in ``runs/release_1_7.rst``). For each end,
@@ -1589,20 +1589,21 @@ netlists with sign-off's parasitics, at FF in both modes.
      - +2.1
      - +3.1
 
-The readings below the figures differ too: with the kit's layer values the global route read the registers
-behind one clock trunk of the top 34 to 53 ps under sign-off, since it took that trunk's stage at 60.1 ps
-where the extraction took 29.8 ps, and the tree stage's trial route padded them with 177 buffers that
-sign-off did not need. With the extraction rules named, the estimates of the top's tree, route and eco
+The readings below the lower figure matter as well. With the kit's layer values the global route read the
+registers behind one clock trunk of the top 34 to 53 ps under sign-off, because it took that trunk's
+stage at 60.1 ps where the extraction took 29.8 ps. The tree stage's trial route padded them with 177
+buffers that sign-off did not need. With the extraction rules named, the estimates of the top's tree, route and eco
 stages follow the extraction, and the same ends read 10.4 ps below to 0.3 ps above sign-off.
 
-The aims of the top follow:
+The aims of the top follow from the table:
 
-* Tree stage, on the placement's estimate: none. Its reading spreads 24 ps above sign-off, so an aim there
-  either misses ends or pads most of them. The top pads hold on the trial global route instead.
-* Trial global route and route stage: 5 ps, the 99th percentile of 4.0 ps and 1 ps of guard. The ends
-  above it are left to the eco stage.
-* Eco stage: 5 ps, the most of 3.1 ps and 2 ps of guard, since it is the last stage. Its reading of these
-  ends does not differ between the modes (+3.1 ps most and +2.1 ps 99th percentile in each), so one aim
+* The tree stage does not pad on the placement's estimate, whose reading spreads up to 24 ps above
+  sign-off. An aim there would either miss ends or pad most of them, so the top pads on the trial global
+  route instead.
+* The trial global route and the route stage aim at 5 ps, the 99th percentile of 4.0 ps and 1 ps of
+  guard. The ends above it are left to the eco stage.
+* The eco stage aims at 5 ps, the most of 3.1 ps and 2 ps of guard, because it is the last stage. Its
+  reading of these ends is the same in both modes (+3.1 ps most and +2.1 ps 99th percentile), so one aim
   serves both.
 
 The 88 ends fed from a port read 10.0 to 17.6 ps above the lower figure on global routes with the
@@ -1612,12 +1613,12 @@ constraints as written, took these ends 2.4 to 4.4 ps below the lower figure, so
 out and every stage reads the constraints as written.
 
 The partitions keep their aims of release 1.6 (12 ps after the tree and on global routes, 14 ps at the
-eco stage), and their layouts are those of release 1.6. The partitions' timing views add nothing of
-their own at the top: the ends fed from a partition read 0.6 to 8.5 ps more at sign-off than flat, and
-that is inside the lower figure that the aims are measured against.
+eco stage), and their layouts are those of release 1.6. Their timing views carry no uncertainty of their
+own. On the ends fed from a partition, sign-off on the views reads 0.6 to 8.5 ps more than the flat run,
+and the aims are measured against the lower of the two.
 
 The eco stage's slew round is fixed where its nets arise. In release 1.6 the route stage repaired no
-slew, and 33 of the round's 50 nets were over its 290 ps aim on the route stage's global route already;
+slew, and 33 of the round's 50 nets were over its 290 ps aim on the route stage's global route already.
 20 of the 50 ran 30 to 133 um on M2 and M3. The top's route stage now keeps nets whose pins span more
 than 100 um to M4 to M7 and repairs the nets over 220 ps on its global route. On trial layouts the
 extraction read nets over 180 ps at a median of 1.10 and a 90th percentile of 1.80 times their
@@ -1869,7 +1870,7 @@ Measured on the release layouts (``runs/release_1_1.rst``).
      - 0.18% (exu_thread), 0.21% (exu_exec), 0.88% (top)
 
 The release 1.5 layouts carry both grades and are held to these as well. Their figures are in the
-release 1.5 run record.
+release 1.5 run record, and those of release 1.7, whose top was built anew, in its own.
 
 .. list-table::
    :header-rows: 1
@@ -1881,7 +1882,8 @@ release 1.5 run record.
      - 0 or more with the specification's uncertainty
      - 800 MHz only: +25.5, +77.2 and +208.5 ps
    * - hold at FF, func and shift mode (exu_thread, exu_exec, exu_top)
-     - no lower than release 1.4
+     - 0 or more at sign-off and flat, each stage padding to its derived aim (hold repair), in place of
+       the floor of release 1.4's figures, which kept the top's padding high
      - +11.9, +10.0 and +14.1 ps
    * - power at 800 MHz, typical corner, workload activity, 2 mW for each SRAM
      - 62.7 mW or less (the 900 MHz figure is recorded without a goal)
@@ -1895,3 +1897,9 @@ release 1.5 run record.
    * - hold buffers added by the top's route stage
      - 400 or fewer, and no overflow after its repair
      - 76, none
+   * - the top's hold buffers, all stages and the eco stage's (from release 1.7)
+     - 900 and 100 or fewer
+     - 487 at the eco stage (the total was not recorded)
+   * - nets in the eco stage's slew round at the top (from release 1.7)
+     - 10 or fewer, with the round's bound of 50
+     - not counted

@@ -98,3 +98,15 @@ signoff,exu_top,125.1,,15.1,0,0,2581.0,16743,make signoff of 5a1829e: SIGNOFF PA
 flat,exu_top,97.7,,14.0,,,,,flat timing in make signoff of 5a1829e: 900 MHz both modes at SS/TT/FF and 800 MHz func at SS/FF pass (release_1_5.rst)
 signoff,exu_top,125.1,,15.1,0,0,2581.0,16743,make signoff of db4d575 (release 1.6): layouts byte-equal to 5a1829e's; SIGNOFF PASS in all six configurations with the partition benches; mutants 30/30 and 20/20 at every level (release_1_6.rst)
 flat,exu_top,97.7,,14.0,,,,,flat timing in make signoff of db4d575: every report equal to release 1.5's (release_1_6.rst)
+measure,exu_top,125.1,,15.1,0,0,2581.0,16743,hold repair of release 1.6 measured (make hold-measure on db4d575's build): 1883 hold buffers for 1490 ends; 1257 on chain hops that read +10.9 ps on average before padding; aims 12 and 16 ps over the 8 ps uncertainty (release_1_7.rst)
+eco,exu_top,,,,,,,,trial T1: extraction rules in every top stage with release 1.6's aims; the trial global route padded 23 ends (339 before) but the eco stage stopped at 60 slew nets
+global route,exu_top,,,,GRT-0232,,,,trial T2: repair_design of the whole top at the route stage put in 11486 buffers and global routing stopped; repair restricted to the nets over the aim
+eco,exu_top,156.0,,4.2,0,0,,,trial T3: aims 5 and 4 ps; route stage repairs nets over 290 ps; 248 hold buffers (61 at eco) but 21 nets in the slew round
+signoff slack,exu_top,159.5,,3.6,2,0,2408.0,,trial T4: route stage's slew aim 200 ps; 259 hold buffers and 3 slew nets but 1258 slew buffers; first global route 2 tracks over; 8 after the route stage's repair
+eco,exu_top,138.6,,5.5,3,0,,,trial T5a: placement as release 1.6; route slew aim 250 ps: 302 hold buffers; 12 slew nets
+eco,exu_top,140.6,,5.2,3,0,,,trial T5b: route slew aim 220 ps: 301 hold buffers; 6 slew nets; first global route 3 tracks over
+global route,exu_top,,,,2,,,,trial V1: T5b with the extraction rules in placement; first global route 2 tracks over
+signoff slack,exu_top,151.6,,4.4,0,0,2346.6,,trial V2: aims 5 ps on global routes and at eco: 285 hold buffers (71 at eco); 4 slew nets; route stage 3 tracks over after its repair
+eco,exu_top,,,,0,0,,,trial V3: V2 with a second slew repair of placement after spreading: 11 slew nets; no overflow
+eco,exu_top,147.8,,5.1,0,0,,,trial V4: no input credit; long nets over 100 um on M4-M7; route slew aim 290 ps: 277 hold buffers; 13 slew nets
+signoff slack,exu_top,152.5,,3.2,0,0,2372.6,15836,trial V5: V4 with route slew aim 220 ps: 274 hold buffers (53 at eco); 1 slew net; no overflow in the first global route or after the route stage's repair; taken for release 1.7

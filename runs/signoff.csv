@@ -67,36 +67,36 @@ exu_top,bench_load_request_latency_max,6
 exu_top,bench_operand_latency_max,5
 exu_top,bench_operand_latency_min,5
 exu_top,bench_sustained_ipc,2
-exu_top,cell_area_um2,2580.98
+exu_top,cell_area_um2,2372.6
 exu_top,core_area_um2,38543.6
 exu_top,die_area_um2,38977.7
 exu_top,excepted_endpoints,0
 exu_top,exceptions,2
-exu_top,hold_slack_ns,0.015066
+exu_top,hold_slack_ns,0.003216
 exu_top,operand_latency_spread,0
 exu_top,period_ns,1.25
-exu_top,power_mw,59.024
-exu_top,setup_slack_ns,0.264105
+exu_top,power_mw,58.663
+exu_top,setup_slack_ns,0.291498
 exu_top,synth_cells,11885
 exu_top,timed_endpoints,14012
-exu_top,wire_length_um,446626
+exu_top,wire_length_um,415639
 exu_top_900,bench_load_request_latency_max,6
 exu_top_900,bench_operand_latency_max,5
 exu_top_900,bench_operand_latency_min,5
 exu_top_900,bench_sustained_ipc,2
-exu_top_900,cell_area_um2,2580.98
+exu_top_900,cell_area_um2,2372.6
 exu_top_900,core_area_um2,38543.6
 exu_top_900,die_area_um2,38977.7
 exu_top_900,excepted_endpoints,0
 exu_top_900,exceptions,2
-exu_top_900,hold_slack_ns,0.015066
+exu_top_900,hold_slack_ns,0.003216
 exu_top_900,operand_latency_spread,0
 exu_top_900,period_ns,1.111
-exu_top_900,power_mw,62.3403
-exu_top_900,setup_slack_ns,0.125105
+exu_top_900,power_mw,61.9356
+exu_top_900,setup_slack_ns,0.152498
 exu_top_900,synth_cells,11885
 exu_top_900,timed_endpoints,14012
-exu_top_900,wire_length_um,446626
+exu_top_900,wire_length_um,415639
 exu_top_eco,bench_load_request_latency_max,6
 exu_top_eco,bench_operand_latency_max,5
 exu_top_eco,bench_operand_latency_min,5
