@@ -1,9 +1,11 @@
-# measurements of the top's hold repair, slew round and channel on a built and signed-off folder. they
-# judge nothing: they write tables for the run records. MEASURE_BUILD is the folder measured (a release
-# build), MEASURE_OUT the folder of the results. each needs the layouts, the hand-off constraints and the
-# 900 MHz sign-off runs of that folder, and fails when one of them is missing.
+# measurements of a level's hold repair, the top's slew round and channel, and the arrivals that the top
+# delivers at the partitions' inputs, on a built and signed-off folder. they judge nothing: they write
+# tables for the run records. MEASURE_BUILD is the folder measured (a release build), MEASURE_LEVEL the
+# level whose hold buffers are measured, MEASURE_OUT the folder of the results. each needs the layouts, the
+# hand-off constraints and the 900 MHz sign-off runs of that folder, and fails when one of them is missing.
 MEASURE_BUILD ?= $(BUILD)
-MEASURE_OUT ?= $(MEASURE_BUILD)/measure
+MEASURE_LEVEL ?= exu_top
+MEASURE_OUT ?= $(MEASURE_BUILD)/measure$(if $(filter-out exu_top,$(MEASURE_LEVEL)),_$(MEASURE_LEVEL))
 # the first COUNT hold buffers of the tree stage were made on the placement's estimate, the rest on its
 # trial global route; 0 where the tree stage pads on the trial global route alone
 MEASURE_TREE_SPLIT ?= 0
@@ -12,8 +14,11 @@ MEASURE_CORES ?= 4
 # flow's settings have it
 MEASURE_RULES ?=
 
-measure_top = LAYOUT_HOOKS=$(LAYOUT_HOOKS) LEVEL=exu_top BUILD_DIR=$(MEASURE_BUILD)/exu_top PART_DIR=$(MEASURE_BUILD) CORNER=fast \
-  DB=$(MEASURE_BUILD)/exu_top/final/exu_top.odb
+measure_level = LAYOUT_HOOKS=$(LAYOUT_HOOKS) LEVEL=$(MEASURE_LEVEL) BUILD_DIR=$(MEASURE_BUILD)/$(MEASURE_LEVEL) \
+  PART_DIR=$(MEASURE_BUILD) CORNER=fast DB=$(MEASURE_BUILD)/$(MEASURE_LEVEL)/final/$(MEASURE_LEVEL).odb
+# the copies of a partition in the flat run
+measure_instances.exu_thread = u_thread0 u_thread1 u_thread2 u_thread3
+measure_instances.exu_exec = u_exec
 measure_signoff = $(MEASURE_BUILD)/signoff/$(1)_900.whole
 measure_flat = PART_DIR=$(MEASURE_BUILD) CORNER=fast GATE_LIB_DIR=$(MEASURE_BUILD)/handoff_liberty \
   SPEF_exu_top=$(call measure_signoff,exu_top)/parasitics/FF.spef \
@@ -22,18 +27,18 @@ measure_flat = PART_DIR=$(MEASURE_BUILD) CORNER=fast GATE_LIB_DIR=$(MEASURE_BUIL
 
 # the views: each stage's own estimate, with and without the extraction rules, and the eco stage's
 # extraction in both modes
-.PHONY: hold-measure slew-measure channel-measure
+.PHONY: hold-measure slew-measure channel-measure port-measure
 hold-measure:
 	@mkdir -p $(MEASURE_OUT)
 	@set -e; for view in placement:0 placement:1 global_route:0 global_route:1; do \
 	  parasitics=$${view%:*}; rules=$${view#*:}; \
-	  $(measure_top) SDC=$(MEASURE_BUILD)/exu_top/flow.sdc PARASITICS=$$parasitics ESTIMATE_FROM_RULES=$$rules \
+	  $(measure_level) SDC=$(MEASURE_BUILD)/$(MEASURE_LEVEL)/flow.sdc PARASITICS=$$parasitics ESTIMATE_FROM_RULES=$$rules \
 	    OUT=$(MEASURE_OUT)/$${parasitics}_$$rules $(PNR) $(PNR_FLAGS) -threads $(MEASURE_CORES) -exit scripts/hold_ends.tcl \
 	    > $(MEASURE_OUT)/$${parasitics}_$$rules.log 2>&1 || { tail -n 5 $(MEASURE_OUT)/$${parasitics}_$$rules.log; exit 1; }; \
 	done
 	@set -e; for mode in func shift; do \
-	  sdc=$(MEASURE_BUILD)/exu_top/$$( [ $$mode = func ] && echo eco.sdc || echo eco_shift.sdc ); \
-	  $(measure_top) SDC=$$sdc PARASITICS=$(MEASURE_BUILD)/exu_top/final/exu_top.spef OUT=$(MEASURE_OUT)/extracted_$$mode \
+	  sdc=$(MEASURE_BUILD)/$(MEASURE_LEVEL)/$$( [ $$mode = func ] && echo eco.sdc || echo eco_shift.sdc ); \
+	  $(measure_level) SDC=$$sdc PARASITICS=$(MEASURE_BUILD)/$(MEASURE_LEVEL)/final/$(MEASURE_LEVEL).spef OUT=$(MEASURE_OUT)/extracted_$$mode \
 	    $(PNR) $(PNR_FLAGS) -threads $(MEASURE_CORES) -exit scripts/hold_ends.tcl \
 	    > $(MEASURE_OUT)/extracted_$$mode.log 2>&1 || { tail -n 5 $(MEASURE_OUT)/extracted_$$mode.log; exit 1; }; \
 	done
@@ -41,6 +46,7 @@ hold-measure:
 	@set -e; for mode in func shift; do \
 	  sdc=$(MEASURE_BUILD)/exu_top/final/exu_top_$$( [ $$mode = func ] && echo 900_func || echo shift )_fast.sdc; \
 	  $(measure_flat) TOP_SDC=$$sdc ENDS=$(MEASURE_OUT)/ends.txt OUT=$(MEASURE_OUT)/flat_$$mode.tsv \
+	    $(if $(measure_instances.$(MEASURE_LEVEL)),INSTANCES="$(measure_instances.$(MEASURE_LEVEL))") \
 	    $(PNR) $(PNR_FLAGS) -threads $(MEASURE_CORES) -exit scripts/hold_ends_flat.tcl \
 	    > $(MEASURE_OUT)/flat_$$mode.log 2>&1 || { tail -n 5 $(MEASURE_OUT)/flat_$$mode.log; exit 1; }; \
 	done
@@ -48,15 +54,15 @@ hold-measure:
 	  --view place=$(MEASURE_OUT)/placement_0 --view place_rules=$(MEASURE_OUT)/placement_1 \
 	  --view route=$(MEASURE_OUT)/global_route_0 --view route_rules=$(MEASURE_OUT)/global_route_1 \
 	  --view eco_func=$(MEASURE_OUT)/extracted_func --view eco_shift=$(MEASURE_OUT)/extracted_shift \
-	  --signoff func=$(call measure_signoff,exu_top)/timing/func/FF/sta.tsv \
-	  --signoff shift=$(call measure_signoff,exu_top)/timing/shift/FF/sta.tsv \
+	  --signoff func=$(call measure_signoff,$(MEASURE_LEVEL))/timing/func/FF/sta.tsv \
+	  --signoff shift=$(call measure_signoff,$(MEASURE_LEVEL))/timing/shift/FF/sta.tsv \
 	  --flat func=$(MEASURE_OUT)/flat_func.tsv --flat shift=$(MEASURE_OUT)/flat_shift.tsv \
-	  --stage tree=$(MEASURE_BUILD)/exu_top/cts.def --stage route=$(MEASURE_BUILD)/exu_top/route.def \
+	  --stage tree=$(MEASURE_BUILD)/$(MEASURE_LEVEL)/cts.def --stage route=$(MEASURE_BUILD)/$(MEASURE_LEVEL)/route.def \
 	  $(if $(filter-out 0,$(MEASURE_TREE_SPLIT)),--split tree=$(MEASURE_TREE_SPLIT)) \
 	  --compare "placement estimate=place" --compare "placement estimate with rules=place_rules" \
 	  --compare "global route=route" --compare "global route with rules=route_rules" \
 	  --compare "extraction (eco)=eco_func,eco_shift" --combine eco=eco_func,eco_shift \
-	  --title "Hold buffers of exu_top in $(MEASURE_BUILD)" > $(MEASURE_OUT)/hold_table.rst
+	  --title "Hold buffers of $(MEASURE_LEVEL) in $(MEASURE_BUILD)" > $(MEASURE_OUT)/hold_table.rst
 	@echo "hold-measure: $(MEASURE_OUT)/hold_table.rst"
 
 # the nets over the eco stage's slew aim on the extraction before its slew round, with the route stage's
@@ -90,3 +96,17 @@ channel-measure:
 	  python3 scripts/channel_tracks.py $(MEASURE_BUILD)/exu_top/final/exu_top.def \
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --box $$box > $(MEASURE_OUT)/channel_tracks.txt
 	cat $(MEASURE_OUT)/channel_tracks.txt
+
+# the minimum input delay that the top gives each partition input at FF, flat, in both modes
+port-measure:
+	@mkdir -p $(MEASURE_OUT)
+	@set -e; for mode in func shift; do \
+	  top=$$( [ $$mode = func ] && echo 900_func || echo shift ); \
+	  $(measure_flat) TOP_SDC=$(MEASURE_BUILD)/exu_top/final/exu_top_$${top}_fast.sdc OUT=$(MEASURE_OUT)/ports_$$mode.tsv \
+	    $(foreach part,exu_thread exu_exec,PART_SDC_$(part)=$(MEASURE_BUILD)/$(part)/final/$(part)_$${top}_fast.sdc) \
+	    $(PNR) $(PNR_FLAGS) -threads $(MEASURE_CORES) -exit scripts/port_arrival_flat.tcl \
+	    > $(MEASURE_OUT)/ports_$$mode.log 2>&1 || { tail -n 5 $(MEASURE_OUT)/ports_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/port_table.py func=$(MEASURE_OUT)/ports_func.tsv shift=$(MEASURE_OUT)/ports_shift.tsv \
+	  > $(MEASURE_OUT)/port_table.rst
+	@echo "port-measure: $(MEASURE_OUT)/port_table.rst"

@@ -1,4 +1,4 @@
-# the top's hold buffers, the ends that they pad and those ends' hold slack in one view of the layout.
+# a level's hold buffers, the ends that they pad and those ends' hold slack in one view of the layout.
 # DB, CORNER and SDC give the layout and its timing, PARASITICS the view: placement, global_route or a
 # SPEF file. OUT gets buffers.tsv and ends.tsv.
 source [file dirname [info script]]/../flow/settings.tcl
@@ -92,7 +92,31 @@ proc axi_clocked {inst} {
   return 0
 }
 
+# registers behind a clock gate of the partition: the clock net traced back through the tree's buffers
+proc gate_clocked {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [driver_of $net] kind object
+    if {$kind ne "iterm"} {
+      return 0
+    }
+    set driver [$object getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc end_class {kind object origin} {
+  global level sram_master
+  if {$level ne "exu_top"} {
+    return [partition_end_class $kind $object $origin]
+  }
   if {$kind eq "port"} {
     return "top output port"
   }
@@ -131,6 +155,61 @@ proc end_class {kind object origin} {
   return "other top register"
 }
 
+proc partition_end_class {kind object origin} {
+  global sram_master
+  if {$kind eq "port"} {
+    return "partition output port"
+  }
+  set inst [$object getInst]
+  set pin [[$object getMTerm] getName]
+  set name [[$inst getMaster] getName]
+  if {$name eq $sram_master} {
+    regsub {\[.*} $pin {} bus
+    return "SRAM $bus"
+  }
+  if {![regexp {^(SDF|DFF|ASYNC)} $name]} {
+    error "hold_ends: end [$inst getName]/$pin of master $name is of no class"
+  }
+  if {$pin eq "SI"} {
+    return "scan-in of a chain hop"
+  }
+  if {$pin eq "SE"} {
+    return "scan enable"
+  }
+  if {[string match "input port *" $origin]} {
+    return "register fed from an input port"
+  }
+  if {[gate_clocked $inst]} {
+    return "register behind a clock gate"
+  }
+  return "other register"
+}
+
+# the srams that a net reaches through buffers, the hold buffers among them
+proc srams_reached {net {depth 0}} {
+  global sram_master
+  set found {}
+  if {$depth > 32} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $sram_master} {
+      lappend found [$inst getName]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set out [output_iterm $inst]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend found {*}[srams_reached [$out getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 proc area {inst} {
   set master [$inst getMaster]
   return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
@@ -146,44 +225,61 @@ proc ps {value} {
 # the end that a hold buffer pads is the end of the worst hold path through its output, and the path's
 # start is the origin of the data
 set ends {}
+set untimed 0
 set buffers [open $out/buffers.tsv w]
-puts $buffers "buffer\tmaster\tarea_um2\tend"
+puts $buffers "buffer\tmaster\tarea_um2\tend\tsrams"
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} {
     continue
   }
   set path_ends [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min \
     -group_path_count 1 -endpoint_path_count 1]
+  # in the shift mode a buffer on a functional path alone has none; it is listed without an end, and the
+  # tables take each buffer's end from a view of the flow's own constraints, which time every path
   if {[llength $path_ends] != 1} {
-    error "hold_ends: no hold path through [$inst getName]"
+    puts $buffers [format "%s\t%s\t%.4f\t-\t0" [$inst getName] [[$inst getMaster] getName] [area $inst]]
+    incr untimed
+    continue
   }
   set path_end [lindex $path_ends 0]
   set end [get_full_name [[$path_end path] pin]]
   if {![dict exists $ends $end]} {
     dict set ends $end $path_end
   }
-  puts $buffers [format "%s\t%s\t%.4f\t%s" [$inst getName] [[$inst getMaster] getName] [area $inst] $end]
+  set srams 0
+  set out_net [[output_iterm $inst] getNet]
+  if {$level ne "exu_top" && $out_net ne "NULL"} {
+    set srams [llength [srams_reached $out_net]]
+  }
+  puts $buffers [format "%s\t%s\t%.4f\t%s\t%d" [$inst getName] [[$inst getMaster] getName] [area $inst] $end $srams]
 }
 close $buffers
 
 # the class of an end, from its pin and the start of its worst hold path
 proc start_origin {pin} {
+  global level sram_master
   if {[get_property $pin is_port]} {
+    if {$level ne "exu_top"} {
+      return "input port [get_full_name $pin]"
+    }
     return "top input [get_full_name $pin]"
   }
   set inst [sta::sta_to_db_inst [$pin instance]]
   set master [[$inst getMaster] getName]
+  if {$master eq $sram_master} {
+    return "sram"
+  }
   if {[[$inst getMaster] isBlock]} {
     return "partition [$inst getName]"
   }
   if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
-    return "top register"
+    return [expr {$level eq "exu_top" ? "top register" : "register"}]
   }
-  return "top logic"
+  return [expr {$level eq "exu_top" ? "top logic" : "logic"}]
 }
 
 set file [open $out/ends.tsv w]
-puts $file "end\tclass\tstart\torigin\tslack_ps\tpadding_ps\tlaunch_clock_ps\tcapture_clock_ps"
+puts $file "end\tclass\tstart\torigin\tslack_ps\tpadding_ps\tlaunch_clock_ps\tcapture_clock_ps\thold_buffers\thold_ps"
 foreach name [lsort [dict keys $ends]] {
   set path_end [dict get $ends $name]
   set pin [[$path_end path] pin]
@@ -202,6 +298,7 @@ foreach name [lsort [dict keys $ends]] {
   # last: their cells and the wires behind them
   set points [get_property $path_end points]
   set padding 0.0
+  set on_path 0
   set previous {}
   foreach point $points {
     set arrival [get_property $point arrival]
@@ -209,13 +306,21 @@ foreach name [lsort [dict keys $ends]] {
       lassign $previous previous_pin previous_arrival
       if {[regexp {^hold[0-9]+/} $previous_pin]} {
         set padding [expr {$padding + $arrival - $previous_arrival}]
+        if {[regexp {/Y$} $previous_pin]} {
+          incr on_path
+        }
       }
     }
     set previous [list [get_full_name [get_property $point pin]] $arrival]
   }
   set launch [format %.2f [get_property [lindex $points 0] arrival]]
-  puts $file [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%s\t%s" $name $class [get_full_name $start] $origin \
-    [ps [$path_end slack]] $padding $launch [ps [$path_end target_clk_arrival]]]
+  # the hold time that the end's own check asks, where it is a register's or an sram's pin
+  set required NA
+  if {![get_property $pin is_port]} {
+    set required [ps [$path_end margin]]
+  }
+  puts $file [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%s\t%s\t%d\t%s" $name $class [get_full_name $start] $origin \
+    [ps [$path_end slack]] $padding $launch [ps [$path_end target_clk_arrival]] $on_path $required]
 }
 close $file
-puts "hold_ends: [llength [dict keys $ends]] ends of the hold buffers written to $out"
+puts "hold_ends: [llength [dict keys $ends]] ends of the hold buffers written to $out, $untimed buffers without a hold path"

@@ -1,6 +1,8 @@
-# hold slack of given ends of the top, timed flat on the final netlists of every level. an end on a
+# hold slack of given ends of a level, timed flat on the final netlists of every level. an end on a
 # partition's pin takes the worst hold path through that pin. SPEF_<level> name the parasitics, TOP_SDC
-# the top's constraints as the hand-off resolves them, ENDS the ends, OUT the result.
+# the top's constraints as the hand-off resolves them, ENDS the ends, OUT the result. INSTANCES, where
+# given, name the instances of a partition whose ends these are: each end is then read in every copy
+# and takes the worst of them.
 set ::env(LEVEL) exu_top
 set ::env(BUILD_DIR) $::env(PART_DIR)/exu_top
 source [file dirname [info script]]/../flow/settings.tcl
@@ -36,24 +38,38 @@ foreach {instance master orientation} $partitions {
   read_spef -path $instance [require $::env(SPEF_$master)]
 }
 
+set instances {}
+if {[info exists ::env(INSTANCES)]} {
+  set instances $::env(INSTANCES)
+}
 set in [open [require $::env(ENDS)]]
 set out [open $::env(OUT) w]
 puts $out "end\tflat_slack_ps\tflat_end"
 foreach name [split [string trim [read $in]] \n] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  set pins {}
+  if {$instances eq ""} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    lappend pins $pin
+  } else {
+    foreach instance $instances {
+      lappend pins [get_pins -quiet $instance/$name]
+    }
   }
-  if {$pin eq ""} {
+  if {"" in $pins} {
     error "hold_ends_flat: end $name not found"
   }
   set worst {}
   set worst_end -
-  foreach path_end [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
-    set slack [sta::time_sta_ui [$path_end slack]]
-    if {$worst eq {} || $slack < $worst} {
-      set worst $slack
-      set worst_end [get_full_name [[$path_end path] pin]]
+  foreach pin $pins {
+    foreach path_end [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+        set worst_end [get_full_name [[$path_end path] pin]]
+      }
     }
   }
   if {$worst eq {}} {

@@ -138,8 +138,10 @@ def main():
         row = views[name].get(end)
         return number(row["slack_ps"]) if row else None
 
-    for end in base:
-        if signoff and signoff_slack(end) is None:
+    # sign-off holds scan_en by case analysis in both modes, so it times no scan-enable pin; those ends
+    # stand in the counts and are left out of the comparisons
+    for end, row in base.items():
+        if signoff and signoff_slack(end) is None and row["class"] != "scan enable":
             fail(f"end {end} has no hold slack at sign-off")
 
     # buffers and area by class and stage
@@ -198,8 +200,9 @@ def main():
     print()
     header = ["class", "sign-off", "before padding (sign-off less padding)", "flat", "launch less capture clock"]
     rows = []
-    for cls in classes + ["all"]:
-        ends = [e for e, row in base.items() if cls in ("all", row["class"])]
+    timed = [c for c in classes if c != "scan enable"]
+    for cls in timed + ["all"]:
+        ends = [e for e, row in base.items() if cls in ("all", row["class"]) and row["class"] in timed]
         skew = []
         for end in ends:
             row = base[end]
@@ -215,8 +218,8 @@ def main():
     compare = pairs(args.compare, "compare")
     header = ["class"] + [f"{stage} less sign-off" for stage, _ in compare] + ["sign-off less flat"]
     rows = []
-    for cls in classes + ["all"]:
-        ends = [e for e, row in base.items() if cls in ("all", row["class"])]
+    for cls in timed + ["all"]:
+        ends = [e for e, row in base.items() if cls in ("all", row["class"]) and row["class"] in timed]
         cells = []
         for stage, names in compare:
             diffs = []
@@ -229,6 +232,30 @@ def main():
         rows.append([cls] + cells)
     table(header, rows)
 
+    # the srams' input pins: the hold time that their check asks, the hold buffers and padding on the worst
+    # path to each pin, and the buffers before the fan-out to several copies against those after it
+    sram_classes = [c for c in classes if c.startswith("SRAM ")]
+    if sram_classes:
+        print("SRAM input pins padded: hold time asked at FF, hold buffers and padding on the worst path to "
+              "each pin (mean / most), and the buffers that pad them before the fan-out to several copies "
+              "(reaching 2 or more SRAMs) and after it (one SRAM)")
+        print()
+        header = ["pins", "padded pins", "hold time asked, ps", "buffers on the path", "padding, ps",
+                  "buffers before the fan-out", "buffers after the fan-out"]
+        rows = []
+        for cls in sram_classes:
+            ends = [row for row in base.values() if row["class"] == cls]
+            asked = sorted({row["hold_ps"] for row in ends})
+            on_path = [int(row["hold_buffers"]) for row in ends]
+            padding = [float(row["padding_ps"]) for row in ends]
+            mine = [row for row in buffers if base[row["end"]]["class"] == cls]
+            before = sum(1 for row in mine if int(row["srams"]) > 1)
+            rows.append([cls, str(len(ends)), ", ".join(asked),
+                         f"{statistics.mean(on_path):.1f} / {max(on_path)}",
+                         f"{statistics.mean(padding):.1f} / {max(padding):.1f}",
+                         str(before), str(len(mine) - before)])
+        table(header, rows)
+
     # each view against the lower of sign-off's and the flat run's figure, by the origin of the data
     print("Each view less the lower of sign-off's and the flat figure, ps: mean / 99th percentile / most / least")
     print()
@@ -240,7 +267,7 @@ def main():
         for from_port in (False, True):
             diffs = []
             for end, row in base.items():
-                if row["origin"].startswith("top input") != from_port:
+                if row["origin"].startswith(("top input", "input port")) != from_port or row["class"] not in timed:
                     continue
                 if name in combined:
                     values = [view_slack(n, end) for n in combined[name]]
