@@ -80,8 +80,8 @@ run pass on that fault, so only the new cases see it.
 Resets
 ------
 
-The specification's new Verification section maps each clause of the reset rule of the statement of work
-to the runs and cycles that cover it, for ``rst_n`` and ``s_axi_aresetn``. Reading the release 1.5 bench
+The specification's new Verification section maps each clause of its own reset rule to the
+runs and cycles that cover it, for ``rst_n`` and ``s_axi_aresetn``. Reading the release 1.5 bench
 against the rule showed these gaps, which the resets run now closes:
 
 * No reset of the core met ops in flight. All 24 resets of ``rst_n`` alone and 32 joint resets fell in
@@ -376,8 +376,8 @@ lines:
 
 No document shrank. The run record of this release is new.
 
-The testbench, the new benches, scripts and documents were read once against the Style paragraph of the
-statement of work and the rule that only tools/ names the team's tools, before the release commit. That
+The testbench, the new benches, scripts and documents were read once against the project's style conventions
+and the rule that only tools/ names the team's tools, before the release commit. That
 read found, and the release fixed, checks that could pass without their input (an SDF taken in part,
 parasitics left out, unknown capture bits, an empty list of runs or grades, partition cases accepting any
 failure), a thread bench whose run name it did not read, an exec partition reset check without a liveness

@@ -1122,7 +1122,7 @@ The tools' notes list the measurements and the two new hooks.
 
 After the release commit aa234cc only comments of ``flow/settings.tcl`` changed in ``flow/``; a rebuild of
 every layout with them gave the same final DEF and netlist of every level. The scripts and documents of
-this release were read once against the statement of work's style and tools rules before the records
+this release were read once against the project's style and tools conventions before the records
 commit. That reading shortened the settings' comments, removed their references to the plan, moved
 ``set_extraction_rules_file`` and ``set_net_routing`` into the hooks (commit 5580444, before the release
 build) and reworded lists in the plan; the flow commit 535c952 had named both commands in ``flow/``.
