@@ -20,11 +20,16 @@ set_load 10 [all_outputs]
 
 set core [at_mean_arrival core_clk]
 
+# minimum input delays are at least 10 ps below the earliest arrival that the top gave each class at FF in
+# flat timing of two releases, in steps of 5 ps, and 0 where that leaves under 5 ps
+
 # operands, results and control, 22% each way
 set registered_in [get_ports {rst_n scan_en scan_in[*] ex_op[*]}]
 set registered_out [get_ports {scan_out[*] ex_result[*] mul_result[*] div_result[*] load_result[*] st_accept}]
 set_input_delay {*}$core -max 866.6 $registered_in
 set_input_delay {*}$core -min 0 $registered_in
+set_input_delay {*}$core -min 45 [get_ports rst_n]
+set_input_delay {*}$core -min 20 [get_ports {scan_in[*] ex_op[*]}]
 set_output_delay {*}$core -max 866.6 $registered_out
 set_output_delay {*}$core -min 0 $registered_out
 

@@ -27,5 +27,11 @@ set scan [at_mean_arrival scan_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan -max 4000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
+# the minimum input delays of func mode's classes, whose arrivals in shift mode were the same or later
+set_input_delay {*}$scan -min 65 [get_ports {grant[*]}]
+set_input_delay {*}$scan -min 30 [get_ports {wb_* rel_* stop_load_error}]
+set_input_delay {*}$scan -min 45 [get_ports rst_n]
+set_input_delay {*}$scan -min 25 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan -min 35 [get_ports evt_*]
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]

@@ -116,28 +116,22 @@ estimate_parasitics -placement
 
 report_clock_skew -digits 1
 repair_timing -setup -setup_margin $setup_margin
-# hold on the placement's estimate, where a level aims there at all (settings.tcl)
-if {$tree_hold_margin ne ""} {
-  repair_timing -hold -hold_margin $tree_hold_margin
-}
 detailed_placement
 
-# at the top, hold is repaired on a trial global route, whose estimate follows the extraction far closer
-# than the placement's, so that its buffers are placed before the route stage
-if {$cts_route_hold} {
-  set_routing_layers -signal $signal_layers -clock $clock_route_layers
-  foreach {layer adjustment} $layer_adjustments {
-    if {[string range $layer 1 end] <= [string range $top_layer 1 end]} {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
+# hold is repaired on a trial global route, whose estimate follows the extraction far closer than the
+# placement's, so that its buffers are placed before the route stage
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
+foreach {layer adjustment} $layer_adjustments {
+  if {[string range $layer 1 end] <= [string range $top_layer 1 end]} {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
-  keep_long_nets_up
-  global_route
-  estimate_parasitics -global_routing
-  report_worst_slack -min -digits 1
-  repair_timing -hold -hold_margin $hold_margin {*}$route_hold_options
-  detailed_placement
 }
+keep_long_nets_up
+global_route
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+repair_hold -hold_margin $hold_margin {*}$route_hold_options
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -88,7 +88,7 @@ puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup $hold]
 if {$setup < 0 || $hold < $eco_hold_margin} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$route_hold_options
+  repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$route_hold_options
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1

@@ -72,3 +72,15 @@ proc keep_long_nets_up {} {
     keep_nets_on_layers $long $long_net_layers
   }
 }
+
+# hold repair, with the delay cells of hold_cells (settings.tcl) free for its own use alone
+proc repair_hold {args} {
+  global hold_cells
+  if {$hold_cells ne ""} {
+    unset_dont_use $hold_cells
+  }
+  repair_timing -hold {*}$args
+  if {$hold_cells ne ""} {
+    set_dont_use $hold_cells
+  }
+}

@@ -44,7 +44,7 @@ if {$route_slew ne ""} {
   }
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$route_hold_options
+repair_hold -hold_margin $hold_margin {*}$route_hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 

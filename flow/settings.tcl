@@ -314,10 +314,8 @@ set clock_tree_options {}
 # router had put trunk pieces on M2 and M3, where a BUFx8 stage took 72 ps against its estimate, and the
 # registers farthest from the root read up to 44 ps of hold less on global routes than after the tree.
 set clock_route_layers $signal_layers
-set cts_route_hold 0
 if {$level eq "exu_top"} {
   set clock_route_layers M5-M7
-  set cts_route_hold 1
 }
 
 # signal wires of the top for estimates and repair before extraction. its nets over 60 um run two thirds
@@ -329,13 +327,10 @@ if {$level eq "exu_top"} {
   set signal_wire_layers {M6 M7}
 }
 
-# the top's tree, route and eco stages estimate wires from the extraction rules. on the kit's layer values
-# a global route read one clock trunk stage at 60.1 ps against 29.8 ps extracted, and padded 62 registers
+# the tree, route and eco stages estimate wires from the extraction rules. on the kit's layer values a global
+# route of the top read one clock trunk stage at 60.1 ps against 29.8 ps extracted, and padded 62 registers
 # behind it that sign-off read at +64 ps. placement keeps the layer values that its channels were sized on.
-set estimate_from_rules 0
-if {$level eq "exu_top"} {
-  set estimate_from_rules 1
-}
+set estimate_from_rules 1
 
 # timing repair. exu_exec aims further, since the port budgets of its output paths count from a tree that
 # its clock gates make later and more spread.
@@ -344,14 +339,12 @@ if {$level eq "exu_exec"} {
   set setup_margin 80
 }
 
-# hold aims on the placement's estimate (tree_hold_margin) and on global routes (hold_margin). the top's
-# placement estimate read padded ends up to 23.8 ps above sign-off, so the top pads on global routes only,
-# which read 1% of them over 4.0 ps. the eco stage takes that last 1%.
-set hold_margin 12
-set tree_hold_margin 12
+# hold aim on global routes, the tree stage's trial route and the route stage's; no stage pads on the
+# placement's estimate. with the extraction rules, 99% of the padded ends read at most 2.9 ps above
+# sign-off on the partitions' global routes and 4.0 ps on the top's. the eco stage takes the last 1%.
+set hold_margin 4
 set route_hold_options {}
 if {$level eq "exu_top"} {
-  set tree_hold_margin {}
   set hold_margin 5
 }
 
@@ -370,14 +363,13 @@ if {$level eq "exu_top"} {
 # with it and left shorts or thousands of router markers, where rounds of up to 50 routed clean in release 1.5.
 set eco_slew_nets 50
 
-# hold that the eco stage restores on extracted wires. the route stage's margin is spent by detailed
-# routing, and the gated trees left 3.8 to 8.5 ps, below the sign-off margins of release 1.2.
-set eco_hold_margin 14
+# hold that the eco stage restores on extracted wires: 2 ps over the most that its extraction read above
+# sign-off or flat timing, 2.6 ps in the partitions and 3.1 ps at the top, the same in both modes
+set eco_hold_margin 5
 
-# the top's eco stage read its padded ends at most 3.1 ps above sign-off or flat timing, in both modes
-if {$level eq "exu_top"} {
-  set eco_hold_margin 5
-}
+# the kit's delay cells, barred by the dont-use list, are free to hold repair alone. an sram input asks
+# 50 ps of hold, which took up to seven BUFx2 a pin.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # long nets of the top keep to M4 to M7. 20 of the eco stage's 50 slew nets in release 1.6 ran 30 to 133 um
 # on M2 and M3, where the extraction read up to 2.65 times the global route's slew.

@@ -27,12 +27,34 @@ modes = ["func"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 52.8]
 
-# registered boundaries: 22% out, 56% top, 22% in
+# registered boundaries: 22% out, 56% top, 22% in. the classes with a minimum input delay above 0 may
+# take it up to the first share (doc/plan.rst, partition budgets)
+[[timing.port]]
+name = ["ex_op", "scan_in"]
+modes = ["func"]
+input_pct = [2.0, 78.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_pct = [4.5, 78.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_pct = [0.0, 78.0]
 output_pct = [0.0, 78.0]
+
+# shift mode: 40% each way, and the minimum input delays of func mode's classes
+[[timing.port]]
+name = ["ex_op", "scan_in"]
+modes = ["shift"]
+input_pct = [0.25, 40.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_pct = [0.5, 40.0]
 
 [[timing.port]]
 name = ["*"]

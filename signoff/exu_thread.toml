@@ -35,20 +35,62 @@ output_pct = [0.0, 75.0]
 [[timing.port]]
 name = ["grant"]
 modes = ["func"]
-input_pct = [0.0, 72.0]
+input_pct = [6.0, 72.0]
 
 # writeback: 50% top, 50% thread in
 [[timing.port]]
 name = ["wb_*", "rel_*", "stop_load_error"]
 modes = ["func"]
-input_pct = [0.0, 50.0]
+input_pct = [3.0, 50.0]
 
-# registered boundaries: 22% out, 56% top, 22% in
+# registered boundaries: 22% out, 56% top, 22% in. the classes with a minimum input delay above 0 may
+# take it up to the first share (doc/plan.rst, partition budgets)
+[[timing.port]]
+name = ["evt_*"]
+modes = ["func"]
+input_pct = [3.5, 78.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_pct = [4.5, 78.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_pct = [2.5, 78.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_pct = [0.0, 78.0]
 output_pct = [0.0, 78.0]
+
+# shift mode: 40% each way, and the minimum input delays of func mode's classes
+[[timing.port]]
+name = ["grant"]
+modes = ["shift"]
+input_pct = [0.7, 40.0]
+
+[[timing.port]]
+name = ["wb_*", "rel_*", "stop_load_error"]
+modes = ["shift"]
+input_pct = [0.35, 40.0]
+
+[[timing.port]]
+name = ["evt_*"]
+modes = ["shift"]
+input_pct = [0.4, 40.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_pct = [0.5, 40.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_pct = [0.3, 40.0]
 
 [[timing.port]]
 name = ["*"]
