@@ -1258,6 +1258,59 @@ registered boundary, it takes the top's share and the partition's share together
      -
      - 660 ps
 
+.. list-table:: Minimum input delays of the partitions, both grades and both modes (from release 1.8)
+   :header-rows: 1
+
+   * - partition
+     - pins
+     - earliest arrival at FF, flat, release 1.6 / 1.7
+     - minimum input delay
+   * - exu_thread
+     - ``grant``
+     - 79.7 / 84.9 ps
+     - 65 ps
+   * - exu_thread
+     - ``wb_*``, ``rel_*``, ``stop_load_error``
+     - 43.4 / 45.0 ps
+     - 30 ps
+   * - exu_thread
+     - ``evt_*``
+     - 50.7 / 47.9 ps
+     - 35 ps
+   * - exu_thread
+     - ``rst_n``
+     - 60.2 / 105.1 ps
+     - 45 ps
+   * - exu_thread
+     - ``scan_in``
+     - 39.9 / 44.5 ps
+     - 25 ps
+   * - exu_thread
+     - ``fe_*``
+     - 11.3 / 21.3 ps
+     - 0
+   * - exu_exec
+     - ``ex_op``
+     - 30.1 / 38.0 ps
+     - 20 ps
+   * - exu_exec
+     - ``scan_in``
+     - 33.4 / 32.4 ps
+     - 20 ps
+   * - exu_exec
+     - ``rst_n``
+     - 59.1 / 97.9 ps
+     - 45 ps
+   * - exu_exec
+     - ``dc_req_ready``, ``dc_rsp_*``
+     - 10.2 / 15.1 ps
+     - 0
+
+The arrivals count from the reference register of the partition's port delays and are read at the output
+that drives the pin at the top, so the wire to the pin is left out. Shift mode read the same or up to
+0.5 ps later. ``scan_en`` and ``thread_index`` are constant in both modes and keep 0, as do all outputs
+(see hold repair).
+
 The east pins of exu_exec take the top's port budget (650 ps in, 560 ps out) plus 100 ps for the top's
 port buffer and wire across the margin, at both grades. In shift mode each partition port has 40% of the
 period, as at the top. Partition inputs are driven by BUFx4_ASAP7_75t_L and partition outputs see 10 fF, as
@@ -1612,10 +1665,90 @@ minimum input delays, for a clock path that the router once left out. The eco st
 constraints as written, took these ends 2.4 to 4.4 ps below the lower figure, so the credit is taken
 out and every stage reads the constraints as written.
 
-The partitions keep their aims of release 1.6 (12 ps after the tree and on global routes, 14 ps at the
-eco stage), and their layouts are those of release 1.6. Their timing views carry no uncertainty of their
-own. On the ends fed from a partition, sign-off on the views reads 0.6 to 8.5 ps more than the flat run,
-and the aims are measured against the lower of the two.
+The partitions' timing views carry no uncertainty of their own. On the ends fed from a partition,
+sign-off on the views reads 0.6 to 8.5 ps more than the flat run, and the top's aims are measured against
+the lower of the two.
+
+Partitions
+~~~~~~~~~~
+
+Until release 1.7 the partitions padded to 12 ps on the placement's estimate after the tree and on global
+routes, and to 14 ps at the eco stage, with the kit's layer values in every estimate. Their aims are
+derived in the same way from the ends that release 1.7 padded: 2,375 ends of exu_thread (3,239 buffers) and
+1,113 of exu_exec (1,601), read by ``make hold-measure`` with ``MEASURE_LEVEL`` set to the partition, at FF
+in both modes, against the lower of the partition's own sign-off figure and the flat run over every copy
+of the partition. Figures and their run are in ``runs/release_1_8.rst``.
+
+.. list-table:: stage reading less the lower of sign-off and flat, partitions, ps (mean / 99th percentile / most)
+   :header-rows: 1
+
+   * - reading
+     - exu_thread, 2,021 ends not fed from a port
+     - exu_thread, 350 ends fed from a port
+     - exu_exec, 792 ends not fed from a port
+     - exu_exec, 319 ends fed from a port
+   * - placement estimate, the kit's layer values
+     - -0.3 / +3.2 / +8.3
+     - -0.9 / +6.7 / +13.6
+     - -0.2 / +3.6 / +7.2
+     - -4.0 / +4.1 / +19.1
+   * - placement estimate with the extraction rules
+     - -0.0 / +3.2 / +7.1
+     - -1.7 / +3.3 / +6.6
+     - +0.1 / +3.4 / +6.0
+     - -3.2 / +2.1 / +8.3
+   * - global route, the kit's layer values
+     - -0.1 / +6.0 / +10.7
+     - -3.9 / +6.2 / +7.7
+     - +0.2 / +2.8 / +4.0
+     - -1.7 / +1.8 / +6.5
+   * - global route with the extraction rules
+     - +0.2 / +2.9 / +4.0
+     - -0.9 / +2.8 / +4.3
+     - +0.2 / +2.3 / +3.2
+     - -0.4 / +1.8 / +5.1
+   * - extraction (eco stage), the lower of its func and shift readings
+     - +0.5 / +1.5 / +2.4
+     - -0.9 / +1.9 / +2.6
+     - +0.4 / +1.2 / +1.6
+     - -0.8 / -0.3 / -0.0
+
+Four causes stood behind the partitions' buffers:
+
+* The aims lay 9 to 11 ps above what the readings needed. 1,952 of the thread's buffers padded chain
+  hops, whose sign-off slack less their padding was +7.7 ps on average: most of them met hold before
+  they were padded.
+* The minimum input delays of 0. The flat runs of releases 1.6 and 1.7 show the top delivering every
+  partition input 10 to 105 ps after the reference register of the partition's port delays
+  (``make port-measure``). 707 of the thread's buffers and 777 of exu_exec's padded registers fed from an
+  input, and the 375 on the SRAMs' ``wdata_in`` pins padded paths from ``wb_data``.
+* The SRAM inputs ask 50 ps of hold at every corner, and repair built it from BUFx2 and BUFx4: 4.4
+  buffers on the average ``wdata_in`` path and up to 7, 332 of 375 of them behind the fan-out to the
+  four copies. The kit's delay cells were barred by the dont-use pattern ``*xp*``.
+* The kit's layer values in the estimates: the thread's global routes read 1% of the ends 6.0 ps or
+  more above sign-off, against 2.9 ps with the extraction rules.
+
+The fixes, each tried at the eco stage of the partitions before the top was rebuilt on them (trials in
+``runs/runs.csv``):
+
+* Every level's tree, route and eco stages estimate from the extraction rules, and no level pads on the
+  placement's estimate. The tree stage pads on its trial global route.
+* The trial global route and the route stage aim at 4 ps in the partitions: the 99th percentile of 2.9 ps
+  (thread, not fed from a port; 2.8 ps fed from one, 2.3 and 1.8 ps in exu_exec) and 1 ps of guard.
+  The top keeps 5 ps.
+* The eco stage aims at 5 ps at every level: the most of 2.6 ps in the thread (1.6 ps in exu_exec) and
+  2 ps of guard, as at the top. Both modes read the same.
+* Hold repair alone may use the delay cells ``HB1xp67`` to ``HB4xp67``. The dont-use pattern stays for every
+  other repair, and the detailed router and sign-off's DRC and LVS check their pin access.
+* Each class of partition input takes a minimum input delay at least 10 ps below its earliest arrival in
+  both flat runs, in steps of 5 ps, and keeps 0 where that leaves under 5 ps. The largest fall of a
+  class's earliest arrival between the two releases was 2.8 ps. The classes are listed in the partition
+  budgets above. The partitions' timing views carry the hold that each input then asks, so the top's
+  sign-off, its hold repair and the flat runs check that the top delivers it.
+
+A clock for the SRAM column taken earlier in the tree, and the chain hops and clock gates' leaves, were
+not changed: with the fixes above the SRAM inputs and chain hops are padded by few cells (figures in the
+run record).
 
 The eco stage's slew round is fixed where its nets arise. In release 1.6 the route stage repaired no
 slew, and 33 of the round's 50 nets were over its 290 ps aim on the route stage's global route already.

@@ -333,10 +333,11 @@ if {$level eq "exu_top"} {
 set estimate_from_rules 1
 
 # timing repair. exu_exec aims further, since the port budgets of its output paths count from a tree that
-# its clock gates make later and more spread.
+# its clock gates make later and more spread. at 80 ps, with few hold buffers left, its sign-off kept
+# +89.3 ps at 900 mhz and its setup repair 205 um2 of cells; 60 ps kept about 64 ps on its extraction.
 set setup_margin 20
 if {$level eq "exu_exec"} {
-  set setup_margin 80
+  set setup_margin 60
 }
 
 # hold aim on global routes, the tree stage's trial route and the route stage's; no stage pads on the

@@ -110,3 +110,9 @@ signoff slack,exu_top,151.6,,4.4,0,0,2346.6,,trial V2: aims 5 ps on global route
 eco,exu_top,,,,0,0,,,trial V3: V2 with a second slew repair of placement after spreading: 11 slew nets; no overflow
 eco,exu_top,147.8,,5.1,0,0,,,trial V4: no input credit; long nets over 100 um on M4-M7; route slew aim 290 ps: 277 hold buffers; 13 slew nets
 signoff slack,exu_top,152.5,,3.2,0,0,2372.6,15836,trial V5: V4 with route slew aim 220 ps: 274 hold buffers (53 at eco); 1 slew net; no overflow in the first global route or after the route stage's repair; taken for release 1.7
+measure,exu_thread,28.5,,13.1,0,0,2685.0,17469,hold repair of release 1.7 measured (make hold-measure MEASURE_LEVEL=exu_thread on aa234cc's build): 3239 hold buffers for 2375 ends; 1952 on chain hops at +7.7 ps on average before padding; 707 on registers fed from inputs and 375 on SRAM wdata_in pins at minimum input delays of 0 (release_1_8.rst)
+measure,exu_exec,53.6,,13.2,0,0,,14760,hold repair of release 1.7 measured (make hold-measure MEASURE_LEVEL=exu_exec): 1601 hold buffers for 1113 ends; 820 on chain hops; 777 on registers fed from inputs; the top delivers every partition input class 10.2 to 105.1 ps after the reference register (make port-measure)
+eco,exu_thread,28.4,,8.0,0,0,,,trial T1: extraction rules in the partitions' tree route and eco stages; tree stage pads on its trial global route; aims 5 ps on global routes and 8 ps at eco: 1892 hold buffers (480 at eco); exu_exec 1029
+eco,exu_thread,25.3,,8.1,0,0,,,trial T2: T1 with the delay cells HB1xp67 to HB4xp67 free to hold repair alone: 1317 hold buffers (1035 HB1xp67); exu_exec 671
+eco,exu_thread,31.1,,7.9,0,0,,,trial T3: T2 with the partitions' minimum input delays raised: 1115 hold buffers (462 at eco); exu_exec 443 (224 at eco)
+signoff slack,exu_thread,41.7,,4.2,0,0,2438.1,,trial T4: aims 4 ps on global routes and 5 ps at eco: 614 hold buffers (99 at eco); exu_exec 222 (setup +89.3 ps hold +4.3 ps cell area 2075.5 um2); top rebuilt on them 170 hold buffers (setup +146.2 ps hold +4.4 ps); whole runs at 900 MHz failed only sdc (minimum input delays over the configurations' bound of 0; bounds raised) and record; taken for release 1.8
