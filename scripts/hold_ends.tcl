@@ -1,6 +1,3 @@
-# a level's hold buffers, the ends that they pad and those ends' hold slack in one view of the layout.
-# DB, CORNER and SDC give the layout and its timing, PARASITICS the view: placement, global_route or a
-# SPEF file. OUT gets buffers.tsv and ends.tsv.
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/libraries.tcl
 

@@ -1,8 +1,5 @@
-# hold slack of given ends of a level, timed flat on the final netlists of every level. an end on a
-# partition's pin takes the worst hold path through that pin. SPEF_<level> name the parasitics, TOP_SDC
-# the top's constraints as the hand-off resolves them, ENDS the ends, OUT the result. INSTANCES, where
-# given, name the instances of a partition whose ends these are: each end is then read in every copy
-# and takes the worst of them.
+# an end on a partition's pin takes the worst hold path through that pin, and a partition's own end the
+# worst over its copies
 set ::env(LEVEL) exu_top
 set ::env(BUILD_DIR) $::env(PART_DIR)/exu_top
 source [file dirname [info script]]/../flow/settings.tcl

@@ -1,25 +1,6 @@
 #!/usr/bin/env python3
-"""Tables of a level's hold buffers, by stage and by the class of the end that each pads, with the hold
-slack of those ends in each stage's view, at sign-off and flat.
-
-Inputs are the files that scripts/hold_ends.tcl, scripts/hold_ends_flat.tcl and sign-off's timing runs
-write, and the DEF files of the stages:
-
-  --buffers    buffers.tsv of one hold_ends run (the map from buffer to end; the class comes from its
-               ends.tsv beside it)
-  --view       NAME=FOLDER, a hold_ends run whose slacks form one column (repeatable)
-  --signoff    MODE=FILE, sign-off's sta.tsv of that mode at FF (repeatable)
-  --flat       MODE=FILE, a hold_ends_flat result (repeatable)
-  --stage      NAME=DEF, the DEF written at the end of a stage, in flow order (repeatable); a buffer
-               belongs to the first stage whose DEF holds it, the rest to "eco"
-  --split      STAGE=COUNT, the first COUNT buffers of STAGE (by number) were made on the placement's
-               estimate, the rest on its trial global route
-  --compare    STAGE=VIEW[,VIEW], the view or views (worst of them) that stand for the stage's own figure
-  --combine    NAME=VIEW,VIEW, a further row of the last table: the worst of the views, as a stage that
-               times both modes reads an end
-
-It fails on an end that has no slack in a view or at sign-off, and on a buffer of no stage.
-"""
+"""A level's hold buffers by stage and by the class of the end that each pads, with those ends' hold slack
+in each stage's view, at sign-off and flat."""
 
 import argparse
 import collections
@@ -87,14 +68,14 @@ def stats(values):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("--buffers", required=True)
-    parser.add_argument("--view", action="append")
-    parser.add_argument("--signoff", action="append")
-    parser.add_argument("--flat", action="append")
-    parser.add_argument("--stage", action="append")
-    parser.add_argument("--split", action="append")
-    parser.add_argument("--compare", action="append")
-    parser.add_argument("--combine", action="append")
+    parser.add_argument("--buffers", required=True, help="buffers.tsv of one hold_ends run, with its ends.tsv beside it")
+    parser.add_argument("--view", action="append", help="NAME=FOLDER, a hold_ends run whose slacks form a column")
+    parser.add_argument("--signoff", action="append", help="MODE=FILE, sign-off's sta.tsv of that mode at FF")
+    parser.add_argument("--flat", action="append", help="MODE=FILE, a hold_ends_flat result")
+    parser.add_argument("--stage", action="append", help="NAME=DEF of a stage, in flow order; later buffers belong to eco")
+    parser.add_argument("--split", action="append", help="STAGE=COUNT, the first COUNT buffers made on the placement's estimate")
+    parser.add_argument("--compare", action="append", help="STAGE=VIEW[,VIEW], the views that stand for a stage")
+    parser.add_argument("--combine", action="append", help="NAME=VIEW,VIEW, the worst of the views as a further row")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 

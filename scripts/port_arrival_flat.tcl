@@ -1,11 +1,5 @@
-# the earliest arrival that the top delivers at each input pin of each partition, timed flat on the final
-# netlists of every level, against the register clock pin that the partition's own constraints name as the
-# reference of their port delays. that difference is the minimum input delay that the top gives the pin.
-# a partition's pin is no point of the timing graph, so the arrival is read at the output of the cell or
-# port that drives the pin's net at the top: the wire from there to the pin is left out, which reads the
-# arrival early, never late.
-# SPEF_<level> name the parasitics, TOP_SDC the top's constraints as the hand-off resolves them,
-# PART_SDC_<level> the partition's own as resolved at the same corner and mode, OUT the result.
+# a partition's pin is no point of the timing graph, so its arrival is read at the cell or port that drives
+# its net at the top. that leaves the wire out and reads early, never late.
 set ::env(LEVEL) exu_top
 set ::env(BUILD_DIR) $::env(PART_DIR)/exu_top
 source [file dirname [info script]]/../flow/settings.tcl

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Table of the minimum input delay that the top gives each input of each partition, from the files that
-scripts/port_arrival_flat.tcl writes (one per mode, given as MODE=FILE), grouped by partition and port name
-(the bits of a bus together). For each group: pins, the least and the 1st percentile over every bit and
-every copy of the partition, and the copy and pin of the least. Pins that carry no arrival in a mode (held
-constant there by case analysis) are left out of the figures; a group without any is shown as constant.
-It fails on a file without pins and on a group missing from a mode.
-"""
+"""Minimum input delays that the top gives the partitions' inputs, by partition and port."""
 
 import collections
 import csv
