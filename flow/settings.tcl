@@ -333,16 +333,16 @@ if {$level eq "exu_top"} {
 set estimate_from_rules 1
 
 # timing repair. exu_exec aims further, since the port budgets of its output paths count from a tree that
-# its clock gates make later and more spread. at 80 ps, with few hold buffers left, its sign-off kept
-# +89.3 ps at 900 mhz and its setup repair 205 um2 of cells; 60 ps kept about 64 ps on its extraction.
+# its clock gates make later and more spread. with few hold buffers left, an aim of 80 ps kept +89.3 ps at
+# sign-off at 900 mhz and 205 um2 of setup repair, and 60 ps keeps about 64 ps.
 set setup_margin 20
 if {$level eq "exu_exec"} {
   set setup_margin 60
 }
 
-# hold aim on global routes, the tree stage's trial route and the route stage's; no stage pads on the
-# placement's estimate. with the extraction rules, 99% of the padded ends read at most 2.9 ps above
-# sign-off on the partitions' global routes and 4.0 ps on the top's. the eco stage takes the last 1%.
+# hold aim on global routes, which the tree stage's trial route and the route stage read. no stage pads on
+# the placement's estimate. with the extraction rules, 99% of the padded ends read at most 2.9 ps above
+# sign-off on the partitions' global routes and 4.0 ps on the top's, and the eco stage takes the last 1%.
 set hold_margin 4
 set route_hold_options {}
 if {$level eq "exu_top"} {

@@ -27,8 +27,8 @@ modes = ["func"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 52.8]
 
-# registered boundaries: 22% out, 56% top, 22% in. the classes with a minimum input delay above 0 may
-# take it up to the first share (doc/plan.rst, partition budgets)
+# registered boundaries: 22% out, 56% top, 22% in. inputs whose minimum input delay lies above 0 are
+# bounded at that delay, as a share of the period
 [[timing.port]]
 name = ["ex_op", "scan_in"]
 modes = ["func"]
@@ -45,7 +45,7 @@ modes = ["func"]
 input_pct = [0.0, 78.0]
 output_pct = [0.0, 78.0]
 
-# shift mode: 40% each way, and the minimum input delays of func mode's classes
+# shift mode: 40% each way, with func mode's minimum input delays
 [[timing.port]]
 name = ["ex_op", "scan_in"]
 modes = ["shift"]
