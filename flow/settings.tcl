@@ -333,11 +333,11 @@ if {$level eq "exu_top"} {
 set estimate_from_rules 1
 
 # timing repair. exu_exec aims further, since the port budgets of its output paths count from a tree that
-# its clock gates make later and more spread. with few hold buffers left, an aim of 80 ps kept +89.3 ps at
-# sign-off at 900 mhz and 205 um2 of setup repair, and 60 ps keeps about 64 ps.
+# its clock gates make later and more spread. at 60 ps the top's setup at its east input dc_req_ready,
+# which the view of exu_exec bounds, fell by 32.6 ps at 800 mhz.
 set setup_margin 20
 if {$level eq "exu_exec"} {
-  set setup_margin 60
+  set setup_margin 80
 }
 
 # hold aim on global routes, which the tree stage's trial route and the route stage read. no stage pads on
