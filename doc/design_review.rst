@@ -207,9 +207,9 @@ testbench is named, it is one of its twelve runs, and a run of a partition bench
        divider runs free again and the port has its AXI cycle. The interface and the integration notes
        state the rule. A release of ``s_axi_aresetn`` alone never meets a forced divider.
      - the integration rule, and flat timing of the release at SS on sign-off's parasitics
-       (``make axi-reset-timing``). A release with its AXI cycle has +1,280.3 ps of setup at 800 MHz and
-       +1,002.3 ps at 900 MHz on the release 1.7 layout. Inside a forced divider it has +30.3 ps and
-       -108.7 ps, which is reported
+       (``make axi-reset-timing``). A release with its AXI cycle has +1,305.3 ps of setup at 800 MHz and
+       +1,027.3 ps at 900 MHz on the release 1.8 layout. Inside a forced divider it has +55.3 ps and
+       -83.7 ps, which is reported
        without failing the check, since the rule excludes that release. The four-state reset check, which
        releases the resets up to four cycles apart in either order, has no delays
    * - H2
@@ -298,9 +298,10 @@ testbench is named, it is one of its twelve runs, and a run of a partition bench
      - moderate
      - The grade's hold floor (FF, func and shift, no lower than release 1.4) was not in the plan, and
        sign-off holds hold only against zero.
-     - A target row gave release 1.4's figures as the floor. From release 1.7 the floor is each stage's
-       hold aim, derived in the plan from that stage's measured reading against sign-off and flat timing,
-       and the target row asks for at least 0 at sign-off and flat.
+     - A target row gave release 1.4's figures as the floor. From release 1.7 at the top, and from
+       release 1.8 in the partitions, the floor is each stage's hold aim, derived in the plan from that
+       stage's measured reading against sign-off and flat timing, and the target row asks for at least 0
+       at sign-off and flat.
      - the whole sign-off runs at FF in both modes and flat timing, compared in the run record
    * - J7
      - minor

@@ -16,7 +16,7 @@ which ``axi_phase`` is high, with its outputs changing after the following risin
 its partitions and the AXI domain, and its insertion delay is given in the Liberty view.
 
 The table gives the insertion delay from each level's ``clk`` pin to its registers' clock pins and the
-skew between them in func mode, as ``make clock-report`` measured them on the release 1.7 layouts. The
+skew between them in func mode, as ``make clock-report`` measured them on the release 1.8 layouts. The
 tree is the same at both grades. A
 partition's figures start at its own ``clk`` pin, and the flat timing across the levels includes the
 top's tree up to that pin.
@@ -29,27 +29,27 @@ top's tree up to that pin.
      - TT
      - FF
    * - exu_top, ``core_clk``
-     - 320.0 to 339.3, skew 19.3
-     - 239.8 to 257.0, skew 17.2
-     - 194.7 to 211.6, skew 16.9
+     - 331.0 to 350.4, skew 19.5
+     - 243.7 to 259.9, skew 16.2
+     - 194.0 to 208.7, skew 14.7
    * - exu_top, ``axi_clk``
-     - 335.4 to 337.4, skew 2.1
-     - 254.8 to 257.0, skew 2.2
-     - 209.3 to 211.6, skew 2.3
+     - 340.7 to 342.0, skew 1.3
+     - 251.0 to 252.2, skew 1.3
+     - 199.7 to 201.0, skew 1.3
    * - exu_thread, ``core_clk``
-     - 170.7 to 200.9, skew 30.1
-     - 128.9 to 150.9, skew 22.0
-     - 104.4 to 123.3, skew 18.9
+     - 161.2 to 203.0, skew 41.9
+     - 122.3 to 148.7, skew 26.4
+     - 99.6 to 119.0, skew 19.4
    * - exu_exec, ``core_clk``
-     - 133.6 to 152.4, skew 18.7
-     - 99.3 to 113.4, skew 14.1
-     - 79.1 to 92.4, skew 13.3
+     - 144.7 to 156.0, skew 11.3
+     - 107.2 to 116.8, skew 9.6
+     - 84.4 to 96.1, skew 11.7
 
 Hold is met with the constraints' 8 ps of uncertainty at every corner. The smallest hold slack at FF is
-+13.1 ps in exu_thread, +13.2 ps in exu_exec and +3.2 ps at the top, whose layout pads only to what the
-router's reading needs to meet sign-off (``doc/plan.rst``, hold repair). The top's tightest ends are the
-AXI registers' inputs in shift mode, whose minimum input delay of 0 counts from the reference register of
-the port budgets. Flat timing across the levels reads +4.0 ps at FF in shift mode and +5.2 ps in func mode.
++4.2 ps in exu_thread, +4.3 ps in exu_exec and +4.4 ps at the top, since every level pads only to what the
+router's reading needs to meet sign-off (``doc/plan.rst``, hold repair). The tightest ends are scan chain
+hops and, in the thread, registers fed from ``fe_op0`` and ``fe_op1``, whose minimum input delay stays 0.
+Flat timing across the levels reads +5.0 ps at FF in both modes.
 
 Resets
 ------
@@ -122,13 +122,13 @@ edges later. A release three cycles after ``rst_n`` is therefore launched at the
 earliest and has its full AXI cycle. A release of ``s_axi_aresetn`` alone never meets a forced divider.
 
 ``make axi-reset-timing`` times the path from the port to ``axi_rst_q1`` in both cases at the slow corner,
-on the flat netlists of the release 1.7 layouts with sign-off's parasitics. The free case reads the
+on the flat netlists of the release 1.8 layouts with sign-off's parasitics. The free case reads the
 grade's own constraints. For the forced case the AXI clock is defined again on the gate's output with the
 period of ``clk``, and it keeps its uncertainty of 70 ps. The launch counts from the AXI clock at the
 register that the port budgets refer to, taken on the late path, and the capture from the AXI clock at
 ``axi_rst_q1``, taken on the early path, with the common part of the two clock paths credited. The margin
 is the capture edge, the capture clock and the credit, less the uncertainty, the setup, the launch clock,
-the budget and the path delay. Four hold buffers make up 103.3 ps of the path delay.
+the budget and the path delay. One delay cell of hold repair makes up 75.7 ps of the path delay.
 
 .. list-table:: Setup of the ``s_axi_aresetn`` release at SS (ps)
    :header-rows: 1
@@ -139,52 +139,52 @@ the budget and the path delay. Four hold buffers make up 103.3 ps of the path de
      - free, 900 MHz
      - forced, 900 MHz
    * - AXI clock at the budget's reference register, launch edge at 0
-     - 338.2
-     - 338.2
-     - 338.2
-     - 338.2
+     - 341.0
+     - 341.0
+     - 341.0
+     - 341.0
    * - input budget
      - 1,000.0
      - 1,000.0
      - 1,000.0
      - 1,000.0
    * - port to the D pin of ``axi_rst_q1``
-     - 127.2
-     - 127.2
-     - 127.2
-     - 127.2
+     - 100.2
+     - 100.2
+     - 100.2
+     - 100.2
    * - capture edge
      - 2,500.0
      - 1,250.0
      - 2,222.0
      - 1,111.0
    * - AXI clock at ``axi_rst_q1``
-     - 292.5
-     - 292.5
-     - 292.5
-     - 292.5
+     - 297.0
+     - 297.0
+     - 297.0
+     - 297.0
    * - common clock path credited
-     - 39.4
-     - 39.4
-     - 39.4
-     - 39.4
+     - 38.4
+     - 38.4
+     - 38.4
+     - 38.4
    * - uncertainty
      - 70.0
      - 70.0
      - 70.0
      - 70.0
    * - setup of ``axi_rst_q1``
-     - 16.2
-     - 16.2
-     - 16.2
-     - 16.2
+     - 18.9
+     - 18.9
+     - 18.9
+     - 18.9
    * - margin
-     - +1,280.3
-     - +30.3
-     - +1,002.3
-     - -108.7
+     - +1,305.3
+     - +55.3
+     - +1,027.3
+     - -83.7
 
-A release inside the forced divider therefore misses setup by 108.7 ps at 900 MHz and keeps 30.3 ps at
+A release inside the forced divider therefore misses setup by 83.7 ps at 900 MHz and keeps 55.3 ps at
 800 MHz, and the rule holds at both grades. ``make axi-reset-timing`` fails when a release with its AXI
 cycle misses setup at either grade. It reports the forced case without judging it, since the rule
 excludes that release.
@@ -462,12 +462,12 @@ chip's own grid and bumps comes on top of it.
 Power is counted at the typical corner with the activity of the testbench's workload. Each register-file
 SRAM counts 2 mW in all, the figure of the specification. The kit's Liberty view of the SRAM states its
 own clock energy and leakage, so sign-off reads a copy that the build writes without them
-(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the sign-off runs of release 1.7, as
-its run record gives them, the thread partition draws 12.0 mW at 800 MHz, of which 8.0 mW are its four
-SRAMs, exu_exec 4.5 mW, and the whole block 58.7 mW, about 84 mA in each rail. At 900 MHz the block draws
-61.9 mW, of which each thread partition 12.5 mW and exu_exec 5.0 mW. The hold buffers of all levels draw
-1.5 mW at 800 MHz, nearly all of it in the partitions. Release 1.6 drew 59.0 and 62.3 mW, and release
-1.2, without the clock gates of the idle register banks, 66.1 mW at 800 MHz. These figures rest on the
+(``scripts/sram_view.py``), and the SRAMs' 2 mW is added on top. In the sign-off runs of release 1.8, as
+its run record gives them, the thread partition draws 11.6 mW at 800 MHz, of which 8.0 mW are its four
+SRAMs, exu_exec 4.2 mW, and the whole block 57.1 mW, about 82 mA in each rail. At 900 MHz the block draws
+60.2 mW, of which each thread partition 12.1 mW and exu_exec 4.7 mW. The hold buffers of all levels draw
+0.17 mW at 800 MHz. Release 1.7 drew 58.7 and 61.9 mW, of which 1.5 mW at 800 MHz in hold buffers, and
+release 1.2, without the clock gates of the idle register banks, 66.1 mW at 800 MHz. These figures rest on the
 SRAM estimate.
 
 Hand-off views
@@ -499,7 +499,9 @@ Hand-off views
    * - ``<level>_func_slow.sdc`` and the five other pairs of mode (``func``, ``shift``) and corner
        (``slow``, ``typical``, ``fast``)
      - constraints of the level at 800 MHz in one mode at one corner, which for a partition are its
-       budget, given as the input and output delays of its pins
+       budget, given as the input and output delays of its pins. From release 1.8 some classes of
+       partition inputs have minimum input delays above 0 (``doc/plan.rst``, partition budgets): a
+       partition placed anew must receive those inputs at least that late
    * - ``<level>_900_func_slow.sdc``, ``<level>_900_func_typical.sdc``, ``<level>_900_func_fast.sdc``
      - func-mode constraints of the level at 900 MHz at each corner. Shift mode runs at 100 MHz in both
        grades, so its files serve both. The partitions' budgets are the same shares of the period at both

@@ -20,28 +20,31 @@ integration notes.
      - signal layers
    * - exu_thread
      - 4
-     - 16,700
+     - 14,800
      - 4 x fakeregfile_32x46
      - 54%
      - M1 to M5
    * - exu_exec
      - 1
-     - 13,700
+     - 13,300
      - none
      - 58%
      - M1 to M6
    * - exu_top (own logic)
      - 1
-     - 17,100
+     - 15,800
      - the five partitions
      - about 36% in its region
      - M1 to M7, with M8 and M9 for power
 
-The total is about 97,600 cells as placed. ``IBUF_DEPTH`` in ``exu_pkg`` is the only sizing parameter and
-may be set anywhere from 8 to 24. The first estimate of the plan was about 110,000 cells (19,000 for each
-thread, 21,000 for exu_exec and 13,000 for the top's own logic), and ``IBUF_DEPTH`` was set once, to 24,
-as the depth whose placed total comes nearest to it. The figures above are those measured at that depth,
-and the section on the size at RTL freeze gives the reasons for the difference. The top instantiates the
+The total is about 88,300 cells as placed in release 1.8 (release 1.7: 100,472). ``IBUF_DEPTH`` in
+``exu_pkg`` is the only sizing parameter and may be set anywhere from 8 to 24. The first estimate of the
+plan was about 110,000 cells (19,000 for each thread, 21,000 for exu_exec and 13,000 for the top's own
+logic), and ``IBUF_DEPTH`` was set once, to 24, as the depth whose placed total came nearest to it. The
+figures above are those of release 1.8 at that depth, and the section on the size at RTL freeze gives the
+reasons for the difference. The table of release 1.0 gave 16,700, 13,700 and 17,100 cells, which held the
+hold buffers of that release's aims; release 1.8 cut them (hold repair), and no cell is added to reach
+the estimate. The top instantiates the
 partitions without a parameter override.
 ``MRQ_DEPTH`` is 8.
 
@@ -1083,23 +1086,33 @@ without spares and with the top's logic in the channels, held 16,693, 13,718 and
    * - level
      - first estimate
      - synthesis
-     - as placed and routed
+     - as placed and routed, release 1.1
+     - as placed and routed, release 1.8
    * - exu_thread (each of four)
      - 19,000
      - 12,064
      - 16,933
+     - 14,786
    * - exu_exec
      - 21,000
      - 11,335
      - 14,022
+     - 13,342
    * - exu_top (own logic)
      - 13,000
      - 12,066
      - 20,375
+     - 15,846
    * - total
      - 110,000
      - 71,657
      - 102,129
+     - 88,332
+
+In release 1.8 each thread holds 614 hold buffers where release 1.7 held 3,239, and exu_exec 222 where it
+held 1,601 (hold repair), so the placed total fell to 88,332, 20% below the first estimate. Layout now adds
+22% to the thread's synthesized count (12,149) and 17% to exu_exec's (11,421). The paragraphs below give
+the reasons as they stood at release 1.1.
 
 The thread partition is 12% below its estimate. Its register file lies in the four SRAMs, and each of the
 22 ring entries of the instruction buffer is a row of scan flops behind one clock gate with a single
@@ -1606,9 +1619,9 @@ Hold repair
 -----------
 
 Sign-off times hold with the 8 ps uncertainty of the constraints, so an end meets hold at 0 ps of slack.
-Each stage of the flow pads hold by its own reading of the layout. The tree stage reads the placement's
-estimate, its trial global route and the route stage read global routes, and the eco stage reads
-extracted wires. A stage's aim is the slack that it leaves at every end, and it has to cover what that
+Each stage of the flow pads hold by its own reading of the layout. Until release 1.7 the partitions'
+tree stage read the placement's estimate; from release 1.8 the tree stage of every level reads its trial
+global route, the route stage its global route, and the eco stage extracted wires. A stage's aim is the slack that it leaves at every end, and it has to cover what that
 reading may show above sign-off. The aims of the top are derived here from the ends that release 1.6
 padded (``make hold-measure`` on the release 1.6 build, figures in ``runs/release_1_7.rst``). For each end,
 each stage's reading is set against the lower of sign-off's figure and that of the flat run on the full
@@ -1668,6 +1681,13 @@ out and every stage reads the constraints as written.
 The partitions' timing views carry no uncertainty of their own. On the ends fed from a partition,
 sign-off on the views reads 0.6 to 8.5 ps more than the flat run, and the top's aims are measured against
 the lower of the two.
+
+The eco stage's slew round is fixed where its nets arise. In release 1.6 the route stage repaired no
+slew, and 33 of the round's 50 nets were over its 290 ps aim on the route stage's global route already.
+20 of the 50 ran 30 to 133 um on M2 and M3. The top's route stage now keeps nets whose pins span more
+than 100 um to M4 to M7 and repairs the nets over 220 ps on its global route. On trial layouts the
+extraction read nets over 180 ps at a median of 1.10 and a 90th percentile of 1.80 times their
+global-route slew, and an aim of 220 ps left 1 to 6 nets to the eco stage, against 21 at 290 ps.
 
 Partitions
 ~~~~~~~~~~
@@ -1746,16 +1766,13 @@ The fixes, each tried at the eco stage of the partitions before the top was rebu
   budgets above. The partitions' timing views carry the hold that each input then asks, so the top's
   sign-off, its hold repair and the flat runs check that the top delivers it.
 
-A clock for the SRAM column taken earlier in the tree, and the chain hops and clock gates' leaves, were
-not changed: with the fixes above the SRAM inputs and chain hops are padded by few cells (figures in the
-run record).
+exu_exec keeps its setup aim of 80 ps. At 60 ps its own area fell by more than the hold buffers' area,
+but the top's setup at 800 MHz fell by 32.6 ps at its east input ``dc_req_ready``, whose requirement
+exu_exec's timing view gives, because the path behind that pin kept less slack.
 
-The eco stage's slew round is fixed where its nets arise. In release 1.6 the route stage repaired no
-slew, and 33 of the round's 50 nets were over its 290 ps aim on the route stage's global route already.
-20 of the 50 ran 30 to 133 um on M2 and M3. The top's route stage now keeps nets whose pins span more
-than 100 um to M4 to M7 and repairs the nets over 220 ps on its global route. On trial layouts the
-extraction read nets over 180 ps at a median of 1.10 and a 90th percentile of 1.80 times their
-global-route slew, and an aim of 220 ps left 1 to 6 nets to the eco stage, against 21 at 290 ps.
+A clock for the SRAM column taken earlier in the tree, the chain order and the clock gates' leaves were
+not changed. With the fixes above, each thread's SRAM inputs take 69 hold buffers and its chain hops 433
+(figures in the run record).
 
 Spare cells
 -----------

@@ -111,8 +111,13 @@ eco,exu_top,,,,0,0,,,trial V3: V2 with a second slew repair of placement after s
 eco,exu_top,147.8,,5.1,0,0,,,trial V4: no input credit; long nets over 100 um on M4-M7; route slew aim 290 ps: 277 hold buffers; 13 slew nets
 signoff slack,exu_top,152.5,,3.2,0,0,2372.6,15836,trial V5: V4 with route slew aim 220 ps: 274 hold buffers (53 at eco); 1 slew net; no overflow in the first global route or after the route stage's repair; taken for release 1.7
 measure,exu_thread,28.5,,13.1,0,0,2685.0,17469,hold repair of release 1.7 measured (make hold-measure MEASURE_LEVEL=exu_thread on aa234cc's build): 3239 hold buffers for 2375 ends; 1952 on chain hops at +7.7 ps on average before padding; 707 on registers fed from inputs and 375 on SRAM wdata_in pins at minimum input delays of 0 (release_1_8.rst)
-measure,exu_exec,53.6,,13.2,0,0,,14760,hold repair of release 1.7 measured (make hold-measure MEASURE_LEVEL=exu_exec): 1601 hold buffers for 1113 ends; 820 on chain hops; 777 on registers fed from inputs; the top delivers every partition input class 10.2 to 105.1 ps after the reference register (make port-measure)
+measure,exu_exec,53.6,,13.2,0,0,2190.6,14760,hold repair of release 1.7 measured (make hold-measure MEASURE_LEVEL=exu_exec): 1601 hold buffers for 1113 ends; 820 on chain hops; 777 on registers fed from inputs; the top delivers every partition input class 10.2 to 105.1 ps after the reference register (make port-measure)
 eco,exu_thread,28.4,,8.0,0,0,,,trial T1: extraction rules in the partitions' tree route and eco stages; tree stage pads on its trial global route; aims 5 ps on global routes and 8 ps at eco: 1892 hold buffers (480 at eco); exu_exec 1029
 eco,exu_thread,25.3,,8.1,0,0,,,trial T2: T1 with the delay cells HB1xp67 to HB4xp67 free to hold repair alone: 1317 hold buffers (1035 HB1xp67); exu_exec 671
 eco,exu_thread,31.1,,7.9,0,0,,,trial T3: T2 with the partitions' minimum input delays raised: 1115 hold buffers (462 at eco); exu_exec 443 (224 at eco)
-signoff slack,exu_thread,41.7,,4.2,0,0,2438.1,,trial T4: aims 4 ps on global routes and 5 ps at eco: 614 hold buffers (99 at eco); exu_exec 222 (setup +89.3 ps hold +4.3 ps cell area 2075.5 um2); top rebuilt on them 170 hold buffers (setup +146.2 ps hold +4.4 ps); whole runs at 900 MHz failed only sdc (minimum input delays over the configurations' bound of 0; bounds raised) and record; taken for release 1.8
+signoff slack,exu_thread,41.7,,4.2,0,0,2438.1,,trial T4: aims 4 ps on global routes and 5 ps at eco: 614 hold buffers (99 at eco); exu_exec 222 (setup +89.3 ps hold +4.3 ps cell area 2075.5 um2); top rebuilt on them 170 hold buffers (setup +146.2 ps hold +4.4 ps); whole runs at 900 MHz failed only sdc (minimum input delays over the configurations' bound of 0; bounds raised) and record; taken for release 1.8 (95fadc2)
+eco,exu_exec,84.2,,5.1,0,0,2074.4,13333,trial A1: T4 with power recovery after the tree stage's setup repair in exu_exec: own area fell 116.2 um2 against 116.6 um2 of hold buffers taken out (short by 0.4)
+eco,exu_exec,64.4,,5.1,0,0,2060.6,13307,trial A2: T4 with exu_exec's setup aim 60 ps (80 before): setup repair 139 um2 (205); own area fell 130.0 um2 against 116.3 um2 of hold buffers taken out; built clean as 760786b; its top lost 32.6 ps of setup at 800 MHz so the aim went back to 80 ps
+signoff,exu_top,258.9,,3.3,0,0,2395.0,,clean build of 760786b (exu_exec's setup aim 60 ps) at 800 MHz: SIGNOFF PASS at every level but the top's setup fell 32.6 ps below release 1.7 (worst path from dc_req_ready into u_exec); stopped and the aim restored to 80 ps (95fadc2)
+global route,exu_top,,,,1,,,,trial O1 on release 1.8: the top's M6 reserve 0 (0.05 before): first global route 1 track over as before; 1 track over after the route stage's repair (3 in the release)
+global route,exu_top,,,,1,,,,trial O2 on release 1.8: the top's route-stage slew aim 250 ps (220): 875 buffers on 229 nets; first global route 1 track over as before; 1 track over after the route stage's repair
