@@ -121,3 +121,4 @@ eco,exu_exec,64.4,,5.1,0,0,2060.6,13307,trial A2: T4 with exu_exec's setup aim 6
 signoff,exu_top,258.9,,3.3,0,0,2395.0,,clean build of 760786b (exu_exec's setup aim 60 ps) at 800 MHz: SIGNOFF PASS at every level but the top's setup fell 32.6 ps below release 1.7 (worst path from dc_req_ready into u_exec); stopped and the aim restored to 80 ps (95fadc2)
 global route,exu_top,,,,1,,,,trial O1 on release 1.8: the top's M6 reserve 0 (0.05 before): first global route 1 track over as before; 1 track over after the route stage's repair (3 in the release)
 global route,exu_top,,,,1,,,,trial O2 on release 1.8: the top's route-stage slew aim 250 ps (220): 875 buffers on 229 nets; first global route 1 track over as before; 1 track over after the route stage's repair
+global route,exu_top,,,,3,,,,trial O3 on release 1.8: the top's cells at 20% of the channels' rows (25%): first global route with no overflow; 3 tracks over on M6 after the route stage's repair at the channel's ends; not carried through sign-off
