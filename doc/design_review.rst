@@ -208,10 +208,10 @@ testbench is named, it is one of its twelve runs, and a run of a partition bench
        state the rule. A release of ``s_axi_aresetn`` alone never meets a forced divider.
      - the integration rule, and flat timing of the release at SS on sign-off's parasitics
        (``make axi-reset-timing``). A release with its AXI cycle has +1,305.3 ps of setup at 800 MHz and
-       +1,027.3 ps at 900 MHz on the release 1.8 layout. Inside a forced divider it has +55.3 ps and
-       -83.7 ps, which is reported
-       without failing the check, since the rule excludes that release. The four-state reset check, which
-       releases the resets up to four cycles apart in either order, has no delays
+       +1,027.3 ps at 900 MHz on the release 1.8 layout. Inside a forced divider it misses setup at
+       900 MHz (integration notes, resets), which is reported without failing the check, since the rule
+       excludes that release. The four-state reset check, which releases the resets up to four cycles
+       apart in either order, has no delays
    * - H2
      - minor
      - The force that defines ``div_en`` reads ``axi_rst_q1``, whose clock passes the gate that ``div_en``

@@ -184,10 +184,9 @@ the budget and the path delay. One delay cell of hold repair makes up 75.7 ps of
      - +1,027.3
      - -83.7
 
-A release inside the forced divider therefore misses setup by 83.7 ps at 900 MHz and keeps 55.3 ps at
-800 MHz, and the rule holds at both grades. ``make axi-reset-timing`` fails when a release with its AXI
-cycle misses setup at either grade. It reports the forced case without judging it, since the rule
-excludes that release.
+A release inside the forced divider therefore misses setup at 900 MHz, and the rule holds at both grades.
+``make axi-reset-timing`` fails when a release with its AXI cycle misses setup at either grade. It reports
+the forced case without judging it, since the rule excludes that release.
 
 The power-up sequence is as follows.
 

@@ -124,13 +124,13 @@ Ports of exu_top
      - 32
      - core_clk
      - 560 ps
-     - byte address
+     - byte address of the access (rs1 + imm)
    * - ``dc_req_wdata``
      - out
      - 32
      - core_clk
      - 560 ps
-     - store data in its byte lanes, 0 for a load
+     - store data in its byte lanes, 0 for a load. Lanes outside ``dc_req_be`` are free
    * - ``dc_req_be``
      - out
      - 4
@@ -219,9 +219,74 @@ Ports of exu_top
 Ports of exu_thread
 -------------------
 
-Bundles are packed vectors. Slot s of a two-slot bus occupies bits [s*W +: W]. The layout of ``iss`` is
-the ``issue_t`` structure of ``exu_pkg`` (149 bits per slot). All ports are on core_clk, and the budget
-classes are those of the specification.
+Bundles are packed vectors. Slot s of a two-slot bus occupies bits [s*W +: W]. Each slot of ``iss`` holds
+an issued op of 149 bits, laid out as below. All ports are on core_clk, and the budget classes are those of
+the specification.
+
+.. list-table:: Issued op (149 bits per slot)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - src2
+     - rs2's value after correction, 0 for x0. For CSR ops the CSR's old value, for SYSTEM ops mepc
+   * - 63:32
+     - src1
+     - rs1's value after correction, 0 for x0. For CSR and SYSTEM ops that do not read rs1, the rs1 field in
+       bits 4:0 (the zimm of the CSR immediate forms)
+   * - 64
+     - ecc_fatal2
+     - the word read for rs2 had an uncorrectable error (0 for x0, undefined where uses_rs2 is 0)
+   * - 65
+     - ecc_corr2
+     - the word read for rs2 was corrected (0 for x0, undefined where uses_rs2 is 0)
+   * - 66
+     - ecc_fatal1
+     - the word read for rs1 had an uncorrectable error (0 for x0, undefined where uses_rs1 is 0)
+   * - 67
+     - ecc_corr1
+     - the word read for rs1 was corrected (0 for x0, undefined where uses_rs1 is 0)
+   * - 68
+     - csr_illegal
+     - the CSR access of slot A is illegal, 0 in slot B
+   * - 69
+     - epoch
+     - issue epoch of the thread
+   * - 101:70
+     - pc
+     - as on the west link
+   * - 121:102
+     - imm
+     - as on the west link
+   * - 126:122
+     - rd
+     - as on the west link
+   * - 131:127
+     - rs1
+     - as on the west link
+   * - 136:132
+     - rs2
+     - as on the west link
+   * - 137
+     - writes_rd
+     - as on the west link
+   * - 138
+     - uses_rs1
+     - as on the west link
+   * - 139
+     - uses_rs2
+     - as on the west link
+   * - 140
+     - imm_sel
+     - as on the west link
+   * - 144:141
+     - func
+     - as on the west link
+   * - 148:145
+     - op_class
+     - as on the west link
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +384,32 @@ classes are those of the specification.
      - 1,000 ps
      - status for the STATUS register
 
+.. list-table:: Event codes of ``evt_kind``
+   :header-rows: 1
+
+   * - code
+     - event
+     - thread action
+   * - 0
+     - REDIRECT
+     - redirect to ``evt_data``
+   * - 1
+     - TRAP
+     - MPIE from MIE, MIE cleared, mepc from ``evt_pc``, mcause from ``evt_cause``, mtval from
+       ``evt_data``, redirect to mtvec
+   * - 2
+     - MRET
+     - MIE from MPIE, MPIE set, redirect to ``evt_data``
+   * - 3
+     - CSR
+     - ``evt_data`` is the new value of the CSR that the op read in RA
+   * - 4
+     - STOP_ECC
+     - halt with stop cause ECC
+   * - 5 to 7
+     -
+     - not sent
+
 The thread does not check a grant against its offer. A granted slot that holds an op is popped and issued
 like an offered one, and the scoreboard is set from that op's class at the end of the cycle. The count of a
 writer's destination is set to 1 for a short op and to 3 for a long op, whatever it held, and a busy bit
@@ -330,8 +421,141 @@ because the earlier writer's result could then be written after the later one.
 Ports of exu_exec
 -----------------
 
-The layouts are ``ex_op_t`` (140 bits per pipe), ``ex_result_t`` (120 bits per pipe) and ``late_result_t``
-(41 bits) of ``exu_pkg``. Pipe p occupies bits [p*W +: W].
+``ex_op`` carries an op of 140 bits per pipe, ``ex_result`` a result of 120 bits per pipe, and each late
+result port 41 bits, laid out as below. Pipe p occupies bits [p*W +: W].
+
+.. list-table:: Op of ``ex_op`` (140 bits per pipe)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - src2
+     - source 2 after the bypass, or as in the issued op where the bypass has no match
+   * - 63:32
+     - src1
+     - source 1 after the bypass, or as in the issued op where the bypass has no match
+   * - 65:64
+     - ecc_corr
+     - number of sources (0 to 2) that use a corrected word from the SRAM
+   * - 66
+     - ecc_fatal
+     - a source uses an uncorrectable word from the SRAM
+   * - 67
+     - csr_illegal
+     - as in the issued op
+   * - 99:68
+     - pc
+     - as on the west link
+   * - 119:100
+     - imm
+     - as on the west link
+   * - 124:120
+     - rd
+     - as on the west link
+   * - 125
+     - writes_rd
+     - as on the west link
+   * - 126
+     - imm_sel
+     - as on the west link
+   * - 130:127
+     - func
+     - as on the west link
+   * - 134:131
+     - op_class
+     - as on the west link
+   * - 135
+     - younger
+     - the later op of a pair of one thread
+   * - 136
+     - epoch
+     - issue epoch of the thread at the pick
+   * - 138:137
+     - tid
+     - thread
+   * - 139
+     - valid
+     - the pipe holds an op
+
+.. list-table:: Result of ``ex_result`` (120 bits per pipe)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ecc_fatal
+     - the op has an uncorrectable source and was executed, counted in ECC_UNCORRECTABLE
+   * - 2:1
+     - ecc_corr
+     - ``ecc_corr`` of the op if it was executed, else 0, counted in ECC_CORRECTED
+   * - 3
+     - div_cancel
+     - a divide that did not start, which frees the divider
+   * - 4
+     - mrq_release
+     - a load or store that sent no request, which frees its queue reservation
+   * - 5
+     - var_release
+     - a load or divide that writes a register and will return no result, whose busy bit is released on
+       port 1
+   * - 37:6
+     - evt_pc
+     - pc of the op, mepc of a trap
+   * - 69:38
+     - evt_data
+     - target, mtval, mepc or new CSR value, as the event codes give (ports of exu_thread)
+   * - 73:70
+     - evt_cause
+     - trap cause, the low bits of mcause
+   * - 76:74
+     - evt_kind
+     - event code
+   * - 77
+     - evt_valid
+     - the op raises an event
+   * - 109:78
+     - data
+     - value for rd
+   * - 114:110
+     - rd
+     - destination
+   * - 115
+     - write
+     - the op writes ``data`` to rd now (short class)
+   * - 116
+     - retire
+     - the op retires
+   * - 118:117
+     - tid
+     - thread
+   * - 119
+     - valid
+     - the pipe held an op in EX
+
+.. list-table:: Late result (41 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - data
+     - product, quotient or remainder, or the load's data aligned and extended
+   * - 32
+     - error
+     - the load's response carried ``dc_rsp_error``, 0 on the other two ports
+   * - 37:33
+     - rd
+     - destination
+   * - 39:38
+     - tid
+     - thread
+   * - 40
+     - valid
+     - the result, for one cycle
 
 The ``valid`` bit of ``ex_result`` is set for every op that was in EX in that pipe, including dropped and
 killed ops, so that their releases (``var_release``, ``mrq_release``, ``div_cancel``) reach the top. What
@@ -416,8 +640,9 @@ of one cycle is at most 31.
 Each op carries the front end's link epoch. The thread flips its own link epoch when a cancelling event
 reaches it, before its redirect request, and drops every arriving op whose link epoch differs from its
 own. The front end flips its link epoch for the thread when it takes a redirect. Both epochs are 0 after
-``rst_n``. The redirect merge sends one redirect per cycle, lowest thread number first, and holds the
-others.
+``rst_n``. The front end sends each thread's ops in program order on the sequential path and changes path
+only when it takes a redirect. The cluster does not compare an op's pc with that of the op before it. The
+redirect merge sends one redirect per cycle, lowest thread number first, and holds the others.
 
 .. list-table:: Decoded op (80 bits)
    :header-rows: 1
@@ -454,10 +679,10 @@ others.
      - the second ALU or shift operand is the immediate
    * - 74:71
      - func
-     - function within the class (``exu_pkg``)
+     - function within the class (table below)
    * - 78:75
      - op_class
-     - class (``exu_pkg`` ``CLASS_*``)
+     - class (table below)
    * - 79
      - link_epoch
      - link epoch of the front end when it sent the op
@@ -466,6 +691,54 @@ The immediate of ALU, SHIFT (shift amount in bits 4:0), LOAD, STORE and JALR ops
 sign-extended by the front end. The branch offset is the 13-bit byte offset sign-extended. The JAL offset
 is the 20-bit field shifted left by one. LUI and AUIPC use the 20-bit field as bits 31:12. CSR ops carry
 the CSR address in bits 11:0. An op that the front end cannot decode is sent as class ILLEGAL.
+
+.. list-table:: Classes and functions of the decoded op
+   :header-rows: 1
+
+   * - op_class
+     - class
+     - func
+   * - 0
+     - ALU
+     - 0 add, 1 sub, 2 slt, 3 sltu, 4 xor, 5 or, 6 and
+   * - 1
+     - SHIFT
+     - 0 sll, 1 srl, 2 sra
+   * - 2, 3
+     - LUI, AUIPC
+     - not used
+   * - 4
+     - BRANCH
+     - 0 beq, 1 bne, 4 blt, 5 bge, 6 bltu, 7 bgeu
+   * - 5, 6
+     - JAL, JALR
+     - not used
+   * - 7
+     - LOAD
+     - 0 lb, 1 lh, 2 lw, 4 lbu, 5 lhu
+   * - 8
+     - STORE
+     - 0 sb, 1 sh, 2 sw
+   * - 9
+     - MUL
+     - 0 mul, 1 mulh, 2 mulhsu, 3 mulhu
+   * - 10
+     - DIV
+     - 0 div, 1 divu, 2 rem, 3 remu
+   * - 11
+     - CLMUL
+     - 0 clmul, 1 clmulh, 2 clmulr
+   * - 12
+     - CSR
+     - 1 csrrw, 2 csrrs, 3 csrrc, 5 csrrwi, 6 csrrsi, 7 csrrci (0 and 4 trap as illegal)
+   * - 13
+     - SYSTEM
+     - 0 ecall, 1 ebreak, 2 mret, 3 fence
+   * - 14
+     - ILLEGAL
+     - not used
+
+The front end sends no other class or function.
 
 East request and response
 -------------------------
@@ -491,8 +764,8 @@ AXI4-Lite registers
 The slave has one outstanding write and one outstanding read. Addresses are byte addresses of 32-bit
 words, and bits 1:0 are ignored. On writes, bytes whose ``wstrb`` bit is 0 keep their value. Other
 addresses read 0 with SLVERR, and writes to them are ignored with SLVERR. Writes to read-only registers
-are ignored with OKAY. A write takes effect in the core cycle that ends with the AXI edge after it is
-complete, and its response follows.
+are ignored with OKAY. Bits that the table does not name read 0, and writes to them are ignored. A write
+takes effect in the core cycle that ends with the AXI edge after it is complete, and its response follows.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +836,9 @@ Requests that meet
    * - two writes to one register of a thread in one cycle
      - cannot happen. A thread writes its register file at most once per cycle, because fixed results hold a
        write slot from the pick on, a variable result is written only in a cycle without a fixed write of
-       its thread, and two ops of one pick never both write a register.
+       its thread, and two ops of one pick never both write a register. A fixed-latency op that writes
+       nothing in WB (dropped, killed, trapped or stopped) leaves the slot to a variable result of its
+       thread.
    * - two writers of one register in flight
      - the later writer is not picked until the earlier one has released the register, and the later value
        is the one that stays

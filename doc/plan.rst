@@ -206,15 +206,18 @@ each possible grant, and its result is the registered ``cand_valid``.
 Two fixed results of one thread can only meet in WB when a short op is picked two cycles after a long op.
 The thread therefore keeps a single reservation bit, set for the cycle after the pick of a long op that
 writes a register, and while it is set no short op that writes a register is offered for the next
-cycle. Variable results are written only in a cycle without a fixed write of the same thread. Every
-thread therefore writes its register file at most once per cycle.
+cycle. Variable results are written only in a cycle without a fixed write of the same thread. A
+fixed-latency op that writes nothing in WB (dropped, killed, trapped or stopped) leaves the slot to a
+variable result of its thread. Every thread therefore writes its register file at most once per cycle.
 
 Two ops of one thread pair only if at most one of them writes a register, slot B does not read the
 destination of slot A, neither is a solo op, and one can go to each pipe. CSR and SYSTEM ops (ecall,
 ebreak, mret, fence) are solo ops. A solo op is offered in slot A without a slot B, and only when the
-thread is drained, which means no pick of that thread in the last eight cycles and no busy register. An
-op of another thread may share its pick. FENCE then retires with no other effect, since all memory
-requests of the cluster leave through one queue in pick order.
+thread is drained, which means no pick of that thread in the last eight cycles and no busy register. A
+solo op is first offered nine cycles after its thread's last pick and two cycles after the release of its
+last busy register reaches the thread, whichever is later. An op of another thread may share its pick.
+FENCE then retires with no other effect, since all memory requests of the cluster leave through one queue
+in pick order.
 
 Pipe 0 takes every class except LOAD and STORE. Pipe 1 takes every class except MUL, DIV and CLMUL.
 
@@ -290,7 +293,10 @@ in pick order. At most one enters per cycle, since only pipe 1 takes memory ops.
 from 0 to 8. A pick of a load or store adds one. One is removed for each memory op that is dropped,
 killed or traps (reported at WB), for each accepted store (``st_accept``) and for each load response
 that the writeback steering takes, whether it is written, carries an error or belongs to a load to x0.
-No memory op is picked while the count is 8.
+No memory op is picked while the count is 8. The pick can use a freed entry two cycles after the top sees
+its removal: a store accepted in cycle A frees its entry for a pick in cycle A + 3, a load response taken
+by the writeback steering in cycle w for a pick in w + 2, and a memory op reported at WB for a pick two
+cycles later.
 
 A load to x0 (``writes_rd`` clear) is sent like any other load. Its response takes a write slot of its
 thread and frees its reservation but writes nothing, and an error response still stops the thread.
@@ -374,7 +380,8 @@ halts and flushes its buffer at the end of the cycle in which ``stop_load_error`
 cycle in which the busy bit of the load's destination clears, so no op that reads it is ever picked. The
 top does not block picks for a load error. Other ops of that thread that were picked up to and including
 that cycle complete and retire. A halted thread keeps no op, ignores later events, drops every arriving
-op and returns its credit. Only ``rst_n`` ends the halt.
+op and returns its credit. A load error that reaches a halted thread leaves its stop cause unchanged. Only
+``rst_n`` ends the halt.
 
 An op retires when it reaches EX with the live epoch, is not killed and raises no TRAP or STOP_ECC event.
 Loads retire in EX, before their response.
@@ -823,8 +830,8 @@ cycles. Later resets, alone or together, need only their own minimum lengths. In
 ``s_axi_aresetn`` is released at least three core cycles after ``rst_n``. The force ends at the second
 edge after ``rst_n`` is sampled high, and the first free AXI edge follows two edges later, so the release
 then reaches ``axi_rst_q1`` with its AXI cycle. Released inside a forced divider, it would have only the
-250 ps (111 ps at 900 MHz) from the end of its budget to the next core edge. Flat timing at SS gives
-that release 9.2 ps of setup at 800 MHz and misses it by 129.8 ps at 900 MHz (integration notes, resets). The
+250 ps (111 ps at 900 MHz) from the end of its budget to the next core edge. Its margin at each grade is
+in the integration notes' table of its setup at SS (resets). The
 four-state reset check runs on the RTL from an all-unknown start, with the clock gate's own model, in which
 the gated clock's first change from 0 to unknown counts as a rising edge. It also runs on the routed
 netlist of every level with the kit's cell models, from an all-unknown start and from two-state starts set
