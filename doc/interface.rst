@@ -487,10 +487,12 @@ result port 41 bits, laid out as below. Pipe p occupies bits [p*W +: W].
      - meaning
    * - 0
      - ecc_fatal
-     - the op has an uncorrectable source and was executed, counted in ECC_UNCORRECTABLE
+     - the op has an uncorrectable source, reached EX with the live epoch and was not killed (a STOP_ECC
+       event), counted in ECC_UNCORRECTABLE
    * - 2:1
      - ecc_corr
-     - ``ecc_corr`` of the op if it was executed, else 0, counted in ECC_CORRECTED
+     - ``ecc_corr`` of the op if it reached EX with the live epoch and was not killed, else 0, counted in
+       ECC_CORRECTED
    * - 3
      - div_cancel
      - a divide that did not start, which frees the divider
