@@ -16,6 +16,7 @@ include tools/timed_simulation.mk
 -include tests/tests.mk
 -include tests/bench.mk
 -include tests/partition.mk
+-include tests/registers.mk
 -include tests/reset_netlist.mk
 -include tests/axi_reset_timing.mk
 -include tests/scan_final.mk
@@ -59,7 +60,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(addprefix function-,$(LEVELS)) synth place-exu_thread counts-placed-exu_thread equiv-placed-exu_thread \
 			$(addprefix early-,$(LEVELS)) check-floorplan-exu_thread check-floorplan-bad check-pin-order-bad reset-check reset-check-bad \
-			bench-bad partition-bad partition-bad-checks; do \
+			bench-bad partition-bad partition-bad-checks registers-bench registers-bad registers-bad-checks; do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \

@@ -1998,6 +1998,37 @@ the finding of the check that the fault is aimed at. Each patch is in ``tests/ca
      - ``rst_n`` for 3 cycles (``+reset_core_cycles=3``)
      - resets: a stale credit at edge e + L
 
+The top's testbench is a locked file of the sign-off configuration. The CSR reset values and the
+AXI4-Lite register bits that the table does not name are therefore checked at the top's ports by a
+bench of their own (``tests/exu_top_registers_tb.sv``, ``make registers-bench``), with the models of the
+front end, the data cache and the AXI master. Each thread reads all eight CSRs before it writes any and
+stores each value, writes the six writable ones, reads all eight again and stores them. It writes all ones
+to mstatus and to the others values unlike their reset values, each other and the other phase's, with
+bits 1:0 set. The bench compares every store with the CSR table, first after the power-up reset and then
+after ``rst_n`` alone for 4 cycles. Over AXI the registers that the programs leave unchanged are read in
+all 32 bits after each reset, and every register is read after each phase and after writes of all ones
+(CONTROL without its clear bits and INJECT_CTRL without arm). The bench runs two-state from random register contents and four-state from unknown contents, and
+both runs must pass. ``make registers-bad`` runs it on the following faults (patches in ``tests/cases``),
+and fails unless each listed run stops with its finding.
+
+.. list-table:: Faults that the register bench must catch
+   :header-rows: 1
+
+   * - target
+     - fault
+     - runs and finding
+   * - ``registers-bad-inject_ctrl_reserved``
+     - bit 3 of INJECT_CTRL reads 1
+     - both runs: the first read of INJECT_CTRL after power-up
+   * - ``registers-bad-mtval_reset``
+     - the CSR reset leaves mtval unchanged
+     - two-state: the first read of mtval after power-up. Four-state: ``dc_req_valid`` unknown when the
+       store of that unknown value is due
+   * - ``registers-bad-mtval_core_reset``
+     - the same fault, with the first reads after power-up stored but not compared
+       (``+power_up_unchecked``)
+     - two-state: the first read of mtval after the core reset
+
 Targets
 -------
 
